@@ -1,0 +1,580 @@
+Turbot-BPC interface
+====================
+
+Turbot-BPC is one slice of a memory-tiering accelerator. It takes FP32 or
+BF16 values on a 128-bit AXI4-Stream, splits every 1 KB block into four byte
+planes, compresses each plane in its own engine and sends one frame for each
+block on a second 128-bit AXI4-Stream. A register ring on its own clock loads
+the code tables and the configuration.
+
+This document gives everything that you can see at the ports and registers of
+the slice (``bpc_slice``) and of the plane engine (``bpc_engine``). It is the
+reference for the testbench and the reference model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+   * - core
+     - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns, scan shift clock
+   * - ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Every flop has a synchronous reset or none. ``rst_n`` resets the core domain
+and ``ring_rst_n`` the ring domain. Both are active low and must stay low for
+at least 4 cycles of their own clock. The slice brings each through a two-flop
+synchronizer in its own domain. It drives the engines' reset ports from one
+register after the synchronizer and its own logic from two registers after it.
+An engine registers each reset port once before use. Every engine therefore
+leaves reset in the same cycle as the others and one cycle before the slice's
+own logic, and the engines' ring nodes leave ring reset one cycle before
+``u_ring``.
+
+The internal reset is asserted 3 cycles after the reset port falls and is
+released 4 cycles after it rises (3 cycles inside an engine). While it is
+asserted, no port of that domain accepts a transfer: ``s_axis_tready``,
+``m_axis_tvalid``, ``in_ready``, ``out_valid`` and the ring valid outputs are
+low. A transfer that is offered in the cycles between the fall of the reset
+port and the internal reset is lost.
+
+Core reset alone
+   Empties the input buffers, the staging and output buffers and every engine
+   pipeline, and returns every configuration register (``CONTROL`` and
+   ``TABLE_ENABLE``) to its reset value. The next frame on ``m_axis`` belongs
+   to the first block that arrives after the reset. The engines clear their
+   head and chain tables in the 128 cycles after the reset, with ``in_ready``
+   low. The code tables and every ring-domain register (``ERROR``) keep their
+   contents.
+
+Ring reset alone
+   Returns every ring node to idle and drops the packets on the ring. Sticky
+   error bits clear. The core domain keeps its configuration. A register or
+   table write that was already handed to the core domain completes. After
+   its reset, a node ignores ``ring_in_valid`` until it has seen it low for
+   one cycle, so a packet that is already arriving when the reset ends is
+   dropped whole.
+
+The four-phase handshake that carries a write from a ring node into the core
+domain returns to idle on either side's reset.
+
+Slice ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south, at the southwest corner
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ``ring_clk``
+     - south
+     - ring input
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ``ring_clk``
+     - south
+     - ring output
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - input stream data
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 1, 1
+     - ``clk``
+     - west
+     - input stream control
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - format on the first beat of a stream: 0 FP32, 1 BF16
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - input stream ready
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``clk``
+     - east
+     - output stream data
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1, 1
+     - ``clk``
+     - east
+     - output stream control, ``tlast`` on the last beat of a frame
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - output stream ready
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - see below
+     - south
+     - scan chains
+
+Scan chains 4e to 4e+3 run through engine e (e = 0 to 3), chains 16 to 18
+through the slice's own core-domain flops and chain 19 through its ring-domain
+flops. In each engine, chains 0 to 2 are on ``clk`` and chain 3 on
+``ring_clk``. ``scan_en`` is held low in mode ``func``. While it is high, every
+SRAM chip enable and write enable is forced off and every clock gate is open.
+
+Input stream
+------------
+
+Each beat of ``s_axis_tdata`` carries four 32-bit lanes, lane 0 in bits 31:0.
+An FP32 beat holds four values, one to a lane. A BF16 beat holds eight values,
+two to a lane, the lower-numbered value in bits 15:0 of the lane. The
+transposition treats every lane as one 32-bit word, so the format changes only
+the value count.
+
+A stream is the run of beats up to and including the beat with
+``s_axis_tlast``. Its format is ``s_axis_tuser[0]`` on its first beat, and
+``tuser`` is ignored on the other beats. A block is 64 beats (256 FP32 values
+or 512 BF16 values). When a stream ends inside a block, the rest of the block
+is filled with zero bytes, the frame header records the number of valid
+values, and the next stream starts a new block.
+
+Byte plane p of a block (p = 0 to 3) is byte p of each of its 256 lanes, in
+lane order: plane byte k is byte p of lane k mod 4 of beat k div 4. Plane 0
+holds the least significant bytes.
+
+``s_axis_tready`` can fall at any time, and falls while the staging buffer has
+no free slot.
+
+Output stream and frame format
+------------------------------
+
+Each block gives exactly one frame, in the order in which the blocks arrived.
+A frame is one header beat followed by the four plane payloads in plane order.
+Each payload is a whole number of 64-bit words, and is padded with one zero
+word when that number is odd, so that every payload starts on a beat. The low
+64 bits of a beat carry the earlier word. ``m_axis_tlast`` marks the last beat
+of the frame. ``m_axis_tvalid`` stays high from the header to ``tlast`` unless
+the output buffer runs dry, which it does not in normal operation.
+
+.. list-table:: Frame header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``value_count``
+     - valid values in the block, 1 to 256 (FP32) or 1 to 512 (BF16)
+   * - 10
+     - ``format``
+     - 0 FP32, 1 BF16
+   * - 11
+     - ``first``
+     - the block is the first of its stream
+   * - 12
+     - ``last``
+     - the block is the last of its stream
+   * - 15:13
+     - reserved
+     - 0
+   * - 31:16
+     - ``block_index``
+     - index of the block in its stream, from 0, modulo 65,536
+   * - 63:32
+     - reserved
+     - 0
+   * - 16p+79:16p+64
+     - plane p descriptor
+     - bits 11:0 payload length in bits, bits 14:12 mode, bit 15 is 0
+
+A plane's mode is 0 to 3 for a block coded with that code table, and 4 for a
+block stored raw. A raw payload is the 256 plane bytes in order, byte k in bits
+8(k mod 8)+7 to 8(k mod 8) of word k div 8, and its length field is 2,048. A
+coded payload is a bit stream, written from bit 0 of word 0 upwards, of
+``length`` bits, with zero bits up to the end of its last word. It holds
+ceil(length / 64) words.
+
+Coded payload
+-------------
+
+A coded payload is a sequence of tokens that together give exactly 256 bytes.
+Each token starts with one flag bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Token
+     - Bits, in stream order
+     - Length
+   * - literal
+     - 0, then the low ``n`` bits of the symbol's code, bit 0 first
+     - 1 + ``n``
+   * - match
+     - 1, then ``length - 4`` in 5 bits, then ``distance`` in 10 bits, each
+       bit 0 first
+     - 16
+
+``n`` is the code length from the chosen table. A match copies ``length``
+bytes (4 to 35) from ``distance`` bytes back (1 to 1,016) in the same stream,
+one byte at a time, so the copy may overlap the bytes it writes. A match can
+reach back into earlier blocks of the same stream. A decoder must therefore
+decode the blocks of a stream in order, and keeps the last 1,016 bytes of each
+plane.
+
+Code tables
+-----------
+
+Each engine has four code tables of 256 entries, held in one SRAM word for
+each symbol. Bits 16t+15 to 16t of word s are symbol s's entry in table t.
+
+.. list-table:: Table entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:12
+     - code length ``n``
+   * - 11:0
+     - code, in its low ``n`` bits
+
+A length from 1 to 12 is a codable symbol. A length of 0 or 13 to 15 marks a
+symbol that the table cannot code. The slice does not check that a table is a
+prefix code: the host loads tables that are.
+
+For every block, the engine computes the cost of coding it with each table,
+cost(t) = the sum over literals of (1 + n) plus 16 for each match. A table is
+usable when its bit in ``TABLE_ENABLE`` is set and every literal of the block
+has a codable length in it. The engine picks the usable table with the least
+cost, the lowest table number on a tie. If no table is usable, or the least
+cost is 2,048 bits or more, the block is stored raw.
+
+Compression
+-----------
+
+The tokens of a block are fully defined by the plane bytes of its stream, the
+history of the engine's head and chain tables and the rule below, so the
+reference model gives the same payload bit for bit.
+
+Positions are 16-bit offsets from the start of the stream. Every position p of
+a stream is inserted into the tables in order, except its last three. To
+insert p, with h = hash(p):
+
+1. ``c1(p)`` is ``head[h]``.
+2. ``chain[p mod 1024]`` is set to ``c1(p)``.
+3. ``head[h]`` is set to p.
+
+hash(p) reads the four bytes at p to p+3 as the 32-bit little-endian word x
+and folds it to nine bits, (x xor x >> 9 xor x >> 18 xor x >> 27) and 511. The
+last three positions of a block are inserted at the start of the next block of
+the same stream, ahead of that block's own positions. The last three positions
+of a stream are never inserted. After a core reset every head and chain entry
+is 0.
+
+A candidate c for position p is valid when the distance d = (p - c) mod 65,536
+is at least 1, at most 1,016 and at most the number of bytes of the stream
+before p. Its match length is the number of bytes, from p on, that equal the
+bytes d positions earlier, at most 35 and at most the bytes left in the block.
+
+The block is coded from its first byte. At a position p that starts a token,
+with at least four bytes left in the block:
+
+1. If ``c1(p)`` is not valid, the token is a literal.
+2. Otherwise, c2 is the entry ``chain[c1(p) mod 1024]`` as it stands once p is
+   inserted. The best candidate is c1(p), or c2 if c2 is valid and has a longer
+   match, or an equal match at a smaller distance.
+3. If the best match length is 4 or more, the token is a match of that length
+   and distance, and the next token starts that many bytes later. Otherwise
+   the token is a literal.
+
+The last three bytes of a block are always literals.
+
+Engine ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - south
+     - core clock and reset, reset synchronous to ``clk``
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1, 1
+     - south
+     - ring clock and reset, reset synchronous to ``ring_clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - south
+     - scan: chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``
+   * - ``in_valid``, ``in_data``, ``in_first``, ``in_last``
+     - in
+     - 1, 64, 1, 1
+     - south, west half
+     - plane bytes, eight to a beat, byte 0 in bits 7:0
+   * - ``in_ready``
+     - out
+     - 1
+     - south, west half
+     - driven from a register
+   * - ``out_valid``, ``out_data``, ``out_last``
+     - out
+     - 1, 64, 1
+     - south, east half
+     - payload beats, driven from registers
+   * - ``out_ready``
+     - in
+     - 1
+     - south, east half
+     - payload ready
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - west
+     - ring input
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - east, level with the inputs
+     - ring output
+
+A block enters as 32 beats. ``in_first`` is high on the first beat of a block
+that starts a stream and ``in_last`` on the last beat of every block. A beat
+moves when ``in_valid`` and ``in_ready`` are both high, and likewise on the
+output side. ``in_ready`` and ``out_valid`` are driven from registers, and
+``in_valid`` and ``out_ready`` drive only registers.
+
+For each block the engine returns one payload: a descriptor beat, then the
+payload words. The descriptor holds the plane descriptor of the frame header
+in bits 15:0 and zeros above. ``out_last`` marks the last payload word. A
+payload is 2 to 33 beats long.
+
+Register ring
+-------------
+
+The ring is a byte-wide chain of nodes: ``ring_in`` feeds ``u_ring``, then
+``u_engine0`` to ``u_engine3``, then ``u_ring`` again and ``ring_out``. Each
+node delays the ring by one ``ring_clk`` cycle, so a byte appears on
+``ring_out`` 6 cycles after it enters. There is no back-pressure.
+
+A packet is the run of bytes during which ``ring_in_valid`` is high, and two
+packets are separated by at least one cycle with it low. The host should leave
+at least 8 cycles between packets, so that each write's handshake into the
+core domain is done before the next arrives.
+
+.. list-table:: Packet
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 3:0
+     - ``hop``: 0 for ``u_ring``, e+1 for engine e
+   * - 0
+     - 4
+     - ``broadcast``: every engine is a target, ``hop`` is ignored
+   * - 0
+     - 5
+     - ``refused``: set by ``u_ring``, 0 from the host
+   * - 0
+     - 7:6
+     - command: 0 register write, 1 register read, 2 table write, 3 reserved
+   * - 1
+     -
+     - register address, or first symbol of a table write
+   * - 2 on
+     -
+     - data
+
+Each node passes the packet on. A node that is not a target decrements
+``hop`` when it is not 0. A target node takes the packet as follows.
+
+Register write
+   Byte 2 is written to the register. Bytes after it are ignored.
+Register read
+   The node puts the register's value in byte 2. Bytes after it pass
+   unchanged.
+Table write
+   Bytes 2 onwards are whole 64-bit words, least significant byte first. The
+   first word goes to the symbol in byte 1 and each following word to the next
+   symbol, wrapping from 255 to 0.
+
+A node drops a request and sets its sticky ``ERROR`` bit when the packet is
+too short (a register write or read of fewer than 3 bytes), when a table write
+ends inside a word (that word is dropped), when a write names a register that
+does not exist or is read-only, when a write arrives while the node's previous
+write is still crossing into the core domain, when its core domain is in
+reset, and when the packet is marked ``refused``. A read of a register that
+does not exist returns 0. A command 3 packet passes unchanged and sets the
+target's ``ERROR`` bit.
+
+``u_ring`` marks a packet ``refused`` when it is a write (command 0 or 2) to
+an engine (``broadcast`` set or ``hop`` not 0) and the slice is not idle. Its
+own registers can always be written.
+
+Hold and idle
+-------------
+
+Code tables and engine configuration may change only while the slice is idle.
+To change them, you set ``CONTROL.hold``. Dispatch then finishes the block that
+it is sending, so that all four engines stop after the same block, and starts
+no new block. The slice is idle when hold is in force, dispatch has stopped,
+every dispatched block has left the slice as a frame, and the output buffer is
+empty. Blocks that are waiting in the staging buffer stay there, and
+``s_axis`` goes on accepting beats until the staging buffer is full. Read
+``STATUS.idle`` until it is 1, write the tables and registers, then clear
+``CONTROL.hold``.
+
+Hold stays in force for 16 ``ring_clk`` cycles after the last engine write
+packet leaves ``u_ring``, even when ``CONTROL.hold`` is cleared sooner, so that
+every accepted write is complete in the engines before dispatch resumes. A
+frame that follows a table or configuration change is coded entirely with the
+new contents.
+
+Registers
+---------
+
+.. list-table:: ``u_ring`` (hop 0)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Bits
+   * - 0x00
+     - ``CONTROL``
+     - read, write
+     - core
+     - 0x00
+     - 0 ``hold``
+   * - 0x01
+     - ``STATUS``
+     - read
+     - core
+     - 0x00
+     - 0 ``idle``, 1 hold in force
+   * - 0x02
+     - ``ERROR``
+     - read, write 1 to clear
+     - ring
+     - 0x00
+     - 0 sticky error
+
+.. list-table:: Engine (hop e+1)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Bits
+   * - 0x00
+     - ``TABLE_ENABLE``
+     - read, write
+     - core
+     - 0x00
+     - 3:0, one bit for each code table
+   * - 0x02
+     - ``ERROR``
+     - read, write 1 to clear
+     - ring
+     - 0x00
+     - 0 sticky error
+
+The ring reads core-domain registers through synchronizers. A value read up
+to 4 ``ring_clk`` cycles after it changes may be the old one. After a core
+reset ``TABLE_ENABLE`` is 0, so every block is stored raw until you enable the
+tables again. The code tables themselves are kept.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a staging write and a staging read in one cycle
+     - the write goes first, the read waits a cycle
+   * - a head-table read and a write of the same bucket in one cycle
+     - the read returns the value written
+   * - the cost unit and the packer on the code-table SRAM
+     - fixed slots: even cycles for the cost unit, odd cycles for the packer
+   * - a table write and a block in progress
+     - cannot meet: writes are refused unless the slice is idle
+   * - two writes at one node, the second inside the first's handshake
+     - the second is dropped and sets ``ERROR``
+   * - a register write and a core reset
+     - a write handed to the core before the reset completes, and one that
+       arrives during the reset is dropped with ``ERROR``
+   * - a write to ``CONTROL.hold`` and an engine write in flight
+     - hold stays in force until 16 ``ring_clk`` cycles after the engine
+       write
+   * - ``m_axis_tready`` low for a long time
+     - the output buffer fills, the engines stop, then dispatch and the
+       staging buffer, and ``s_axis_tready`` falls. No data is lost.
