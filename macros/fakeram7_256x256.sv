@@ -1,0 +1,25 @@
+// SRAM 256x256 simulation model
+module fakeram7_256x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [256];
+
+  // single port, X after a cycle without a read
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
