@@ -1,0 +1,159 @@
+# Scan insertion by database edits
+
+# Replace each plain flop by the scan flop of the same drive and flavor.
+# The scan data input stays open until the chains are stitched.
+proc swap_scan_flops {scan_enable} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [$block findNet $scan_enable]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive flavor]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    set name [$inst getName]
+    set connections {}
+    foreach pin {CLK D QN} {
+      lappend connections $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $connections {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+  puts "swapped $swapped flops for scan flops"
+}
+
+# Return the port that clocks a pin, tracing back through buffers and clock gates.
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next [$driver findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$driver findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Order flops from the chain's start at the south-west, up the west half and down the east half.
+proc order_by_location {insts} {
+  set points {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend points [list $inst $x $y]
+  }
+  set points [lsort -integer -index 1 $points]
+  set half [expr {[llength $points] / 2}]
+  set rising [lsort -integer -index 2 [lrange $points 0 [expr {$half - 1}]]]
+  set falling [lsort -integer -decreasing -index 2 [lrange $points $half end]]
+  set ordered {}
+  foreach point [concat $rising $falling] {
+    lappend ordered [lindex $point 0]
+  }
+  return $ordered
+}
+
+# Stitch the scan flops of each clock into chains by location.
+# Every chain is a list of clock port, chain count and first chain index.
+# A chain must not end on a synchronizer's first stage, so such a flop is moved away from the end.
+proc stitch_scan_chains {chains sync_pattern} {
+  set block [ord::get_db_block]
+
+  # Group the scan flops by clock port
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend flops [clock_port_of [$inst findITerm CLK]] $inst
+    }
+  }
+  foreach clock [dict keys $flops] {
+    puts "clock '$clock': [llength [dict get $flops $clock]] scan flops"
+  }
+
+  foreach chain $chains {
+    lassign $chain clock count first
+    set members [dict get $flops $clock]
+
+    # Split the flops into vertical bands, one per chain
+    set members [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $members]
+    set size [expr {([llength $members] + $count - 1) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+      set band [lrange $members [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+      set ordered [order_by_location $band]
+
+      # Keep a synchronizer's first stage off the end
+      set last [expr {[llength $ordered] - 1}]
+      for {set k $last} {$k >= 0} {incr k -1} {
+        if {![string match $sync_pattern [[lindex $ordered $k] getName]]} {
+          break
+        }
+      }
+      set tail [lindex $ordered $k]
+      set ordered [lreplace $ordered $k $k]
+      lappend ordered $tail
+
+      link_chain [expr {$first + $index}] $ordered
+    }
+  }
+}
+
+# Join one chain from scan_in to scan_out.
+proc link_chain {chain ordered} {
+  set block [ord::get_db_block]
+  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      set net [odb::dbNet_create $block scan_link_[$inst getId]]
+      $output connect $net
+    }
+    set previous [$output getNet]
+  }
+
+  # Hand scan_out from its tie cell to the last flop
+  set port [$block findBTerm scan_out\[$chain\]]
+  set old_net [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts "chain $chain: [llength $ordered] flops, ends at [[lindex $ordered end] getName]"
+}

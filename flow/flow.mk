@@ -1,0 +1,39 @@
+# Layout stages
+
+ENGINE_BUILD := build/bpc_engine
+ENGINE_NETLIST ?= $(ENGINE_BUILD)/synth.v
+ENGINE_SDC := constraints/bpc_engine.sdc
+ENGINE_SETUP := flow/bpc_engine/setup.tcl $(wildcard flow/common/*.tcl)
+ENGINE_ENV := BUILD_DIR=$(ENGINE_BUILD) NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC)
+
+# Run one stage script, keep its log and show the end of it on a failure
+define run_stage
+	@mkdir -p $(dir $(2))
+	@echo "layout: $(1)"
+	@$(3) $(PNR_BATCH) $(1) > $(2) 2>&1 || (tail -n 30 $(2); false)
+endef
+
+.PHONY: engine-floorplan engine-power engine-place engine-abstract
+
+engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
+engine-power: $(ENGINE_BUILD)/power.odb
+engine-place: $(ENGINE_BUILD)/detail_place.odb
+engine-abstract: $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib $(ENGINE_BUILD)/bpc_engine_ff.lib
+
+$(ENGINE_BUILD)/floorplan.odb: flow/bpc_engine/floorplan.tcl $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_SETUP)
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/floorplan.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/power.odb: flow/bpc_engine/power.tcl $(ENGINE_BUILD)/floorplan.odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/power.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/global_place.odb: flow/bpc_engine/global_place.tcl $(ENGINE_BUILD)/power.odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/global_place.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/detail_place.odb: flow/bpc_engine/detail_place.tcl $(ENGINE_BUILD)/global_place.odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/detail_place.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/bpc_engine.lef: flow/bpc_engine/abstract.tcl $(ENGINE_BUILD)/detail_place.odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/abstract.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/bpc_engine_%.lib: flow/bpc_engine/timing_view.tcl $(ENGINE_BUILD)/detail_place.odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/timing_view_$*.log,$(ENGINE_ENV) CORNER=$(shell echo $* | tr a-z A-Z))
