@@ -1,0 +1,98 @@
+# Turbot-BPC build
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# read a list from a design description
+json_list = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))$(2)))")
+
+# engine sources and macros
+ENGINE_FILES := $(call json_list,designs/bpc_engine.json,['files'])
+ENGINE_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
+ENGINE_MACRO_LIBS := $(foreach macro,$(ENGINE_MACROS),$(LIB_DIR)/$(macro).lib)
+
+# slice sources and macros, with the engine as a black box
+SLICE_BUILD := build/bpc_slice
+SLICE_NETLIST := $(SLICE_BUILD)/synth.v
+SLICE_SDC := constraints/bpc_slice.sdc
+SLICE_FILES := $(call json_list,design.json,['files'])
+SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib
+
+# cell libraries of the equivalence check
+CELL_LIBS := $(foreach vt,RVT LVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+# Rewrite a stamp only when the hash of its inputs changes, so that targets follow content rather than dates.
+define refresh_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $(@D) changed"; fi
+endef
+
+# Run synthesis of one level: top, build folder, sources, constraints, macro libraries, black boxes.
+define run_synthesis
+	@echo "synthesis: $(1) into $(2)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_MACRO_LIBS="$(5)" \
+	  SYNTH_BLACKBOXES="$(6)" SYNTH_THREADS=$(THREADS) BPC_MODE=func \
+	  $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || (tail -n 30 $(2)/synth.log; false)
+	@grep -E '^(count|worst slack|total negative)' $(2)/synth.log
+endef
+
+.PHONY: help synth-engine synth-slice synth equiv-engine check-rtl check-early ci FORCE
+
+help:
+	@echo "targets: synth-engine synth-slice equiv-engine check-rtl check-early ci"
+	@echo "layout: engine-floorplan engine-power engine-place engine-abstract"
+
+# synthesis
+synth-engine: $(ENGINE_NETLIST)
+synth-slice: $(SLICE_NETLIST)
+synth: synth-engine synth-slice
+
+$(ENGINE_BUILD)/synth.stamp: FORCE
+	$(call refresh_stamp,$(ENGINE_FILES) $(ENGINE_SDC) tools/synth.tcl,$(SYNTH_VERSION) $(ENGINE_MACRO_LIBS))
+
+$(ENGINE_BUILD)/synth.v: $(ENGINE_BUILD)/synth.stamp
+	$(call run_synthesis,bpc_engine,$(ENGINE_BUILD),$(ENGINE_FILES),$(ENGINE_SDC),$(ENGINE_MACRO_LIBS),)
+
+$(SLICE_BUILD)/synth.stamp: FORCE
+	$(call refresh_stamp,$(SLICE_FILES) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_VERSION) $(SLICE_MACRO_LIBS))
+
+$(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.stamp
+	$(call run_synthesis,bpc_slice,$(SLICE_BUILD),$(SLICE_FILES),$(SLICE_SDC),$(SLICE_MACRO_LIBS),bpc_engine)
+
+# equivalence of an engine netlist with its RTL, the synthesized one unless EQUIV_NETLIST names another
+EQUIV_NETLIST ?= $(ENGINE_NETLIST)
+
+equiv-engine: $(EQUIV_NETLIST)
+	@EQUIV_LIBS="$(CELL_LIBS) $(ENGINE_MACRO_LIBS)" EQUIV_CLOCKS="clk ring_clk" THREADS=$(THREADS) \
+	  $(EQUIV_SCRIPT) bpc_engine $(EQUIV_NETLIST) $(ENGINE_BUILD)/stages $(ENGINE_BUILD)/equiv $(ENGINE_FILES)
+
+# sign-off checks on the sources
+RTL_CHECKS ?= lock,design,bench
+
+check-rtl:
+	@echo "signoff: $(RTL_CHECKS) of bpc_engine"
+	signoff run signoff/bpc_engine.toml --only $(RTL_CHECKS) -j $(THREADS)
+	@echo "signoff: $(RTL_CHECKS) of bpc_slice"
+	signoff run signoff/bpc_slice.toml --only $(RTL_CHECKS) -j $(THREADS)
+
+# early sign-off on the synthesized netlists
+check-early: $(ENGINE_NETLIST) $(SLICE_NETLIST)
+	@echo "signoff: early checks of the bpc_engine netlist"
+	signoff run signoff/bpc_engine.toml --early $(ENGINE_NETLIST) --out build/signoff/bpc_engine.early.synth -j $(THREADS)
+	@echo "signoff: early checks of the bpc_slice netlist"
+	signoff run signoff/bpc_slice.toml --early $(SLICE_NETLIST) --out build/signoff/bpc_slice.early.synth -j $(THREADS)
+
+# continuous integration
+ci:
+	.ci/run
+
+FORCE:

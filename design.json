@@ -1,0 +1,86 @@
+{
+  "top": "bpc_slice",
+  "files": [
+    "rtl/common/bpc_pkg.sv",
+    "rtl/common/bpc_sync.sv",
+    "rtl/common/bpc_reset_sync.sv",
+    "rtl/common/bpc_clock_gate.sv",
+    "rtl/common/bpc_rf_64x64.sv",
+    "rtl/common/bpc_rf_128x64.sv",
+    "rtl/common/bpc_sram_256x64.sv",
+    "rtl/common/bpc_sram_256x256.sv",
+    "rtl/engine/bpc_eng_match.sv",
+    "rtl/engine/bpc_eng_token_buffer.sv",
+    "rtl/engine/bpc_eng_cost.sv",
+    "rtl/engine/bpc_eng_code_table.sv",
+    "rtl/engine/bpc_eng_packer.sv",
+    "rtl/engine/bpc_eng_link_tx.sv",
+    "rtl/engine/bpc_eng_ring_node.sv",
+    "rtl/engine/bpc_engine.sv",
+    "rtl/slice/bpc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "bpc_slice_tb",
+    "files": [
+      "tb/bpc_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=short",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=tables",
+      "+test=directed"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bpc_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bpc_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

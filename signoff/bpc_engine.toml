@@ -1,0 +1,76 @@
+# Plane engine sign-off
+include = "signoff/bpc_engine.limits.toml"
+design = "designs/bpc_engine.json"
+
+[files]
+synth = "build/bpc_engine/synth.v"
+def = "build/bpc_engine/final.def"
+gds = "build/bpc_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpc_engine.sdc"]
+vars = { BPC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpc_engine.sdc"]
+vars = { BPC_MODE = "shift" }
+
+# core ports, half the cycle on each side
+[[timing.port]]
+name = ["rst_n", "in_*", "out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["rst_n", "in_*", "out_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ring ports, 4 ns kept on each side of a hop
+[[timing.port]]
+name = ["ring_*"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# scan ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# macros, with the project's models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# scan swap and stitching happen in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, and scan_out is tied low in the RTL"
