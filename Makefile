@@ -45,10 +45,10 @@ define run_synthesis
 	@grep -E '^(count|worst slack|total negative)' $(2)/synth.log
 endef
 
-.PHONY: help synth-engine synth-slice synth equiv-engine check-rtl check-early ci FORCE
+.PHONY: help synth-engine synth-slice synth equiv-engine check-rtl check-early check-placed ci FORCE
 
 help:
-	@echo "targets: synth-engine synth-slice equiv-engine check-rtl check-early ci"
+	@echo "targets: synth-engine synth-slice equiv-engine check-rtl check-early check-placed ci"
 	@echo "layout: engine-floorplan engine-power engine-place engine-abstract"
 
 # synthesis
@@ -90,6 +90,16 @@ check-early: $(ENGINE_NETLIST) $(SLICE_NETLIST)
 	signoff run signoff/bpc_engine.toml --early $(ENGINE_NETLIST) --out build/signoff/bpc_engine.early.synth -j $(THREADS)
 	@echo "signoff: early checks of the bpc_slice netlist"
 	signoff run signoff/bpc_slice.toml --early $(SLICE_NETLIST) --out build/signoff/bpc_slice.early.synth -j $(THREADS)
+
+# checks of the engine after global placement, which also write its netlist
+# The log is searched for unconstrained endpoints and for constraints that matched nothing.
+PLACED_LOG := $(ENGINE_BUILD)/logs/check_placed.log
+
+check-placed: $(ENGINE_BUILD)/global_place.odb
+	@echo "layout checks: bpc_engine after global placement"
+	@$(ENGINE_ENV) CHECK_STAGE=global_place $(PNR_BATCH) .ci/check_placed.tcl > $(PLACED_LOG) 2>&1 || (tail -n 30 $(PLACED_LOG); false)
+	@grep '^check:' $(PLACED_LOG)
+	@if grep -E 'unconstrained endpoint|STA-03[0-9][0-9].* not found|STA-0567' $(PLACED_LOG); then echo "layout checks: FAIL"; false; fi
 
 # continuous integration
 ci:
