@@ -1,0 +1,495 @@
+Turbot-BPC slice specification
+==============================
+
+Turbot-BPC is a lossless compressor for floating-point data, built as one slice
+of a memory-tiering accelerator that carries 16 of them. The slice
+(``bpc_slice``) takes FP32 or BF16 values on a 128-bit AXI4-Stream, splits
+every block of 256 lanes into four byte planes and compresses each plane in a
+plane engine (``bpc_engine``) of its own. It then sends one frame for each
+block on a second 128-bit AXI4-Stream. A register ring on its own clock loads
+the code tables and the configuration.
+
+The slice is built in ASAP7 at 800 MHz as two levels. The engine is hardened
+once and placed four times (``u_engine0`` to ``u_engine3``). The top holds the
+input, staging, dispatch, collection and output logic and the first ring node.
+
+============  =========  ============================  ===============
+Level         Instances  Standard cells (estimate)     SRAM macros
+============  =========  ============================  ===============
+engine        4          22,000 each                   8 each
+top           1          15,000                        2
+slice                    103,000                       34
+============  =========  ============================  ===============
+
+Every cell count, area and outline in this document is an estimate until the
+trial synthesis and the RTL freeze. The figures that rest on the SRAMs'
+typical-only timing views are estimates as well.
+
+What you see at the ports and registers, including the frame format and the
+exact compression rule, is given in the interface specification (Turbot-BPC
+interface). This document gives the structure behind it and the budgets that
+the implementation must meet.
+
+Data flow
+---------
+
+A block is 64 input beats, which is 256 FP32 values or 512 BF16 values. The
+input unit collects 8 beats (32 lanes) at a time, transposes them and writes
+four 256-bit plane words, one for each byte significance, into the staging
+SRAM. The staging SRAM holds eight block slots of 32 words (4 planes of 8
+words). When ``s_axis_tlast`` ends a stream inside a block, the input unit
+fills the rest of the block with zero bytes, so every engine receives whole
+256-byte blocks.
+
+The dispatch unit reads plane p of a block and sends it to engine p as 32 beats
+of 64 bits. Each engine codes its plane and returns a descriptor beat and the
+payload words. The collection unit gathers each engine's beats into 256-bit
+words in the output SRAM, where each engine owns a ring region of 64 words.
+When the four payloads of the oldest block are complete, the output unit sends
+the header beat and the four payloads on ``m_axis``.
+
+Inside the engine, the match side searches block n+1 while the coding side
+packs block n out of the other half of the ping-pong token buffer.
+
+Throughput
+----------
+
+The locked goal is 256 FP32 values (1,024 bytes) every 540 core cycles, which
+is 1.52 GB/s of input for one slice at 800 MHz. A BF16 block carries 512
+values in the same 1,024 bytes.
+
+An engine spends at most two cycles on each plane byte. The cycle budget of a
+block is therefore built up as follows.
+
+=========================================================  ======
+Step                                                       Cycles
+=========================================================  ======
+match search, 256 positions at 2 cycles                    512
+insertion of the previous block's last three positions     6
+block start, table choice and descriptor                   22
+block budget                                               540
+=========================================================  ======
+
+The match side must take at most 540 cycles from a block's first token to the
+next block's first token for a block of 256 literals, with its input FIFO
+never empty. The packer reads the code-table SRAM only on odd cycles, so it
+codes at most one literal every two cycles, which is again 512 cycles for a
+block of literals. The match side and the packer work on different blocks, so
+each must fit the 540 cycles separately.
+
+The other stages have far more room. The input takes 64 cycles for a block.
+The staging SRAM sees 32 writes and 32 reads for each block. The longest frame
+is a header and four raw payloads of 32 words, which is 65 beats on
+``m_axis``.
+
+The staging and output buffers absorb about eight blocks, so the rate is
+measured only after they have filled. The testbench reports
+``FIGURE block_cycles N``, the mean number of core cycles between the starts of
+consecutive frames on ``m_axis`` over 16 FP32 blocks that follow a 16-block
+warm-up, with ``m_axis_tready`` held high. It takes the worst of three data
+mixes: stored raw, coded with literals only, and match-heavy. The goal
+``bench_block_cycles`` is at most 540.
+
+Engine
+------
+
+The engine is split into a match side (``bpc_eng_match``) and a coding side.
+The two halves meet at a token interface, on which the match side issues at
+most one 16-bit token a cycle and every raw word of the block, and the coding
+side accepts everything without back-pressure. The match side starts a block
+only when the coding side has a free token buffer.
+
+=====================  ============================================================
+Unit                   Function
+=====================  ============================================================
+link receiver          16-entry input FIFO, ``in_ready`` from a register
+lookahead              every byte from the history write point to 38 bytes ahead
+                       of the match position
+hash                   4-byte hash to a 9-bit bucket
+head table             reads the bucket's newest position and writes the current one
+chain walker           reads the chain at a candidate and takes the entry as the
+                       next candidate
+matcher                compares ``COMPARE_BYTES`` bytes a cycle, extends matches,
+                       picks the longer of two candidates, the nearer on a tie
+token writer           tokens and the block's raw bytes into the token buffer
+cost                   four accumulators, one for each table, and the usable flags
+packer                 codes literals with the chosen table and packs 64-bit words
+link transmitter       8-entry output FIFO, outputs from registers
+ring node              ring-domain registers and the handshake into the core domain
+=====================  ============================================================
+
+``COMPARE_BYTES`` (in ``bpc_pkg``) is the width of the match compare. It is
+planned at 8. One read of the two 8-byte history banks gives 9 unaligned
+bytes, so the design accepts 4 to 8. The width changes the comparator, the
+alignment and the lookahead, and never the two-cycle schedule. The trial
+synthesis sets it to come nearest the 22,000-cell estimate. If the count is
+still off within that range, the estimate is corrected and no logic is added.
+
+==================  =======================  =====  ==============================================
+Memory              Macro                    Count  Organization
+==================  =======================  =====  ==============================================
+history banks       ``fakeregfile_64x64``    2      even and odd 8-byte words of the 1 KB window
+head table          ``fakeregfile_128x64``   1      512 buckets of 16 bits, four to a word
+chain banks         ``fakeregfile_128x64``   2      1,024 entries of 16 bits, bank by address bit 7
+token buffers       ``fakeregfile_128x64``   2      words 0 to 31 raw bytes, 32 to 95 tokens
+code tables         ``fakeram_256x64``       1      word s holds symbol s for tables 0 to 3
+==================  =======================  =====  ==============================================
+
+The two history banks hold 1,024 bytes. The maximum match distance is 1,016
+bytes because the 8-byte word at the history write point is being replaced,
+so a source byte is never taken from it. Each compared byte takes its source by
+position, from the history SRAM when it is older than the history write point
+and from the lookahead register otherwise. Overlapping copies and match
+extension therefore never read a word that has not been written yet.
+
+The code-table SRAM has one port, shared by fixed slots. Even cycles belong to
+the cost unit and odd cycles to the packer. A ring write takes the port at
+once, which is safe because ring writes are accepted only while the slice is
+idle.
+
+Top
+---
+
+==============  ===================================================================
+Unit            Function
+==============  ===================================================================
+``u_input``     stream receiver and transposer, two 1,024-bit plane buffers,
+                block padding at ``s_axis_tlast``
+``u_staging``   staging SRAM and slot allocation, writes take priority over reads
+``u_dispatch``  read scheduler, a credit counter and a link transmitter for
+                each engine
+``u_collect``   four link receivers, each with a 256-bit gather register
+``u_output``    output SRAM, a ring region for each engine, header build and
+                frame sender
+``u_ring``      first ring node, slice configuration, hold and idle status
+==============  ===================================================================
+
+Both top memories are ``fakeram7_256x256`` macros behind ``bpc_sram_256x256``.
+The staging SRAM holds 8 block slots of 32 words, and the output SRAM holds
+four ring regions of 64 words.
+
+The dispatch path from a staging read to the farthest engine's input register
+takes 4 cycles. The read address leaves a register at edge 0, the SRAM data is
+captured beside the SRAM at edge 2, the link transmitter under the target
+engine captures it at edge 3, and the engine's input register captures it at
+edge 4. The scheduler issues a read for engine p only when that engine's
+transmitter has room for the 4 beats of the word, counting the reads in
+flight. A credit returns when a beat is accepted at the engine boundary.
+
+Register ring
+-------------
+
+The ring is a byte-wide chain of nodes on ``ring_clk``. It runs from
+``ring_in`` through ``u_ring``, then ``u_engine0`` to ``u_engine3``, and back
+through ``u_ring`` to ``ring_out``. A node finds its address from a hop count
+in the packet, so all four engines share one netlist and one abstract. The ring
+has no back-pressure, so a node either completes a request or drops it and
+sets a sticky error bit. Configuration registers live in the core domain and
+reset with it, and each write reaches them through a four-phase handshake.
+
+Code tables and engine configuration may change only while the slice is idle.
+Setting ``CONTROL.hold`` stops dispatch after the same block in all four
+engines. The slice is idle once the engines and the output buffer are empty.
+The staging buffer is not part of idle. Blocks staged during the hold wait
+there, and ``s_axis`` keeps accepting beats until the staging buffer is full.
+This way a host never waits on blocks that cannot leave, and the slice cannot
+leave idle in the middle of a table load.
+
+An engine's ring node cannot see whether the slice is idle. ``u_ring``
+therefore marks every engine write packet as refused unless the slice is idle,
+and the engine drops a refused write and sets its error bit. Hold stays in
+force for 16 ring cycles after the last engine write leaves ``u_ring``, so that
+every accepted write is complete before dispatch resumes. The packet format,
+the registers and the procedure are given in the interface specification,
+sections Register ring, Hold and idle, and Registers.
+
+Compression rule
+----------------
+
+Every position of a stream is inserted into the head and chain tables. The
+last three positions of a block, whose hash needs the next block's first
+bytes, are inserted at the start of the next block of the same stream. The
+last three positions of a stream are never inserted. At each position that
+starts a token, the engine tries the newest position with the same hash (c1)
+and the entry that the chain holds for c1 (c2). It takes the longer match, the
+nearer one on a tie, and sends a match when it is 4 bytes or longer. A match is
+4 to 35 bytes long and never crosses the end of a block. A candidate is
+checked against the distance range and the bytes seen in the stream, so the
+tables are never cleared at a stream start.
+
+For every block the cost unit sums the coded length under each of the four
+tables. The engine takes the cheapest usable table, or stores the block raw
+when no table is usable or none beats 2,048 bits. A table is usable only when
+it is enabled and codes every literal of the block. Only literals are
+entropy-coded.
+
+The exact rule, including the hash, the validity of a candidate and the table
+choice, is given in the interface specification, sections Compression and
+Code tables. The reference model follows it bit for bit.
+
+Clocks, resets and modes
+------------------------
+
+========  ==============  ===========================  =============
+Clock     Port            Mode ``func``                Mode ``shift``
+========  ==============  ===========================  =============
+core      ``clk``         1.25 ns                      10 ns
+ring      ``ring_clk``    10 ns, asynchronous to clk   10 ns
+========  ==============  ===========================  =============
+
+In mode ``shift`` the chip's test controller drives the 100 MHz shift clock
+into ``clk``, so there is no clock multiplexer on the core tree. ``scan_en`` is
+held low in mode ``func``.
+
+Every flop has a synchronous reset or none, because the scan flops have no
+asynchronous reset. ``rst_n`` and ``ring_rst_n`` are active low and must stay
+low for at least 4 cycles of their own clock. The top brings each through a
+two-flop synchronizer (``bpc_reset_sync``) in its own domain and drives the
+four engines from one register after it. The engines register the reset once
+more, and the top's own logic takes it two registers after the synchronizer.
+All four engines therefore leave reset in the same cycle, one cycle before the
+top's ports open, and the engines' ring nodes leave ring reset one cycle before
+``u_ring``.
+
+A core reset alone empties the buffers and every engine pipeline and returns
+``CONTROL`` and ``TABLE_ENABLE`` to their reset values. The code tables and the
+ring registers are kept. A ring reset alone returns the ring nodes to idle and
+keeps the core's configuration. The complete behavior, including the cycles in
+which a transfer can be lost, is in the interface specification, section
+Clocks and resets.
+
+Signals between the domains cross only through ``bpc_sync`` (single bits and
+quasi-static values) or through a four-phase handshake whose data is held
+still until the synchronized request arrives.
+
+Scan and clock gating
+---------------------
+
+Every flop is on a scan chain of its own clock domain, so no chain crosses
+clocks. The slice has 20 chains.
+
+==========  ==============  ============  =================================
+Chains      Where           Clock         Flops (estimate)
+==========  ==============  ============  =================================
+4e to 4e+2  engine e        ``clk``       about 930 each
+4e+3        engine e        ``ring_clk``  ring node flops of the engine
+16 to 18    top             ``clk``       the top's core flops, in thirds
+19          top             ``ring_clk``  ``u_ring`` ring-domain flops
+==========  ==============  ============  =================================
+
+The engine flop count follows from the scan area in the engine outline below.
+The scan flops add 204 um2, and each swap costs 0.0729 um2 (SDFHx1 at
+0.3645 um2 against 0.2916 um2), which gives about 2,800 flops. The chains are
+swapped and stitched in the layout flow by location, and ``scan_out`` is tied
+to 0 in the RTL.
+
+Register banks that are loaded together go through ``bpc_clock_gate``, with
+the test enable tied to ``scan_en``. The enable of every gate includes its
+domain's reset (``enable = load | !rst_n``), so a gated register still takes
+its synchronous reset. While ``scan_en`` is high, every SRAM chip enable and
+write enable is forced off inside its wrapper.
+
+Floorplan
+---------
+
+The slice outline is a 2:1 rectangle of about 420 by 210 um, fixed at RTL
+freeze from the engine area.
+
+The four engines stand in a row along the north edge, all in R0, with plain
+12 um channels between them. The top logic fills a strip 90 um high along the
+south edge. The staging SRAM stands at the strip's west end beside the input
+pins, and the output SRAM at its east end beside the output pins. Each
+engine's link transmitter and receiver sit in the strip directly under it.
+The clock enters at the southwest corner, where the chip's clock spine ends.
+
+======================  ===========================================================
+Side                    Ports
+======================  ===========================================================
+west                    ``s_axis_*``
+east                    ``m_axis_*``
+south, west corner      ``clk``, ``rst_n``
+south, beside clk       ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+south                   ``scan_en``, ``scan_in``, ``scan_out``
+======================  ===========================================================
+
+The sizes follow from the engine outline and the top SRAM.
+
+=================================  =======================================  ==========
+Dimension                          Derivation                               Result
+=================================  =======================================  ==========
+engine core height                 east column 109.2 + two gaps of 1.08     117.72 um
+                                   + 2.0 halo + 4.36 for the ring ports     (436 rows)
+engine height                      core + two margins of 0.54               118.8 um
+engine width                       1,684 sites of 0.054 + two margins       92.0 um
+engine row                         4 x 92.0 + 3 x 12                        404 um
+slice width                        engine row + about 8 at each end         420 um
+top strip height                   256x256 SRAM 84.0 + 3.0 halo each side   90 um
+slice height                       118.8 + 90, rounded up                   210 um
+=================================  =======================================  ==========
+
+The engine width comes from the area. The core is 90.9 by 117.7 um, or
+10,705 um2. The 8 macros take 2,575 um2 (five 128x64 at 280.9, two 64x64 at
+234.1 and one 256x64 at 702.2). The trial estimate of 22,000 cells is about
+2,940 um2, and the scan flops and taps add about 280 um2. Cells and macros then
+fill 54% of the core. The outline is fixed at RTL freeze from the placed area
+after scan and taps, because the netlist area alone reads about 3 points low.
+
+Each engine is split along the pin sides. The match unit takes the west half,
+next to the link inputs, and the packer the east half, next to the link
+outputs. Every macro has its pins on M4 along one vertical edge, which faces
+west in R0.
+
+===================  =======================================  ===========
+Macros               Place                                    Orientation
+===================  =======================================  ===========
+head table           west edge, top of the column             MY
+history banks 0, 1   west edge, below the head table          MY
+chain banks 0, 1     north edge, facing each other across     MY, R0
+                     the chain walker
+token buffers 0, 1   east edge, top and bottom of the column  R0
+code tables          east edge, between the token buffers     R0
+===================  =======================================  ===========
+
+The rows between the head table and chain bank 0 are kept at least 14 um long,
+because shorter rows get no tap cell. The ring ports sit on the west and east
+edges at the same height, below the east column, so that neighboring engines
+join with straight wires across the channel.
+
+Neither 256x256 SRAM is rotated, because its pins are on M4 along one vertical
+edge. The staging SRAM is mirrored (MY) so that its pins face east toward
+``u_input`` and ``u_dispatch``, and the ``s_axis`` wires cross it on M5 to M7.
+The output SRAM stays in R0 with its pins facing west toward ``u_collect`` and
+``u_output``.
+
+Engines route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+Clock tree
+----------
+
+The top's tree runs a trunk east along the middle of the strip, with
+non-default width and spacing, to a balanced split that feeds the four engine
+clock pins, both SRAMs and the top's register groups. The top tree balances
+its own sinks against the engine's internal insertion delay, which it reads
+from the engine's timing view.
+
+========================================  =========  =====================
+Budget                                    Insertion  Skew
+========================================  =========  =====================
+top, clock port to engine clock pins      300 ps     20 ps between engines
+engine, clock pin to flops and macros     250 ps     40 ps
+top sinks against engine sinks                       40 ps
+margin                                    50 ps
+total                                     600 ps     100 ps
+========================================  =========  =====================
+
+The top's own flops must arrive together with the engines' flops, at about
+550 ps. With the 40 ps of skew allowed between the two groups they can reach
+590 ps, which leaves them only 10 ps under the 600 ps cap. The ring clock has
+the same caps and far fewer sinks.
+
+Power grid and IR drop
+----------------------
+
+The engine grid has M1 and M2 rails under the rows, M5 and M6 straps on a
+4.32 um pitch, and dense M5 straps over every macro's M4 supply bars. Its M6
+straps are its supply pins. The top adds M5 and M6 straps in the strip, M7
+straps that cross every engine's M6 pins, and M8 and M9 straps over the whole
+outline. An M8 strap would join an engine's M6 pin only where it happens to lie
+over it, so the M7 layer is required.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add.
+
+=======  =======  ==============  =================================
+Level    Share    At 0.63 V       Checked by
+=======  =======  ==============  =================================
+engine   0.5%     3.2 mV          the engine's own IR run
+top      2.5%     15.8 mV         the top's IR run with the engines
+total    3.0%     18.9 mV
+=======  =======  ==============  =================================
+
+Each rail's bumps are on a 50 um pitch, and each bump feeds the top grid as a
+16 um pad-wide group of points on the M9 straps. A single point for each bump
+overstates the drop under the engine row. The macro power estimates are
+2.0 mW for a 128x64, 1.2 mW for a 64x64, 1.5 mW for the 256x64 and 5 mW for a
+256x256, so the macros take 13.9 mW in each engine and 65.6 mW in the slice.
+
+Timing budgets
+--------------
+
+The period is 1,250 ps with 40 ps of setup uncertainty and 5% derates. The
+SRAMs have a typical view only, so their clock-to-output of 218 ps and their
+setup of 50 ps are derated by 10%, to 240 ps and 55 ps. Port budgets count from the mean clock arrival at the port
+registers, so the clock insertion delay is not subtracted from them.
+
+==============================================  ============================  =========
+Path                                            Derivation                    Budget
+==============================================  ============================  =========
+``s_axis`` inputs to the first register         1,250 - 560 - 40              650 ps
+register to ``m_axis`` outputs and              1,250 - 620 - 40              590 ps
+``s_axis_tready``
+``m_axis_tready`` to the first register         1,250 - 620 - 40              590 ps
+slice ring ports                                10,000 - 4,000 - 40           5,960 ps
+engine link ports, inside the engine            1,250 - 625 - 40              585 ps
+engine ring ports, inside the engine            10,000 - 6,000 - 40           3,960 ps
+head read data to chain address, chain read     1,250 - 40 - 240 - 55 setup   about
+data to chain or history address                                              900 ps
+staging read to the farthest engine input       4 cycles, about 300 um of
+register                                        wire in the last two
+==============================================  ============================  =========
+
+Both ``tready`` ports take the 620 ps delay, the stricter value whichever way
+the stated delays are read. The engine's link ports split the cycle evenly
+with the top register under the engine. The engine's ring ports keep 4,000 ps
+on each side of a hop and leave 2,000 ps for the channel and the ring skew. The
+chain step runs macro to macro inside one cycle, so the chain banks face each
+other across the chain walker and the history and head macros face the match
+unit.
+
+The SLVT share is held to at most 28% of cells. Synthesis maps to LVT and RVT
+only, and repair may add SLVT while a project script counts the share.
+
+Verification and sign-off
+-------------------------
+
+The reference model (``model/bpc_model.py``) implements the interface
+specification and decodes its own frames. Its generator writes the test
+streams, code tables and expected frames into ``tests/cases``, and checks that
+every case decodes back to its input. The README beside the cases lists them
+with the command that rebuilds them.
+
+The self-checking testbench is written from the interface specification by an
+engineer other than the RTL's author. It compares every frame with the
+model's, decodes every frame against the input values, and runs these tests.
+
+=================  =======================================================
+Test               Content
+=================  =======================================================
+``workload``       the three 32-block mixes, ``block_cycles`` and the
+                   activity for the power runs
+``formats``        FP32 and BF16 streams of float data
+``short``          streams of 1 beat, 5 beats and 1.5 blocks, each followed
+                   by a stream of the other format
+``backpressure``   ``m_axis_tready`` and ``s_axis_tvalid`` held low at
+                   random
+``core_reset``     a core reset alone in mid-traffic with the minimum pulse,
+                   and a transfer in the first cycle after it
+``ring_reset``     a ring reset alone in mid-traffic, and a packet arriving
+                   in the first cycle after it
+``tables``         a table load refused during traffic, then accepted after
+                   hold and idle
+``directed``       the distance, deferred-insertion and uncodable-symbol
+                   cases
+=================  =======================================================
+
+A short four-state simulation checks that no control output is unknown after
+reset, and a shift simulation flushes every scan chain.
+
+Each level has its own sign-off configuration with the modes ``func`` and
+``shift``. The engine is tested where it stands, by the slice testbench at
+``dut.u_engine0``. The project's own scripts measure what the sign-off command
+does not: insertion and skew across both levels, flat timing of the slice with
+extracted parasitics, the SLVT share, utilization and channel widths.
+
+None of these runs has been made yet. The design review table lists the tests
+and runs that cover each finding, with their status.
