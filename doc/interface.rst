@@ -49,7 +49,8 @@ port and the internal reset is lost.
 
 Core reset alone
    Empties the input buffers, the staging and output buffers and every engine
-   pipeline, and returns every configuration register (``CONTROL`` and
+   pipeline, and ends the stream in progress, so the next beat starts a new
+   stream (its ``tuser`` gives the format, and its block is block 0), and returns every configuration register (``CONTROL`` and
    ``TABLE_ENABLE``) to its reset value. The next frame on ``m_axis`` belongs
    to the first block that arrives after the reset. The engines clear their
    head and chain tables in the 128 cycles after the reset, with ``in_ready``
@@ -190,7 +191,9 @@ A stream is the run of beats up to and including the beat with
 ``tuser`` is ignored on the other beats. A block is 64 beats (256 FP32 values
 or 512 BF16 values). When a stream ends inside a block, the rest of the block
 is filled with zero bytes, the frame header records the number of valid
-values, and the next stream starts a new block.
+values, and the next stream starts a new block. The fill bytes are plane
+bytes like any other: they take positions, enter the history and the tables,
+and count among the bytes of the stream.
 
 Byte plane p of a block (p = 0 to 3) is byte p of each of its 256 lanes, in
 lane order: plane byte k is byte p of lane k mod 4 of beat k div 4. Plane 0
@@ -207,8 +210,8 @@ A frame is one header beat followed by the four plane payloads in plane order.
 Each payload is a whole number of 64-bit words, and is padded with one zero
 word when that number is odd, so that every payload starts on a beat. The low
 64 bits of a beat carry the earlier word. ``m_axis_tlast`` marks the last beat
-of the frame. ``m_axis_tvalid`` stays high from the header to ``tlast`` unless
-the output buffer runs dry, which it does not in normal operation.
+of the frame. ``m_axis_tvalid`` can fall inside a frame, and the testbench
+must accept that.
 
 .. list-table:: Frame header
    :header-rows: 1
@@ -218,7 +221,8 @@ the output buffer runs dry, which it does not in normal operation.
      - Meaning
    * - 9:0
      - ``value_count``
-     - valid values in the block, 1 to 256 (FP32) or 1 to 512 (BF16)
+     - valid values in the block, 4 to 256 in steps of 4 (FP32) or 8 to 512
+       in steps of 8 (BF16)
    * - 10
      - ``format``
      - 0 FP32, 1 BF16
@@ -333,14 +337,15 @@ The block is coded from its first byte. At a position p that starts a token,
 with at least four bytes left in the block:
 
 1. If ``c1(p)`` is not valid, the token is a literal.
-2. Otherwise, c2 is the entry ``chain[c1(p) mod 1024]`` as it stands once p is
-   inserted. The best candidate is c1(p), or c2 if c2 is valid and has a longer
+2. Otherwise, c2 is the entry ``chain[c1(p) mod 1024]`` as it stands right
+   after p is inserted, before any later position is inserted. The best candidate is c1(p), or c2 if c2 is valid and has a longer
    match, or an equal match at a smaller distance.
 3. If the best match length is 4 or more, the token is a match of that length
    and distance, and the next token starts that many bytes later. Otherwise
    the token is a literal.
 
-The last three bytes of a block are always literals.
+A token that starts in the last three bytes of a block is a literal. A match
+that starts earlier can still cover them.
 
 Engine ports
 ------------
@@ -420,8 +425,9 @@ node delays the ring by one ``ring_clk`` cycle, so a byte appears on
 
 A packet is the run of bytes during which ``ring_in_valid`` is high, and two
 packets are separated by at least one cycle with it low. The host should leave
-at least 8 cycles between packets, so that each write's handshake into the
-core domain is done before the next arrives.
+at least 8 cycles between packets. A node completes the handshake of each
+write into the core domain within 8 ``ring_clk`` cycles, so a table write
+packet can carry any number of words back to back.
 
 .. list-table:: Packet
    :header-rows: 1
