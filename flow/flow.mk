@@ -14,6 +14,7 @@ define run_stage
 endef
 
 .PHONY: engine-floorplan engine-power engine-place engine-abstract
+.PHONY: slice-floorplan slice-power slice-place
 
 engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
 engine-power: $(ENGINE_BUILD)/power.odb
@@ -37,3 +38,26 @@ $(ENGINE_BUILD)/bpc_engine.lef: flow/bpc_engine/abstract.tcl $(ENGINE_BUILD)/det
 
 $(ENGINE_BUILD)/bpc_engine_%.lib: flow/bpc_engine/timing_view.tcl $(ENGINE_BUILD)/detail_place.odb
 	$(call run_stage,$<,$(ENGINE_BUILD)/logs/timing_view_$*.log,$(ENGINE_ENV) CORNER=$(shell echo $* | tr a-z A-Z))
+
+SLICE_BUILD := build/bpc_slice
+SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
+SLICE_SDC := constraints/bpc_slice.sdc
+SLICE_SETUP := flow/bpc_slice/setup.tcl $(wildcard flow/common/*.tcl)
+SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) ENGINE_DIR=$(ENGINE_BUILD)
+
+slice-floorplan: $(SLICE_BUILD)/floorplan.odb
+slice-power: $(SLICE_BUILD)/power.odb
+slice-place: $(SLICE_BUILD)/detail_place.odb
+
+$(SLICE_BUILD)/floorplan.odb: flow/bpc_slice/floorplan.tcl $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETUP) \
+    $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib
+	$(call run_stage,$<,$(SLICE_BUILD)/logs/floorplan.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/power.odb: flow/bpc_slice/power.tcl $(SLICE_BUILD)/floorplan.odb
+	$(call run_stage,$<,$(SLICE_BUILD)/logs/power.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/global_place.odb: flow/bpc_slice/global_place.tcl $(SLICE_BUILD)/power.odb
+	$(call run_stage,$<,$(SLICE_BUILD)/logs/global_place.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/detail_place.odb: flow/bpc_slice/detail_place.tcl $(SLICE_BUILD)/global_place.odb
+	$(call run_stage,$<,$(SLICE_BUILD)/logs/detail_place.log,$(SLICE_ENV))
