@@ -24,8 +24,8 @@ module bpc_eng_link_tx (
   logic [3:0]  count;
   logic        load_output;
 
-  // Leave room for four words in flight
-  assign room = count < 4'd4;
+  // Leave room for the five words that can be in flight behind a grant
+  assign room = count < 4'd3;
 
   assign load_output = (count != 4'd0) && (!out_valid || out_ready);
 

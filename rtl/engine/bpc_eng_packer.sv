@@ -338,25 +338,52 @@ module bpc_eng_packer (
   end
 
   // Output words, one source at a time
+  logic        push_valid;
+  logic [63:0] push_data;
+  logic        push_last;
+  logic        word_clk;
+
+  // The append and the flush never meet, so the data select waits on no adder.
   always_comb begin
-    word_valid = 1'b0;
-    word_data = wide[63:0];
-    word_last = 1'b0;
+    push_valid = 1'b0;
+    push_data = wide[63:0];
+    push_last = 1'b0;
     if (start) begin
-      word_valid = 1'b1;
-      word_data = descriptor;
+      push_valid = 1'b1;
+      push_data = descriptor;
     end else if (raw_push) begin
-      word_valid = 1'b1;
-      word_data = buf_rd_data;
-      word_last = read_final_pending;
-    end else if (append_push) begin
-      word_valid = 1'b1;
-      word_last = append_last;
+      push_valid = 1'b1;
+      push_data = buf_rd_data;
+      push_last = read_final_pending;
     end else if (flush_pending) begin
-      word_valid = 1'b1;
-      word_data = accumulator;
-      word_last = 1'b1;
+      push_valid = 1'b1;
+      push_data = accumulator;
+      push_last = 1'b1;
+    end else if (append_push) begin
+      push_valid = 1'b1;
+      push_last = append_last;
     end
+  end
+
+  // Register the word, so the transmitter is written from flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= push_valid;
+    end
+  end
+
+  bpc_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (push_valid),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= push_data;
+    word_last <= push_last;
   end
 
 endmodule
