@@ -15,6 +15,7 @@ endef
 
 .PHONY: engine-floorplan engine-power engine-place engine-abstract
 .PHONY: slice-floorplan slice-power slice-place
+.PHONY: check-floorplan check-floorplan-slice images
 
 engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
 engine-power: $(ENGINE_BUILD)/power.odb
@@ -61,3 +62,35 @@ $(SLICE_BUILD)/global_place.odb: flow/bpc_slice/global_place.tcl $(SLICE_BUILD)/
 
 $(SLICE_BUILD)/detail_place.odb: flow/bpc_slice/detail_place.tcl $(SLICE_BUILD)/global_place.odb
 	$(call run_stage,$<,$(SLICE_BUILD)/logs/detail_place.log,$(SLICE_ENV))
+
+# Floorplan and scan check of a placed level, after global placement unless CHECK_STAGE names another stage
+CHECK_STAGE ?= global_place
+
+check-floorplan: $(ENGINE_BUILD)/$(CHECK_STAGE).odb
+	@echo "floorplan check: bpc_engine at $(CHECK_STAGE)"
+	@mkdir -p $(ENGINE_BUILD)/logs
+	@$(ENGINE_ENV) CHECK_LEVEL=bpc_engine CHECK_STAGE=$(CHECK_STAGE) $(PNR_BATCH) scripts/check_floorplan.tcl \
+	  > $(ENGINE_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; grep '^check:\|^floorplan check' $(ENGINE_BUILD)/logs/check_floorplan.log; exit $$status
+
+check-floorplan-slice: $(SLICE_BUILD)/$(CHECK_STAGE).odb
+	@echo "floorplan check: bpc_slice at $(CHECK_STAGE)"
+	@mkdir -p $(SLICE_BUILD)/logs
+	@$(SLICE_ENV) CHECK_LEVEL=bpc_slice CHECK_STAGE=$(CHECK_STAGE) $(PNR_BATCH) scripts/check_floorplan.tcl \
+	  > $(SLICE_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; grep '^check:\|^floorplan check' $(SLICE_BUILD)/logs/check_floorplan.log; exit $$status
+
+# Pictures of the placed levels
+PICTURE_ENV := QT_QPA_PLATFORM=offscreen
+ENGINE_LEFS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(ENGINE_BUILD)/bpc_engine.lef
+
+images: doc/images/bpc_engine.png doc/images/bpc_slice.png
+
+doc/images/bpc_engine.png: $(ENGINE_BUILD)/detail_place.odb flow/common/picture.tcl
+	@echo "picture: $@"
+	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.05 PICTURE=$@ PICTURE_DEF=$(ENGINE_BUILD)/detail_place.def PICTURE_LEFS="$(ENGINE_LEFS)" \
+	  openroad -exit -no_init flow/common/picture.tcl > $(ENGINE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(ENGINE_BUILD)/logs/picture.log; false)
+
+doc/images/bpc_slice.png: $(SLICE_BUILD)/detail_place.odb flow/common/picture.tcl
+	@echo "picture: $@"
+	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.15 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/detail_place.def PICTURE_LEFS="$(SLICE_LEFS)" \
+	  openroad -exit -no_init flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(SLICE_BUILD)/logs/picture.log; false)

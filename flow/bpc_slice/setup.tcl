@@ -18,7 +18,8 @@ set core_sites 7740
 
 # engine row and strip
 set engine_channel 11.988
-set engine_halo_x 6.0
+# The side halo is wider than half a channel and than the side margins, so neither holds rows.
+set engine_halo_x 7.0
 set macro_halo 2.0
 set stream_column 20.0
 set link_band 24.0

@@ -1,0 +1,421 @@
+# Floorplan and scan check
+
+source flow/common/platform.tcl
+source flow/common/stage.tcl
+set level $::env(CHECK_LEVEL)
+source flow/$level/setup.tcl
+
+set stage $::env(CHECK_STAGE)
+
+# Targets of each level
+if {$level eq "bpc_engine"} {
+  set utilization_target 54.0
+  set utilization_tolerance 1.5
+  set top_signal_layer M6
+  set supply_pin_layer M6
+} else {
+  set top_signal_layer M7
+  set supply_pin_layer M9
+  set channel_limit 12.0
+}
+
+read_db $build_dir/$stage.odb
+puts "check: $level at $stage"
+
+set block [ord::get_db_block]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+# Report one failed rule.
+proc fail {message} {
+  puts "check: FAIL $message"
+  incr ::failures
+}
+
+# Convert database units to microns.
+proc um {value} {
+  return [expr {double($value) / $::unit}]
+}
+
+# Sort the instances into macros and cells
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# Check utilization: cells, taps and macros over the core
+set used 0.0
+foreach inst [concat $macros $cells] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "check: utilization %.1f%% of a %.1f x %.1f um core" $utilization [um [$core dx]] [um [$core dy]]]
+if {[info exists utilization_target]} {
+  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fail [format "utilization %.1f%% is off the %.0f%% target by more than %.1f points" \
+      $utilization $utilization_target $utilization_tolerance]
+  }
+}
+
+# Check that every cell is placed and none sits in a macro keep-out
+set halo [expr {round($macro_halo * $unit)}]
+set keep_outs {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend keep_outs [list [$macro getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set intruders 0
+foreach inst $cells {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    fail "cell [$inst getName] is not placed"
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach keep_out $keep_outs {
+    lassign $keep_out name left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      if {$intruders < 5} {
+        fail "cell [$inst getName] lies in the keep-out of $name"
+      }
+      incr intruders
+    }
+  }
+}
+puts "check: [llength $cells] cells, $intruders in macro keep-outs"
+
+# Find the edge that a port's pin lies on.
+proc pin_edge {port} {
+  set bterm [$::block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    [list west [expr {$x - [$::die xMin]}]] \
+    [list east [expr {[$::die xMax] - $x}]] \
+    [list south [expr {$y - [$::die yMin]}]] \
+    [list north [expr {[$::die yMax] - $y}]]]
+  return [list [lindex [lsort -integer -index 1 $distances] 0 0] $x $y [[lindex [$bterm getBPins] 0] getBoxes]]
+}
+
+# Check that every port matching a pattern sits on its edge, between two bounds along it in microns.
+proc check_pins {pattern edge {low -1} {high 1e9}} {
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    set port [$bterm getName]
+    if {![string match $pattern $port] || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [pin_edge $port] side x y
+    set along [um [expr {$side in {south north} ? $x : $y}]]
+    if {$side ne $edge || $along < $low || $along > $high} {
+      fail [format "pin %s is on the %s edge at %.2f um, not on the %s edge between %.1f and %.1f um" \
+        $port $side $along $edge $low $high]
+    }
+    incr count
+  }
+  if {$count == 0} {
+    fail "no port matches $pattern"
+  }
+  puts "check: $count pins $pattern on the $edge edge"
+}
+
+# Check the routing layers of the flow and of the signal pins
+set top_layer [lindex [split $signal_layers -] 1]
+if {$top_layer ne $top_signal_layer} {
+  fail "signal routing reaches $top_layer, not $top_signal_layer"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getRoutingLevel]
+      if {$layer > [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]} {
+        fail "pin [$bterm getName] is on [[$box getTechLayer] getName], above $top_signal_layer"
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  set layers {}
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  if {[lsort -unique $layers] ne $supply_pin_layer} {
+    fail "$net pins are on [lsort -unique $layers], not on $supply_pin_layer"
+  }
+}
+puts "check: signals on $signal_layers, supply pins on $supply_pin_layer"
+
+# Trace a clock pin back through buffers and gates to its port.
+proc clock_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+          set next [$inst findITerm A]
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Check the scan chains: each one runs from scan_in to scan_out on one clock, and every flop is on one chain
+set plain_flops 0
+set scan_flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master]} {
+    incr plain_flops
+  } elseif {[string match SDF* $master]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+if {$plain_flops} {
+  fail "$plain_flops flops are not scan flops"
+}
+foreach chain $scan_chains {
+  lassign $chain clock count first
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set net [[$block findBTerm scan_in\[$index\]] getNet]
+    set length 0
+    set last ""
+    while {1} {
+      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_out\[$index\]] >= 0} {
+        break
+      }
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} {
+        fail "chain $index breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+        break
+      }
+      set name [$next getName]
+      if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+        fail "chain $index meets $name a second time or off the scan flops"
+        break
+      }
+      dict set scan_flops $name 1
+      if {[clock_of [$next findITerm CLK]] ne $clock} {
+        fail "chain $index, clocked by $clock, holds $name on another clock"
+      }
+      set last $next
+      set net [[$next findITerm QN] getNet]
+      incr length
+    }
+    if {$last ne "" && [string match $sync_first_stage [$last getName]]} {
+      fail "chain $index ends on the synchronizer stage [$last getName]"
+    }
+    puts "check: chain $index on $clock, $length flops"
+  }
+}
+set missed [llength [lsearch -all [dict values $scan_flops] 0]]
+if {$missed} {
+  fail "$missed scan flops are on no chain"
+}
+
+# Return a macro's box in microns as left, bottom, right and top.
+proc macro_box {name} {
+  set box [[$::block findInst $name] getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Check that a macro has one of the allowed orientations.
+proc check_orientation {name allowed} {
+  set orient [[$::block findInst $name] getOrient]
+  if {$orient ni $allowed} {
+    fail "macro $name is $orient, not [join $allowed { or }]"
+  }
+}
+
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set middle [expr {$die_width / 2}]
+set touch 0.1
+
+if {$level eq "bpc_engine"} {
+
+  # Check the west column: pins face east, flush with the west edge
+  foreach name [concat [find_macros fakeregfile_64x64] [find_macros fakeregfile_128x64 *head*]] {
+    check_orientation $name MY
+    if {abs([lindex [macro_box $name] 0] - $core_left) > $touch} {
+      fail "macro $name is not on the west edge"
+    }
+  }
+
+  # Check the chain banks: on the north edge, facing each other
+  lassign [find_macros fakeregfile_128x64 *chain*] west_bank east_bank
+  check_orientation $west_bank MY
+  check_orientation $east_bank R0
+  foreach name [list $west_bank $east_bank] {
+    if {abs([lindex [macro_box $name] 3] - $core_top) > $touch} {
+      fail "chain bank $name is not on the north edge"
+    }
+  }
+  if {[lindex [macro_box $west_bank] 2] >= [lindex [macro_box $east_bank] 0]} {
+    fail "chain banks $west_bank and $east_bank do not face each other"
+  }
+
+  # Check the east column: pins face west, flush with the east edge
+  foreach name [concat [find_macros fakeregfile_128x64 *token*] [find_macros fakeram_256x64]] {
+    check_orientation $name R0
+    if {abs([lindex [macro_box $name] 2] - $core_right) > $touch} {
+      fail "macro $name is not on the east edge"
+    }
+  }
+
+  # Check the pin sides
+  check_pins in_* south 0 $middle
+  check_pins out_* south $middle $die_width
+  foreach pattern {clk rst_n ring_clk ring_rst_n scan_*} {
+    check_pins $pattern south
+  }
+  check_pins ring_in_* west
+  check_pins ring_out_* east
+
+  # Check that the ring ports line up across the engine
+  foreach port {valid data[0] data[1] data[2] data[3] data[4] data[5] data[6] data[7]} {
+    set west_y [lindex [pin_edge ring_in_$port] 2]
+    set east_y [lindex [pin_edge ring_out_$port] 2]
+    if {$west_y != $east_y} {
+      fail "ring_in_$port and ring_out_$port are not level"
+    }
+  }
+  puts "check: ring ports level"
+
+} else {
+
+  # Check the outline, a 2:1 rectangle
+  set aspect [expr {$die_width / $die_height}]
+  puts [format "check: outline %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect]
+  if {abs($aspect - 2.0) > 0.02} {
+    fail [format "outline aspect %.3f is not 2:1" $aspect]
+  }
+
+  # Check the engines: R0, in a row along the north edge, with channels of at most 12 um
+  set engines [find_macros bpc_engine]
+  set previous ""
+  foreach name $engines {
+    check_orientation $name R0
+    lassign [macro_box $name] left bottom right top
+    if {abs($top - $core_top) > $touch} {
+      fail "engine $name is not on the north edge"
+    }
+    if {$previous ne ""} {
+      lassign [macro_box $previous] previous_left previous_bottom previous_right
+      set channel [expr {$left - $previous_right}]
+      puts [format "check: channel %s to %s %.3f um" $previous $name $channel]
+      if {$channel > $channel_limit + 1e-6 || $bottom != $previous_bottom} {
+        fail [format "channel between %s and %s is %.3f um or out of line" $previous $name $channel]
+      }
+    }
+    set previous $name
+  }
+
+  # Check that the channels hold no cells
+  set engine_bottom [lindex [macro_box [lindex $engines 0]] 1]
+  foreach west [lrange $engines 0 end-1] east [lrange $engines 1 end] {
+    set left [lindex [macro_box $west] 2]
+    set right [lindex [macro_box $east] 0]
+    set crowded 0
+    foreach inst $cells {
+      set box [$inst getBBox]
+      if {[um [$box xMax]] > $left && [um [$box xMin]] < $right && [um [$box yMax]] > $engine_bottom} {
+        incr crowded
+      }
+    }
+    if {$crowded} {
+      fail "$crowded cells lie in the channel between $west and $east"
+    }
+  }
+
+  # Check the SRAMs: not turned, at the strip's west and east ends
+  set staging [find_macros fakeram7_256x256 *staging*]
+  set output [find_macros fakeram7_256x256 *output*]
+  foreach name [list $staging $output] {
+    check_orientation $name {R0 MY}
+    if {[lindex [macro_box $name] 3] > $engine_bottom} {
+      fail "SRAM $name is not in the strip"
+    }
+  }
+  if {[lindex [macro_box $staging] 0] > $core_left + $stream_column + $touch} {
+    fail "staging SRAM is not at the strip's west end"
+  }
+  if {[lindex [macro_box $output] 2] < $core_right - $stream_column - $touch} {
+    fail "output SRAM is not at the strip's east end"
+  }
+
+  # Check the pin sides
+  check_pins clk south 0 10
+  check_pins rst_n south 0 10
+  check_pins ring_* south 0 20
+  check_pins scan_* south
+  check_pins s_axis_* west 0 $engine_bottom
+  check_pins m_axis_* east 0 $engine_bottom
+
+  # Check that each engine's link cells lie below it
+  foreach name $engines {
+    set index [lsearch $engines $name]
+    lassign [macro_box $name] left bottom right top
+    set members 0
+    set strays 0
+    foreach inst $cells {
+      foreach pattern $link_patterns {
+        if {[string match [format $pattern $index] [$inst getName]]} {
+          incr members
+          lassign [$inst getLocation] x y
+          if {[um $x] < $left || [um $x] > $right || [um $y] > $bottom} {
+            incr strays
+          }
+        }
+      }
+    }
+    if {$members == 0 || $strays} {
+      fail "link cells of $name: $members found, $strays not below it"
+    }
+    puts "check: $members link cells below $name"
+  }
+}
+
+if {$failures} {
+  puts "floorplan check: FAIL ($failures)"
+  exit 1
+}
+puts "floorplan check: PASS"
