@@ -1,0 +1,401 @@
+// Candidate compare and token choice
+
+module bpc_eng_matcher
+  import bpc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [7:0][63:0] slot_data,
+  input  logic [12:0]      oldest_word,
+  input  logic [12:0]      fill_word,
+
+  output logic [3:0]       queue_index,
+  input  logic [21:0]      queue_entry,
+  input  logic [15:0]      inserted_seq,
+
+  output logic             history_read,
+  output logic [5:0]       history_row_even,
+  output logic [5:0]       history_row_odd,
+  input  logic [63:0]      history_even,
+  input  logic [63:0]      history_odd,
+
+  input  logic             block_open,
+  output logic             token_valid,
+  output logic [15:0]      token_data,
+  output logic             block_done,
+  output logic [15:0]      match_seq
+);
+
+  localparam int WIDTH = COMPARE_BYTES;
+  localparam logic [5:0] STEP = 6'(COMPARE_BYTES);
+  localparam logic [5:0] MAX_LENGTH = 6'd35;
+  localparam logic [5:0] MIN_LENGTH = 6'd4;
+  localparam logic [7:0] LAST_START = 8'd252;
+
+  localparam logic [1:0] KIND_LITERAL = 2'd0;
+  localparam logic [1:0] KIND_HEAD = 2'd1;
+  localparam logic [1:0] KIND_CHAIN = 2'd2;
+
+  // Rows of the even and odd words that hold a byte and the byte 8 later
+  function automatic logic [11:0] bank_rows(input logic [15:0] source);
+    logic [6:0] word;
+    word = source[9:3];
+    return {word[6:1] + {5'd0, word[0]}, word[6:1]};
+  endfunction
+
+  // Queue entry fields
+  logic       head_valid;
+  logic [9:0] head_distance;
+  logic       chain_valid;
+  logic [9:0] chain_distance;
+
+  assign {chain_valid, chain_distance, head_valid, head_distance} = queue_entry;
+
+  // Resolution outputs used by earlier stages
+  logic        flush;
+  logic [15:0] next_match_seq;
+
+  // Extension request from the result stage
+  logic        extend;
+  logic        s2_valid;
+  logic [1:0]  s2_kind;
+  logic [15:0] s2_position;
+  logic [15:0] s2_next_source;
+  logic [15:0] s2_next_current;
+  logic [5:0]  s2_next_offset;
+  logic [11:0] s2_next_rows;
+  logic [5:0]  s2_limit;
+  logic [9:0]  s2_distance;
+  logic        s2_need_chain;
+  logic        s2_start;
+  logic        s2_more;
+  logic [5:0]  s2_length;
+  logic [7:0]  s2_literal;
+
+  // Prepared request
+  logic [15:0] issue_seq;
+  logic        issue_chain;
+  logic        prep_valid;
+  logic [1:0]  prep_kind;
+  logic [15:0] prep_position;
+  logic [15:0] prep_source;
+  logic [5:0]  prep_limit;
+  logic [9:0]  prep_distance;
+  logic        prep_need_chain;
+  logic [11:0] prep_rows;
+  logic        issue_from_prep;
+
+  logic [7:0]  issue_offset;
+  logic        tail;
+  logic [8:0]  remaining;
+  logic [5:0]  limit;
+  logic [15:0] last_byte;
+  logic [12:0] last_lag;
+  logic        loaded;
+  logic [15:0] ready_lag;
+  logic        ready;
+  logic [15:0] lead;
+  logic        gate;
+  logic        prep_load;
+  logic        literal_only;
+  logic [9:0]  distance;
+  logic [15:0] source;
+  logic        advance;
+
+  assign queue_index = issue_seq[3:0];
+  assign issue_offset = issue_seq[7:0];
+  assign tail = issue_offset > LAST_START;
+  assign remaining = 9'd256 - {1'b0, issue_offset};
+  assign limit = remaining > 9'(MAX_LENGTH) ? MAX_LENGTH : remaining[5:0];
+  assign last_byte = issue_seq + {10'd0, limit} - 16'd1;
+  assign last_lag = last_byte[15:3] - fill_word;
+  assign loaded = last_lag[12];
+  assign ready_lag = issue_seq - inserted_seq;
+  assign ready = tail || ready_lag[15];
+  assign lead = issue_seq - match_seq;
+
+  // Run ahead of the match position only inside an open block
+  assign gate = issue_seq[15:8] == match_seq[15:8] && lead < 16'd4 && (block_open || lead == 16'd0);
+  assign prep_load = (!prep_valid || issue_from_prep) && !flush && gate && ready && loaded;
+
+  assign literal_only = tail || !head_valid;
+  assign distance = issue_chain ? chain_distance : head_distance;
+  assign source = issue_seq - {6'd0, distance};
+  assign advance = literal_only || issue_chain || !chain_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_seq <= '0;
+      issue_chain <= 1'b0;
+      prep_valid <= 1'b0;
+    end else if (flush) begin
+      issue_seq <= next_match_seq;
+      issue_chain <= 1'b0;
+      prep_valid <= 1'b0;
+    end else if (prep_load) begin
+      issue_seq <= issue_seq + {15'd0, advance};
+      issue_chain <= !advance;
+      prep_valid <= 1'b1;
+    end else if (issue_from_prep) begin
+      prep_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prep_load) begin
+      prep_kind <= literal_only ? KIND_LITERAL : (issue_chain ? KIND_CHAIN : KIND_HEAD);
+      prep_position <= issue_seq;
+      prep_source <= source;
+      prep_limit <= limit;
+      prep_distance <= distance;
+      prep_need_chain <= chain_valid;
+      prep_rows <= bank_rows(source);
+    end
+  end
+
+  // Issue: an extension of the current position goes ahead of the prepared request
+  logic        request_valid;
+  logic [1:0]  request_kind;
+  logic [15:0] request_position;
+  logic [15:0] request_source;
+  logic [15:0] request_current;
+  logic [5:0]  request_offset;
+  logic [5:0]  request_limit;
+  logic [9:0]  request_distance;
+  logic        request_need_chain;
+  logic [11:0] request_rows;
+
+  assign extend = s2_valid && s2_more && s2_position == match_seq;
+  assign issue_from_prep = prep_valid && !extend;
+  assign request_valid = extend || prep_valid;
+  assign request_kind = extend ? s2_kind : prep_kind;
+  assign request_position = extend ? s2_position : prep_position;
+  assign request_source = extend ? s2_next_source : prep_source;
+  assign request_current = extend ? s2_next_current : prep_position;
+  assign request_offset = extend ? s2_next_offset : 6'd0;
+  assign request_limit = extend ? s2_limit : prep_limit;
+  assign request_distance = extend ? s2_distance : prep_distance;
+  assign request_need_chain = extend ? s2_need_chain : prep_need_chain;
+  assign request_rows = extend ? s2_next_rows : prep_rows;
+
+  assign history_read = request_valid && request_kind != KIND_LITERAL;
+  assign {history_row_even, history_row_odd} = request_rows;
+
+  // Take each candidate word from the lookahead until it has been written to the history
+  logic [12:0]  source_word;
+  logic [12:0]  source_lag;
+  logic [12:0]  source_lag_next;
+  logic [2:0]   current_slot;
+  logic [127:0] current_pair;
+
+  assign source_word = request_source[15:3];
+  assign source_lag = source_word - oldest_word;
+  assign source_lag_next = source_lag + 13'd1;
+  assign current_slot = request_current[5:3];
+  assign current_pair = {slot_data[current_slot + 3'd1], slot_data[current_slot]};
+
+  // Compare stage registers
+  logic        s1_valid;
+  logic        s1_clk;
+  logic [1:0]  s1_kind;
+  logic [15:0] s1_position;
+  logic [15:0] s1_source;
+  logic [15:0] s1_current;
+  logic [5:0]  s1_offset;
+  logic [5:0]  s1_limit;
+  logic [9:0]  s1_distance;
+  logic        s1_need_chain;
+  logic        s1_recent_low;
+  logic        s1_recent_high;
+  logic [63:0] s1_recent_low_data;
+  logic [63:0] s1_recent_high_data;
+  logic [63:0] s1_current_bytes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= request_valid;
+    end
+  end
+
+  bpc_clock_gate u_s1_gate (
+    .clk     (clk),
+    .enable  (request_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_kind <= request_kind;
+    s1_position <= request_position;
+    s1_source <= request_source;
+    s1_current <= request_current;
+    s1_offset <= request_offset;
+    s1_limit <= request_limit;
+    s1_distance <= request_distance;
+    s1_need_chain <= request_need_chain;
+    s1_recent_low <= source_lag[12:3] == 10'd0;
+    s1_recent_high <= source_lag_next[12:3] == 10'd0;
+    s1_recent_low_data <= slot_data[source_word[2:0]];
+    s1_recent_high_data <= slot_data[source_word[2:0] + 3'd1];
+    s1_current_bytes <= 64'(current_pair >> {request_current[2:0], 3'd0});
+  end
+
+  // Compare
+  logic [63:0]      stored_low;
+  logic [63:0]      stored_high;
+  logic [63:0]      candidate_bytes;
+  logic [5:0]       span;
+  logic [WIDTH-1:0] equal;
+  logic [3:0]       run;
+  logic             more;
+
+  assign stored_low = s1_source[3] ? history_odd : history_even;
+  assign stored_high = s1_source[3] ? history_even : history_odd;
+  assign candidate_bytes = 64'({s1_recent_high ? s1_recent_high_data : stored_high,
+                                s1_recent_low ? s1_recent_low_data : stored_low} >> {s1_source[2:0], 3'd0});
+  assign span = s1_limit - s1_offset;
+
+  always_comb begin
+    for (int index = 0; index < WIDTH; index++) begin
+      equal[index] = candidate_bytes[8*index +: 8] == s1_current_bytes[8*index +: 8]
+                     && 6'(index) < span;
+    end
+    run = 4'(WIDTH);
+    for (int index = WIDTH - 1; index >= 0; index--) begin
+      if (!equal[index]) begin
+        run = 4'(index);
+      end
+    end
+  end
+
+  assign more = s1_kind != KIND_LITERAL && run == 4'(WIDTH) && s1_offset + STEP < s1_limit;
+
+  // Result stage registers
+  logic        s2_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  bpc_clock_gate u_s2_gate (
+    .clk     (clk),
+    .enable  (s1_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_kind <= s1_kind;
+    s2_position <= s1_position;
+    s2_distance <= s1_distance;
+    s2_need_chain <= s1_need_chain;
+    s2_limit <= s1_limit;
+    s2_start <= s1_offset == 6'd0;
+    s2_literal <= s1_current_bytes[7:0];
+    s2_more <= more;
+    s2_length <= s1_offset + {2'd0, run};
+    s2_next_source <= s1_source + 16'(COMPARE_BYTES);
+    s2_next_current <= s1_current + 16'(COMPARE_BYTES);
+    s2_next_offset <= s1_offset + STEP;
+    s2_next_rows <= bank_rows(s1_source + 16'(COMPARE_BYTES));
+  end
+
+  // Results gathered for the match position
+  logic       got_literal;
+  logic       head_done;
+  logic [5:0] head_length;
+  logic [9:0] head_distance_kept;
+  logic       need_chain;
+  logic       chain_done;
+  logic [5:0] chain_length;
+  logic [9:0] chain_distance_kept;
+  logic [7:0] literal;
+
+  logic       event_here;
+  logic       head_event;
+  logic       chain_event;
+  logic       now_literal;
+  logic       now_head_done;
+  logic [5:0] now_head_length;
+  logic [9:0] now_head_distance;
+  logic       now_need_chain;
+  logic       now_chain_done;
+  logic [5:0] now_chain_length;
+  logic [9:0] now_chain_distance;
+  logic [7:0] now_literal_byte;
+  logic       complete;
+  logic       resolve;
+  logic       chain_wins;
+  logic [5:0] best_length;
+  logic [9:0] best_distance;
+  logic       is_match;
+
+  assign event_here = s2_valid && s2_position == match_seq;
+  assign head_event = event_here && s2_kind == KIND_HEAD;
+  assign chain_event = event_here && s2_kind == KIND_CHAIN;
+
+  assign now_literal = got_literal || (event_here && s2_kind == KIND_LITERAL);
+  assign now_head_done = head_done || (head_event && !s2_more);
+  assign now_head_length = head_event ? s2_length : head_length;
+  assign now_head_distance = head_event ? s2_distance : head_distance_kept;
+  assign now_need_chain = head_event ? s2_need_chain : need_chain;
+  assign now_chain_done = chain_done || (chain_event && !s2_more);
+  assign now_chain_length = chain_event ? s2_length : chain_length;
+  assign now_chain_distance = chain_event ? s2_distance : chain_distance_kept;
+  assign now_literal_byte = event_here && s2_start ? s2_literal : literal;
+
+  assign complete = now_literal || (now_head_done && (!now_need_chain || now_chain_done));
+  assign resolve = complete && block_open;
+
+  // Prefer the head candidate unless the chain candidate is longer, or as long and nearer
+  assign chain_wins = now_need_chain
+                      && (now_chain_length > now_head_length
+                          || (now_chain_length == now_head_length && now_chain_distance < now_head_distance));
+  assign best_length = chain_wins ? now_chain_length : now_head_length;
+  assign best_distance = chain_wins ? now_chain_distance : now_head_distance;
+  assign is_match = !now_literal && best_length >= MIN_LENGTH;
+
+  assign next_match_seq = match_seq + (is_match ? {10'd0, best_length} : 16'd1);
+  assign flush = resolve && is_match;
+  assign block_done = resolve && next_match_seq[15:8] != match_seq[15:8];
+
+  assign token_valid = resolve;
+  assign token_data = is_match ? {1'b1, 5'(best_length - MIN_LENGTH), best_distance}
+                               : {8'd0, now_literal_byte};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_seq <= '0;
+      got_literal <= 1'b0;
+      head_done <= 1'b0;
+      chain_done <= 1'b0;
+    end else if (resolve) begin
+      match_seq <= next_match_seq;
+      got_literal <= 1'b0;
+      head_done <= 1'b0;
+      chain_done <= 1'b0;
+    end else begin
+      got_literal <= now_literal;
+      head_done <= now_head_done;
+      chain_done <= now_chain_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_length <= now_head_length;
+    head_distance_kept <= now_head_distance;
+    need_chain <= now_need_chain;
+    chain_length <= now_chain_length;
+    chain_distance_kept <= now_chain_distance;
+    literal <= now_literal_byte;
+  end
+
+endmodule
