@@ -22,7 +22,7 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 
 # bar cells the layout flow cannot use
 # DFFHQx4 has no scan twin, and the scan swap replaces DFFHQN cells only.
-set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # read the sources
 set rtl_options {}
