@@ -42,7 +42,7 @@ define run_synthesis
 	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_MACRO_LIBS="$(5)" \
 	  SYNTH_BLACKBOXES="$(6)" SYNTH_THREADS=$(THREADS) BPC_MODE=func \
 	  $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || (tail -n 30 $(2)/synth.log; false)
-	@grep -E '^(count|worst slack|total negative)' $(2)/synth.log
+	@grep -E '^count|FLOW-04[0-2]' $(2)/synth.log
 endef
 
 .PHONY: help synth-engine synth-slice synth equiv-engine check-rtl check-early check-placed ci FORCE

@@ -2,21 +2,42 @@
   "top": "bpc_slice",
   "files": [
     "rtl/common/bpc_pkg.sv",
+    "rtl/common/bpc_clock_gate.sv",
     "rtl/common/bpc_sync.sv",
     "rtl/common/bpc_reset_sync.sv",
-    "rtl/common/bpc_clock_gate.sv",
+    "rtl/common/bpc_ring_handshake.sv",
     "rtl/common/bpc_rf_64x64.sv",
     "rtl/common/bpc_rf_128x64.sv",
     "rtl/common/bpc_sram_256x64.sv",
     "rtl/common/bpc_sram_256x256.sv",
+    "rtl/engine/bpc_eng_link_rx.sv",
+    "rtl/engine/bpc_eng_lookahead.sv",
+    "rtl/engine/bpc_eng_hash.sv",
+    "rtl/engine/bpc_eng_head_table.sv",
+    "rtl/engine/bpc_eng_chain.sv",
+    "rtl/engine/bpc_eng_inserter.sv",
+    "rtl/engine/bpc_eng_cand_queue.sv",
+    "rtl/engine/bpc_eng_history.sv",
+    "rtl/engine/bpc_eng_matcher.sv",
+    "rtl/engine/bpc_eng_token_writer.sv",
     "rtl/engine/bpc_eng_match.sv",
     "rtl/engine/bpc_eng_token_buffer.sv",
+    "rtl/engine/bpc_eng_token_reader.sv",
     "rtl/engine/bpc_eng_cost.sv",
     "rtl/engine/bpc_eng_code_table.sv",
     "rtl/engine/bpc_eng_packer.sv",
     "rtl/engine/bpc_eng_link_tx.sv",
     "rtl/engine/bpc_eng_ring_node.sv",
     "rtl/engine/bpc_engine.sv",
+    "rtl/slice/bpc_reg_fifo.sv",
+    "rtl/slice/bpc_input.sv",
+    "rtl/slice/bpc_staging.sv",
+    "rtl/slice/bpc_dispatch_tx.sv",
+    "rtl/slice/bpc_dispatch.sv",
+    "rtl/slice/bpc_collect_rx.sv",
+    "rtl/slice/bpc_collect.sv",
+    "rtl/slice/bpc_output.sv",
+    "rtl/slice/bpc_ring.sv",
     "rtl/slice/bpc_slice.sv"
   ],
   "inc": [],

@@ -2,14 +2,26 @@
   "top": "bpc_engine",
   "files": [
     "rtl/common/bpc_pkg.sv",
+    "rtl/common/bpc_clock_gate.sv",
     "rtl/common/bpc_sync.sv",
     "rtl/common/bpc_reset_sync.sv",
-    "rtl/common/bpc_clock_gate.sv",
+    "rtl/common/bpc_ring_handshake.sv",
     "rtl/common/bpc_rf_64x64.sv",
     "rtl/common/bpc_rf_128x64.sv",
     "rtl/common/bpc_sram_256x64.sv",
+    "rtl/engine/bpc_eng_link_rx.sv",
+    "rtl/engine/bpc_eng_lookahead.sv",
+    "rtl/engine/bpc_eng_hash.sv",
+    "rtl/engine/bpc_eng_head_table.sv",
+    "rtl/engine/bpc_eng_chain.sv",
+    "rtl/engine/bpc_eng_inserter.sv",
+    "rtl/engine/bpc_eng_cand_queue.sv",
+    "rtl/engine/bpc_eng_history.sv",
+    "rtl/engine/bpc_eng_matcher.sv",
+    "rtl/engine/bpc_eng_token_writer.sv",
     "rtl/engine/bpc_eng_match.sv",
     "rtl/engine/bpc_eng_token_buffer.sv",
+    "rtl/engine/bpc_eng_token_reader.sv",
     "rtl/engine/bpc_eng_cost.sv",
     "rtl/engine/bpc_eng_code_table.sv",
     "rtl/engine/bpc_eng_packer.sv",
@@ -45,6 +57,15 @@
   "bench": {
     "top": "bpc_slice_tb",
     "files": [
+      "rtl/slice/bpc_reg_fifo.sv",
+      "rtl/slice/bpc_input.sv",
+      "rtl/slice/bpc_staging.sv",
+      "rtl/slice/bpc_dispatch_tx.sv",
+      "rtl/slice/bpc_dispatch.sv",
+      "rtl/slice/bpc_collect_rx.sv",
+      "rtl/slice/bpc_collect.sv",
+      "rtl/slice/bpc_output.sv",
+      "rtl/slice/bpc_ring.sv",
       "rtl/slice/bpc_slice.sv",
       "tb/bpc_slice_tb.sv"
     ],
