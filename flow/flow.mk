@@ -63,8 +63,8 @@ $(SLICE_BUILD)/global_place.odb: flow/bpc_slice/global_place.tcl $(SLICE_BUILD)/
 $(SLICE_BUILD)/detail_place.odb: flow/bpc_slice/detail_place.tcl $(SLICE_BUILD)/global_place.odb
 	$(call run_stage,$<,$(SLICE_BUILD)/logs/detail_place.log,$(SLICE_ENV))
 
-# Floorplan and scan check of a placed level, after global placement unless CHECK_STAGE names another stage
-CHECK_STAGE ?= global_place
+# Floorplan and scan check of a placed level, after detailed placement unless CHECK_STAGE names another stage
+CHECK_STAGE ?= detail_place
 
 check-floorplan: $(ENGINE_BUILD)/$(CHECK_STAGE).odb
 	@echo "floorplan check: bpc_engine at $(CHECK_STAGE)"

@@ -46,11 +46,11 @@ foreach bank [lreverse $history_banks] {
 }
 
 # Stand the chain banks on the north edge, pins facing each other across the chain walker.
-# The rows beside the head table are kept at least 14 um long, because shorter rows get no tap.
-set shortest_row 14.0
-set walker_width 16.0
+# Rows between the head table and the first bank hold the logic at the head table's pins.
+set head_logic_width 12.0
+set walker_width 14.0
 set y [expr {$core_top - $table_height}]
-set x [expr {$core_left + $table_width + 2 * $macro_halo + $shortest_row}]
+set x [expr {$core_left + $table_width + 2 * $macro_halo + $head_logic_width}]
 place_macro -macro_name [lindex $chain_banks 0] -location [list $x $y] -orientation MY
 set x [expr {$x + $table_width + 2 * $macro_halo + $walker_width}]
 place_macro -macro_name [lindex $chain_banks 1] -location [list $x $y] -orientation R0
@@ -64,10 +64,15 @@ set y [expr {$y - $column_gap - $table_height}]
 place_macro -macro_name [lindex $token_buffers 0] -location [list [expr {$core_right - $table_width}] $y] -orientation R0
 set east_column_bottom $y
 
-# Fix the macros in place
-foreach inst [[ord::get_db_block] getInsts] {
+# Fix the macros and block placement in their halos, which global placement would otherwise fill
+set block [ord::get_db_block]
+set halo [expr {round($macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
     puts "macro [$inst getName] at [$inst getLocation] [$inst getOrient]"
   }
 }
@@ -106,5 +111,19 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Swap the flops for scan flops
 swap_scan_flops scan_en
+
+# Report the utilization and the core width that would give the target at this height
+set used 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set used [expr {$used / $unit / $unit}]
+set target_sites [expr {int(ceil($used / $utilization_target / $core_height / $site_width))}]
+puts [format "utilization %.1f%% of the core, %.0f um2 of cells, taps and macros" \
+  [expr {100.0 * $used / ($core_width * $core_height)}] $used]
+puts [format "core for %.0f%%: %d sites (%.3f um) by %d rows" \
+  [expr {100 * $utilization_target}] $target_sites [expr {$target_sites * $site_width}] $core_rows]
 
 save_stage floorplan

@@ -14,6 +14,7 @@ foreach master $macro_masters {
 }
 
 # outline, derived for 54% utilization with the east column and its halos
+set utilization_target 0.54
 set row_height 0.27
 set site_width 0.054
 set core_margin 0.54
@@ -32,4 +33,4 @@ set pin_layer_vertical M5
 # placement and scan
 set place_density 0.60
 set scan_chains {{clk 3 0} {ring_clk 1 3}}
-set sync_first_stage *capture*
+set sync_first_stage *sync.capture*

@@ -33,4 +33,4 @@ set pin_layer_vertical M5
 # placement and scan
 set place_density 0.60
 set scan_chains {{clk 3 16} {ring_clk 1 19}}
-set sync_first_stage *capture*
+set sync_first_stage *sync.capture*
