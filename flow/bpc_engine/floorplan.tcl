@@ -10,6 +10,7 @@ read_timing_views SS $macro_libs
 read_verilog $netlist
 link_design $design
 read_sdc $sdc_file
+set_dont_use $barred_cells
 
 # Size the outline from the row and site counts
 set core_width [expr {$core_sites * $site_width}]

@@ -3,6 +3,9 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set threshold_flavors {R L SL}
 
+# Bar the cells that synthesis bars. Scan flops and clock gates come only from the netlist and the scan swap.
+set barred_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4_* DFFLQ*}
+
 # Read the technology, the cells of every flavor and the named macros.
 proc read_physical_views {macro_lefs} {
   set lef_dir $::platform_dir/lef

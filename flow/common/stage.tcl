@@ -12,6 +12,7 @@ proc save_stage {stage} {
 proc load_stage {stage {corner SS}} {
   read_timing_views $corner $::macro_libs
   read_db $::build_dir/$stage.odb
+  set_dont_use $::barred_cells
   read_sdc $::sdc_file
   set_wire_values
   puts "loaded $::build_dir/$stage.odb"
