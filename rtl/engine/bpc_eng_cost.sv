@@ -3,12 +3,16 @@
 module bpc_eng_cost (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
-  input  logic        tok_valid,
-  input  logic [15:0] tok_data,
-  input  logic        blk_end,
+  input  logic [8:0]  available,
+  input  logic        complete,
+  output logic        buf_rd_en,
+  output logic [6:0]  buf_rd_addr,
+  input  logic [63:0] buf_rd_data,
+  output logic        block_costed,
+
   input  logic [3:0]  table_enable,
-
   input  logic        even_cycle,
   output logic        rd_en,
   output logic [7:0]  rd_addr,
@@ -19,88 +23,65 @@ module bpc_eng_cost (
   output logic [11:0] choice_length
 );
 
-  localparam int QUEUE_DEPTH = 8;
   localparam logic [2:0] MODE_RAW = 3'd4;
   localparam logic [11:0] RAW_LENGTH = 12'd2048;
 
-  // Count matches outside the queue, since they need no table read
-  logic       literal_in;
-  logic       match_in;
-  logic [6:0] match_count;
+  // Tokens come back out of the token buffer, so a burst from the match side waits there
+  logic        token_valid;
+  logic [15:0] token;
+  logic        token_take;
+  logic        drained;
+  logic [5:0]  read_word;
 
-  assign literal_in = tok_valid && !tok_data[15];
-  assign match_in = tok_valid && tok_data[15];
+  bpc_eng_token_reader u_reader (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .restart     (block_costed),
+    .active      (1'b1),
+    .available   (available),
+    .complete    (complete),
+    .rd_en       (buf_rd_en),
+    .rd_word     (read_word),
+    .rd_data     (buf_rd_data),
+    .fetch_done  (),
+    .token_valid (token_valid),
+    .token       (token),
+    .token_last  (),
+    .token_take  (token_take),
+    .drained     (drained)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      match_count <= '0;
-    end else if (blk_end) begin
-      match_count <= {6'd0, match_in};
-    end else begin
-      match_count <= match_count + {6'd0, match_in};
-    end
-  end
+  assign buf_rd_addr = 7'd32 + {1'b0, read_word};
 
-  // Literal queue, with an end entry carrying the block's match count
-  logic [8:0] queue [QUEUE_DEPTH];
-  logic [2:0] head;
-  logic [2:0] tail;
-  logic [3:0] count;
-  logic       head_end;
-  logic       pop;
-  logic [1:0] push_count;
-
-  assign head_end = queue[head][8];
-  assign pop = count != 4'd0 && (head_end || even_cycle);
-  assign rd_en = pop && !head_end;
-  assign rd_addr = queue[head][7:0];
-  assign push_count = {1'b0, blk_end} + {1'b0, literal_in};
-
-  always_ff @(posedge clk) begin
-    if (blk_end) begin
-      queue[tail] <= {2'b10, match_count};
-      if (literal_in) begin
-        queue[tail + 3'd1] <= {1'b0, tok_data[7:0]};
-      end
-    end else if (literal_in) begin
-      queue[tail] <= {1'b0, tok_data[7:0]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
-      count <= '0;
-    end else begin
-      head <= head + {2'd0, pop};
-      tail <= tail + {1'b0, push_count};
-      count <= count + {2'd0, push_count} - {3'd0, pop};
-    end
-  end
+  // Literals on the even slots, matches at once, then one end entry behind the last token
+  assign token_take = token_valid && (token[15] || even_cycle);
+  assign block_costed = drained;
+  assign rd_en = token_take && !token[15];
+  assign rd_addr = token[7:0];
 
   // Read stage
-  logic       read_valid;
-  logic       read_end;
-  logic [6:0] read_matches;
+  logic read_valid;
+  logic read_match;
+  logic read_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= pop;
+      read_valid <= token_take || block_costed;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_end <= head_end;
-    read_matches <= queue[head][6:0];
+    read_match <= token[15];
+    read_end <= block_costed;
   end
 
   // Length stage
   logic       length_valid;
+  logic       length_match;
   logic       length_end;
-  logic [6:0] length_matches;
   logic [3:0] code_length [4];
 
   always_ff @(posedge clk) begin
@@ -112,8 +93,8 @@ module bpc_eng_cost (
   end
 
   always_ff @(posedge clk) begin
+    length_match <= read_match;
     length_end <= read_end;
-    length_matches <= read_matches;
     for (int table_index = 0; table_index < 4; table_index++) begin
       code_length[table_index] <= rd_data[16 * table_index + 12 +: 4];
     end
@@ -141,6 +122,10 @@ module bpc_eng_cost (
           cost[table_index] <= '0;
         end
         usable <= '1;
+      end else if (length_valid && length_match) begin
+        for (int table_index = 0; table_index < 4; table_index++) begin
+          cost[table_index] <= cost[table_index] + 12'd16;
+        end
       end else if (length_valid) begin
         for (int table_index = 0; table_index < 4; table_index++) begin
           cost[table_index] <= cost[table_index] + 12'd1 + {8'd0, code_length[table_index]};
@@ -154,9 +139,7 @@ module bpc_eng_cost (
 
   always_ff @(posedge clk) begin
     if (length_valid && length_end) begin
-      for (int table_index = 0; table_index < 4; table_index++) begin
-        total[table_index] <= cost[table_index] + {1'b0, length_matches, 4'd0};
-      end
+      total <= cost;
       candidate <= usable & table_enable;
     end
   end

@@ -92,7 +92,6 @@ module bpc_eng_packer (
   // Block start
   logic [2:0]  mode;
   logic [8:0]  token_total;
-  logic [6:0]  read_limit;
   logic [63:0] descriptor;
 
   assign start = state == IDLE && choice_held[0] && block_ready && tx_room;
@@ -112,129 +111,74 @@ module bpc_eng_packer (
     if (start) begin
       mode <= choice_slot[0][14:12];
       token_total <= block_tokens;
-      if (choice_slot[0][14:12] == MODE_RAW) begin
-        read_limit <= 7'd32;
-      end else begin
-        read_limit <= 7'({1'b0, block_tokens} + 10'd3 >> 2);
-      end
     end
   end
 
-  // Buffer reads, raw words or token words
-  logic [6:0] read_count;
-  logic       read_pending;
-  logic       read_final;
-  logic       read_final_pending;
-  logic       cur_valid;
-  logic       next_valid;
-  logic       fetch_open;
+  // Raw words
+  logic [5:0] raw_count;
+  logic       raw_rd_en;
+  logic       raw_pending;
+  logic       raw_final_pending;
   logic       raw_push;
 
-  assign read_final = read_count + 7'd1 == read_limit;
-  assign fetch_open = {1'b0, cur_valid} + {1'b0, next_valid} + {1'b0, read_pending} < 2'd2;
-
-  always_comb begin
-    buf_rd_en = 1'b0;
-    buf_rd_addr = {1'b0, read_count[5:0]};
-    if (state == RAW) begin
-      buf_rd_en = tx_room && read_count != read_limit;
-    end else if (state == CODED) begin
-      buf_rd_en = fetch_open && read_count != read_limit;
-      buf_rd_addr = 7'd32 + {1'b0, read_count[5:0]};
-    end
-  end
+  assign raw_rd_en = state == RAW && tx_room && !raw_count[5];
+  assign raw_push = raw_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_count <= '0;
-      read_pending <= 1'b0;
-      read_final_pending <= 1'b0;
+      raw_count <= '0;
+      raw_pending <= 1'b0;
+      raw_final_pending <= 1'b0;
     end else begin
       if (start) begin
-        read_count <= '0;
-      end else if (buf_rd_en) begin
-        read_count <= read_count + 7'd1;
+        raw_count <= '0;
+      end else if (raw_rd_en) begin
+        raw_count <= raw_count + 6'd1;
       end
-      read_pending <= buf_rd_en;
-      read_final_pending <= buf_rd_en && read_final;
+      raw_pending <= raw_rd_en;
+      raw_final_pending <= raw_rd_en && raw_count == 6'd31;
     end
   end
 
-  // Free the buffer once its last word is out of the memory
-  assign block_release = read_pending && read_final_pending;
-  assign raw_push = state == RAW && read_pending;
-
   // Token words
-  logic [63:0] cur_word;
-  logic [63:0] next_word;
-  logic [1:0]  lane;
-  logic [8:0]  issue_count;
+  logic        token_valid;
   logic [15:0] token;
   logic        token_match;
   logic        last_token;
   logic        issue;
-  logic        cur_pop;
-  logic        arrival;
-  logic        cur_load;
-  logic        next_load;
+  logic        token_rd_en;
+  logic [5:0]  token_word;
+  logic        fetch_done;
 
-  assign token = cur_word[16 * lane +: 16];
+  bpc_eng_token_reader u_reader (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .restart     (start),
+    .active      (state == CODED),
+    .available   (token_total),
+    .complete    (1'b1),
+    .rd_en       (token_rd_en),
+    .rd_word     (token_word),
+    .rd_data     (buf_rd_data),
+    .fetch_done  (fetch_done),
+    .token_valid (token_valid),
+    .token       (token),
+    .token_last  (last_token),
+    .token_take  (issue),
+    .drained     ()
+  );
+
   assign token_match = token[15];
-  assign last_token = issue_count + 9'd1 == token_total;
-  assign issue = state == CODED && cur_valid && tx_room && (token_match || !even_cycle);
-  assign cur_pop = issue && (lane == 2'd3 || last_token);
-  assign arrival = state == CODED && read_pending;
-  assign cur_load = (arrival && (!cur_valid || (cur_pop && !next_valid))) || (cur_pop && next_valid);
-  assign next_load = arrival && cur_valid && !(cur_pop && !next_valid);
+  assign issue = token_valid && tx_room && (token_match || !even_cycle);
+  assign buf_rd_en = raw_rd_en || token_rd_en;
+  assign buf_rd_addr = raw_rd_en ? {2'd0, raw_count[4:0]} : 7'd32 + {1'b0, token_word};
+
+  // Free the buffer once its last word is out of the memory
+  assign block_release = (raw_pending && raw_final_pending) || fetch_done;
 
   assign tbl_rd_en = issue && !token_match;
   assign tbl_rd_addr = token[7:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cur_valid <= 1'b0;
-      next_valid <= 1'b0;
-      lane <= '0;
-      issue_count <= '0;
-    end else if (start) begin
-      cur_valid <= 1'b0;
-      next_valid <= 1'b0;
-      lane <= '0;
-      issue_count <= '0;
-    end else begin
-      cur_valid <= (cur_valid && !cur_pop) || cur_load;
-      next_valid <= (next_valid && !cur_pop) || next_load;
-      if (issue) begin
-        lane <= lane + 2'd1;
-        issue_count <= issue_count + 9'd1;
-      end
-    end
-  end
-
-  logic cur_clk;
-  logic next_clk;
-
-  bpc_clock_gate u_cur_gate (
-    .clk     (clk),
-    .enable  (cur_load),
-    .scan_en (scan_en),
-    .gclk    (cur_clk)
-  );
-
-  bpc_clock_gate u_next_gate (
-    .clk     (clk),
-    .enable  (next_load),
-    .scan_en (scan_en),
-    .gclk    (next_clk)
-  );
-
-  always_ff @(posedge cur_clk) begin
-    cur_word <= (cur_pop && next_valid) ? next_word : buf_rd_data;
-  end
-
-  always_ff @(posedge next_clk) begin
-    next_word <= buf_rd_data;
-  end
 
   // Code stage
   logic        code_valid;
@@ -304,7 +248,7 @@ module bpc_eng_packer (
   assign full_word = total[6];
   assign append_push = bits_valid && (full_word || bits_last);
   assign append_last = bits_valid && bits_last && (!full_word || total[5:0] == 6'd0);
-  assign done = (state == RAW && block_release) || append_last || flush_pending;
+  assign done = (raw_pending && raw_final_pending) || append_last || flush_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,7 +298,7 @@ module bpc_eng_packer (
     end else if (raw_push) begin
       push_valid = 1'b1;
       push_data = buf_rd_data;
-      push_last = read_final_pending;
+      push_last = raw_final_pending;
     end else if (flush_pending) begin
       push_valid = 1'b1;
       push_data = accumulator;

@@ -91,6 +91,12 @@ module bpc_engine (
   );
 
   // Token buffer
+  logic [8:0]  cost_available;
+  logic        cost_complete;
+  logic        cost_buf_rd_en;
+  logic [6:0]  cost_buf_rd_addr;
+  logic [63:0] cost_buf_rd_data;
+  logic        block_costed;
   logic        block_ready;
   logic [8:0]  block_tokens;
   logic        buf_rd_en;
@@ -99,22 +105,28 @@ module bpc_engine (
   logic        block_release;
 
   bpc_eng_token_buffer u_token_buffer (
-    .clk           (clk),
-    .rst_n         (core_reset_n),
-    .scan_en       (scan_en),
-    .tok_valid     (tok_valid),
-    .tok_data      (tok_data),
-    .raw_valid     (raw_valid),
-    .raw_index     (raw_index),
-    .raw_data      (raw_data),
-    .blk_end       (blk_end),
-    .buf_ready     (buf_ready),
-    .block_ready   (block_ready),
-    .block_tokens  (block_tokens),
-    .rd_en         (buf_rd_en),
-    .rd_addr       (buf_rd_addr),
-    .rd_data       (buf_rd_data),
-    .block_release (block_release)
+    .clk            (clk),
+    .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
+    .tok_valid      (tok_valid),
+    .tok_data       (tok_data),
+    .raw_valid      (raw_valid),
+    .raw_index      (raw_index),
+    .raw_data       (raw_data),
+    .blk_end        (blk_end),
+    .buf_ready      (buf_ready),
+    .cost_available (cost_available),
+    .cost_complete  (cost_complete),
+    .cost_rd_en     (cost_buf_rd_en),
+    .cost_rd_addr   (cost_buf_rd_addr),
+    .cost_rd_data   (cost_buf_rd_data),
+    .block_costed   (block_costed),
+    .block_ready    (block_ready),
+    .block_tokens   (block_tokens),
+    .rd_en          (buf_rd_en),
+    .rd_addr        (buf_rd_addr),
+    .rd_data        (buf_rd_data),
+    .block_release  (block_release)
   );
 
   // Code table
@@ -148,9 +160,13 @@ module bpc_engine (
   bpc_eng_cost u_cost (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .tok_valid     (tok_valid),
-    .tok_data      (tok_data),
-    .blk_end       (blk_end),
+    .scan_en       (scan_en),
+    .available     (cost_available),
+    .complete      (cost_complete),
+    .buf_rd_en     (cost_buf_rd_en),
+    .buf_rd_addr   (cost_buf_rd_addr),
+    .buf_rd_data   (cost_buf_rd_data),
+    .block_costed  (block_costed),
     .table_enable  (table_enable),
     .even_cycle    (even_cycle),
     .rd_en         (cost_rd_en),
