@@ -90,7 +90,7 @@ module bpc_eng_packer (
   end
 
   // Block start
-  logic [2:0]  mode;
+  logic [1:0]  code_table;
   logic [8:0]  token_total;
   logic [63:0] descriptor;
 
@@ -109,7 +109,7 @@ module bpc_eng_packer (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      mode <= choice_slot[0][14:12];
+      code_table <= choice_slot[0][13:12];
       token_total <= block_tokens;
     end
   end
@@ -208,7 +208,7 @@ module bpc_eng_packer (
   logic [15:0] bits;
   logic [4:0]  bits_length;
 
-  assign entry = tbl_rd_data[16 * mode[1:0] +: 16];
+  assign entry = tbl_rd_data[16 * code_table +: 16];
   assign code_length = entry[15:12];
   assign code_mask = (12'd1 << code_length) - 12'd1;
 
