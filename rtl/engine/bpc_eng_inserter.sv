@@ -7,12 +7,12 @@ module bpc_eng_inserter (
 
   input  logic [7:0][63:0] slot_data,
   input  logic [7:0]       slot_first,
-  input  logic [12:0]      fill_word,
-  input  logic [15:0]      match_seq,
+  input  logic [7:0]       fill_word,
+  input  logic [10:0]      match_seq,
 
   output logic             clearing,
-  output logic [15:0]      insert_seq,
-  output logic [15:0]      inserted_seq,
+  output logic [10:0]      insert_seq,
+  output logic [10:0]      inserted_seq,
 
   output logic             queue_write,
   output logic [3:0]       queue_index,
@@ -40,14 +40,16 @@ module bpc_eng_inserter (
   logic [9:0]  stream_count;
   logic [63:0] window_low;
   logic        window_ready;
-  logic [12:0] word;
-  logic [12:0] next_word;
+  logic [7:0]  word;
+  logic [7:0]  next_word;
   logic [63:0] window_high;
   logic        tail;
   logic        need_high;
   logic        high_loaded;
   logic        low_loaded;
-  logic [15:0] lead;
+  logic [7:0]  high_lag;
+  logic [7:0]  low_lag;
+  logic [7:0]  lead;
   logic        room;
   logic        step;
   logic        skip;
@@ -55,15 +57,17 @@ module bpc_eng_inserter (
   logic [31:0] key;
   logic [8:0]  bucket;
 
-  assign word = insert_seq[15:3];
-  assign next_word = word + 13'd1;
+  assign word = insert_seq[10:3];
+  assign next_word = word + 8'd1;
   assign window_high = slot_data[next_word[2:0]];
   assign tail = insert_seq[7:0] > LAST_START;
   assign need_high = insert_seq[2:0] > 3'd4;
-  assign high_loaded = next_word - fill_word >= 13'h1000;
-  assign low_loaded = word - fill_word >= 13'h1000;
-  assign lead = insert_seq - match_seq;
-  assign room = lead[15] || lead < 16'd16;
+  assign high_lag = next_word - fill_word;
+  assign low_lag = word - fill_word;
+  assign high_loaded = high_lag[7];
+  assign low_loaded = low_lag[7];
+  assign lead = insert_seq[7:0] - match_seq[7:0];
+  assign room = lead[7] || lead < 8'd16;
   assign step = !clearing && window_ready && room && (!need_high || high_loaded);
 
   // The last three positions of a stream are never inserted
@@ -88,11 +92,11 @@ module bpc_eng_inserter (
         window_ready <= !clearing && low_loaded;
       end
       if (skip) begin
-        insert_seq <= {insert_seq[15:8] + 8'd1, 8'd0};
+        insert_seq <= {insert_seq[10:8] + 3'd1, 8'd0};
         position <= '0;
         stream_count <= '0;
       end else if (insert) begin
-        insert_seq <= insert_seq + 16'd1;
+        insert_seq <= insert_seq + 11'd1;
         position <= position + 16'd1;
         if (stream_count != 10'h3FF) begin
           stream_count <= stream_count + 10'd1;
@@ -112,7 +116,7 @@ module bpc_eng_inserter (
 
   // Stage 1: head table read and write
   logic        stage1_valid;
-  logic [15:0] stage1_seq;
+  logic [10:0] stage1_seq;
   logic [15:0] stage1_position;
   logic [9:0]  stage1_count;
   logic [8:0]  stage1_bucket;
@@ -149,7 +153,7 @@ module bpc_eng_inserter (
 
   // Stage 2: chain write of the head entry and chain read at it
   logic        stage2_valid;
-  logic [15:0] stage2_seq;
+  logic [10:0] stage2_seq;
   logic [15:0] stage2_position;
   logic [9:0]  stage2_count;
   logic        stage2_start;
@@ -184,9 +188,9 @@ module bpc_eng_inserter (
     .read_value    (chain_candidate)
   );
 
-  // Stage 3: chain read data arrives
+  // Stage 3: chain read data arrives, head distance
   logic        stage3_valid;
-  logic [15:0] stage3_seq;
+  logic [10:0] stage3_seq;
   logic [15:0] stage3_position;
   logic [9:0]  stage3_count;
   logic        stage3_start;
@@ -208,17 +212,13 @@ module bpc_eng_inserter (
     stage3_head <= head_candidate;
   end
 
-  // Stage 4: distances, validity and the queue write
-  logic [15:0] head_distance;
-  logic [15:0] chain_distance;
-  logic        head_valid;
-  logic        chain_valid;
+  // Stage 4: chain distance and head validity
   logic        stage4_valid;
-  logic [15:0] stage4_seq;
+  logic [10:0] stage4_seq;
   logic [15:0] stage4_position;
   logic [9:0]  stage4_count;
   logic        stage4_start;
-  logic [15:0] stage4_head;
+  logic [15:0] stage4_head_distance;
   logic [15:0] stage4_chain;
 
   always_ff @(posedge clk) begin
@@ -234,26 +234,54 @@ module bpc_eng_inserter (
     stage4_position <= stage3_position;
     stage4_count <= stage3_count;
     stage4_start <= stage3_start;
-    stage4_head <= stage3_head;
+    stage4_head_distance <= stage3_position - stage3_head;
     stage4_chain <= chain_candidate;
   end
 
-  assign head_distance = stage4_position - stage4_head;
-  assign chain_distance = stage4_position - stage4_chain;
-  assign head_valid = head_distance[15:10] == 6'd0 && head_distance[9:0] != 10'd0
-                      && head_distance[9:0] <= MAX_DISTANCE && head_distance[9:0] <= stage4_count;
-  assign chain_valid = chain_distance[15:10] == 6'd0 && chain_distance[9:0] != 10'd0
-                       && chain_distance[9:0] <= MAX_DISTANCE && chain_distance[9:0] <= stage4_count;
+  // Check a distance against the window and the bytes of the stream so far
+  function automatic logic usable(input logic [15:0] distance, input logic [9:0] count);
+    return distance[15:10] == 6'd0 && distance[9:0] != 10'd0
+           && distance[9:0] <= MAX_DISTANCE && distance[9:0] <= count;
+  endfunction
 
-  assign queue_write = stage4_valid && stage4_start;
-  assign queue_index = stage4_seq[3:0];
-  assign queue_entry = {chain_valid, chain_distance[9:0], head_valid, head_distance[9:0]};
+  // Stage 5: chain validity and the queue write
+  logic        stage5_valid;
+  logic [10:0] stage5_seq;
+  logic [9:0]  stage5_count;
+  logic        stage5_start;
+  logic        stage5_head_valid;
+  logic [9:0]  stage5_head_distance;
+  logic [15:0] stage5_chain_distance;
+  logic        chain_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage5_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage5_seq <= stage4_seq;
+    stage5_count <= stage4_count;
+    stage5_start <= stage4_start;
+    stage5_head_valid <= usable(stage4_head_distance, stage4_count);
+    stage5_head_distance <= stage4_head_distance[9:0];
+    stage5_chain_distance <= stage4_position - stage4_chain;
+  end
+
+  assign chain_valid = usable(stage5_chain_distance, stage5_count);
+
+  assign queue_write = stage5_valid && stage5_start;
+  assign queue_index = stage5_seq[3:0];
+  assign queue_entry = {chain_valid, stage5_chain_distance[9:0], stage5_head_valid, stage5_head_distance};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inserted_seq <= '0;
-    end else if (stage4_valid) begin
-      inserted_seq <= stage4_seq + 16'd1;
+    end else if (stage5_valid) begin
+      inserted_seq <= stage5_seq + 11'd1;
     end
   end
 

@@ -14,14 +14,14 @@ module bpc_eng_lookahead (
 
   output logic [7:0][63:0] slot_data,
   output logic [7:0]       slot_first,
-  output logic [12:0]      oldest_word,
-  output logic [12:0]      fill_word
+  output logic [7:0]       oldest_word,
+  output logic [7:0]       fill_word
 );
 
-  logic [12:0] occupancy;
+  logic [3:0] occupancy;
 
-  assign occupancy = fill_word - oldest_word;
-  assign word_take = word_valid && occupancy < 13'd8;
+  assign occupancy = fill_word[3:0] - oldest_word[3:0];
+  assign word_take = word_valid && !occupancy[3];
 
   // Word pointers
   always_ff @(posedge clk) begin
@@ -29,8 +29,8 @@ module bpc_eng_lookahead (
       oldest_word <= '0;
       fill_word <= '0;
     end else begin
-      oldest_word <= oldest_word + {12'd0, retire};
-      fill_word <= fill_word + {12'd0, word_take};
+      oldest_word <= oldest_word + {7'd0, retire};
+      fill_word <= fill_word + {7'd0, word_take};
     end
   end
 

@@ -30,11 +30,11 @@ module bpc_eng_match (
   logic [63:0]      retire_data;
   logic [7:0][63:0] slot_data;
   logic [7:0]       slot_first;
-  logic [12:0]      oldest_word;
-  logic [12:0]      fill_word;
-  logic [15:0]      match_seq;
-  logic [15:0]      insert_seq;
-  logic [15:0]      inserted_seq;
+  logic [7:0]       oldest_word;
+  logic [7:0]       fill_word;
+  logic [10:0]      match_seq;
+  logic [10:0]      insert_seq;
+  logic [10:0]      inserted_seq;
   logic             queue_write;
   logic [3:0]       queue_write_index;
   logic [21:0]      queue_write_entry;

@@ -8,12 +8,12 @@ module bpc_eng_matcher
   input  logic             scan_en,
 
   input  logic [7:0][63:0] slot_data,
-  input  logic [12:0]      oldest_word,
-  input  logic [12:0]      fill_word,
+  input  logic [7:0]       oldest_word,
+  input  logic [7:0]       fill_word,
 
   output logic [3:0]       queue_index,
   input  logic [21:0]      queue_entry,
-  input  logic [15:0]      inserted_seq,
+  input  logic [10:0]      inserted_seq,
 
   output logic             history_read,
   output logic [5:0]       history_row_even,
@@ -25,7 +25,7 @@ module bpc_eng_matcher
   output logic             token_valid,
   output logic [15:0]      token_data,
   output logic             block_done,
-  output logic [15:0]      match_seq
+  output logic [10:0]      match_seq
 );
 
   localparam int WIDTH = COMPARE_BYTES;
@@ -39,10 +39,18 @@ module bpc_eng_matcher
   localparam logic [1:0] KIND_CHAIN = 2'd2;
 
   // Rows of the even and odd words that hold a byte and the byte 8 later
-  function automatic logic [11:0] bank_rows(input logic [15:0] source);
+  function automatic logic [11:0] bank_rows(input logic [10:0] source);
     logic [6:0] word;
     word = source[9:3];
     return {word[6:1] + {5'd0, word[0]}, word[6:1]};
+  endfunction
+
+  // Whether a source word and the word after it are still in the lookahead.
+  // A valid candidate lies at most 127 words behind the oldest lookahead word, so eight bits of word number suffice.
+  function automatic logic [1:0] recent_words(input logic [10:0] source, input logic [7:0] oldest);
+    logic [7:0] lag;
+    lag = source[10:3] - oldest;
+    return {lag == 8'hFF || (lag[7:3] == 5'd0 && lag[2:0] != 3'd7), lag[7:3] == 5'd0};
   endfunction
 
   // Queue entry fields
@@ -55,53 +63,54 @@ module bpc_eng_matcher
 
   // Resolution outputs used by earlier stages
   logic        flush;
-  logic [15:0] next_match_seq;
+  logic        restart;
+  logic [10:0] next_match_seq;
 
   // Extension request from the result stage
   logic        extend;
   logic        s2_valid;
   logic [1:0]  s2_kind;
-  logic [15:0] s2_position;
-  logic [15:0] s2_next_source;
-  logic [15:0] s2_next_current;
+  logic [7:0]  s2_position;
+  logic [10:0] s2_next_source;
+  logic [5:0]  s2_next_current;
   logic [5:0]  s2_next_offset;
-  logic [11:0] s2_next_rows;
   logic [5:0]  s2_limit;
   logic [9:0]  s2_distance;
   logic        s2_need_chain;
+  logic        s2_chain_nearer;
   logic        s2_start;
   logic        s2_more;
   logic [5:0]  s2_length;
   logic [7:0]  s2_literal;
 
   // Prepared request
-  logic [15:0] issue_seq;
+  logic [10:0] issue_seq;
   logic        issue_chain;
   logic        prep_valid;
   logic [1:0]  prep_kind;
-  logic [15:0] prep_position;
-  logic [15:0] prep_source;
+  logic [7:0]  prep_position;
+  logic [10:0] prep_source;
   logic [5:0]  prep_limit;
   logic [9:0]  prep_distance;
   logic        prep_need_chain;
-  logic [11:0] prep_rows;
+  logic        prep_chain_nearer;
   logic        issue_from_prep;
 
   logic [7:0]  issue_offset;
   logic        tail;
   logic [8:0]  remaining;
   logic [5:0]  limit;
-  logic [15:0] last_byte;
-  logic [12:0] last_lag;
+  logic [10:0] last_byte;
+  logic [7:0]  last_lag;
   logic        loaded;
-  logic [15:0] ready_lag;
+  logic [7:0]  ready_lag;
   logic        ready;
-  logic [15:0] lead;
+  logic [7:0]  lead;
   logic        gate;
   logic        prep_load;
   logic        literal_only;
   logic [9:0]  distance;
-  logic [15:0] source;
+  logic [10:0] source;
   logic        advance;
 
   assign queue_index = issue_seq[3:0];
@@ -109,33 +118,43 @@ module bpc_eng_matcher
   assign tail = issue_offset > LAST_START;
   assign remaining = 9'd256 - {1'b0, issue_offset};
   assign limit = remaining > 9'(MAX_LENGTH) ? MAX_LENGTH : remaining[5:0];
-  assign last_byte = issue_seq + {10'd0, limit} - 16'd1;
-  assign last_lag = last_byte[15:3] - fill_word;
-  assign loaded = last_lag[12];
-  assign ready_lag = issue_seq - inserted_seq;
-  assign ready = tail || ready_lag[15];
-  assign lead = issue_seq - match_seq;
+  assign last_byte = issue_seq + {5'd0, limit} - 11'd1;
+  assign last_lag = last_byte[10:3] - fill_word;
+  assign loaded = last_lag[7];
+  assign ready_lag = issue_seq[7:0] - inserted_seq[7:0];
+  assign ready = tail || ready_lag[7];
+  assign lead = issue_seq[7:0] - match_seq[7:0];
 
-  // Run ahead of the match position only inside an open block
-  assign gate = issue_seq[15:8] == match_seq[15:8] && lead < 16'd4 && (block_open || lead == 16'd0);
-  assign prep_load = (!prep_valid || issue_from_prep) && !flush && gate && ready && loaded;
+  // Run ahead of the match position only inside an open block.
+  // Until the block opens, only the match position itself is prepared, because results for later positions would be dropped while it waits.
+  assign gate = issue_seq[10:8] == match_seq[10:8] && lead < 8'd4 && (block_open || lead == 8'd0);
+  assign prep_load = (!prep_valid || issue_from_prep) && !restart && gate && ready && loaded;
 
   assign literal_only = tail || !head_valid;
   assign distance = issue_chain ? chain_distance : head_distance;
-  assign source = issue_seq - {6'd0, distance};
+  assign source = issue_seq - {1'b0, distance};
   assign advance = literal_only || issue_chain || !chain_valid;
+
+  // Restart the issue pointer in the cycle after a match, from the match position it has set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= flush;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_seq <= '0;
       issue_chain <= 1'b0;
       prep_valid <= 1'b0;
-    end else if (flush) begin
-      issue_seq <= next_match_seq;
+    end else if (restart) begin
+      issue_seq <= match_seq;
       issue_chain <= 1'b0;
       prep_valid <= 1'b0;
     end else if (prep_load) begin
-      issue_seq <= issue_seq + {15'd0, advance};
+      issue_seq <= issue_seq + {10'd0, advance};
       issue_chain <= !advance;
       prep_valid <= 1'b1;
     end else if (issue_from_prep) begin
@@ -146,53 +165,51 @@ module bpc_eng_matcher
   always_ff @(posedge clk) begin
     if (prep_load) begin
       prep_kind <= literal_only ? KIND_LITERAL : (issue_chain ? KIND_CHAIN : KIND_HEAD);
-      prep_position <= issue_seq;
+      prep_position <= issue_seq[7:0];
       prep_source <= source;
       prep_limit <= limit;
       prep_distance <= distance;
       prep_need_chain <= chain_valid;
-      prep_rows <= bank_rows(source);
+      prep_chain_nearer <= chain_distance < head_distance;
     end
   end
 
   // Issue: an extension of the current position goes ahead of the prepared request
   logic        request_valid;
   logic [1:0]  request_kind;
-  logic [15:0] request_position;
-  logic [15:0] request_source;
-  logic [15:0] request_current;
+  logic [7:0]  request_position;
+  logic [10:0] request_source;
+  logic [5:0]  request_current;
   logic [5:0]  request_offset;
   logic [5:0]  request_limit;
   logic [9:0]  request_distance;
   logic        request_need_chain;
-  logic [11:0] request_rows;
+  logic        request_chain_nearer;
+  logic [1:0]  request_recent;
 
-  assign extend = s2_valid && s2_more && s2_position == match_seq;
+  assign extend = s2_valid && s2_more && s2_position == match_seq[7:0];
   assign issue_from_prep = prep_valid && !extend;
   assign request_valid = extend || prep_valid;
   assign request_kind = extend ? s2_kind : prep_kind;
   assign request_position = extend ? s2_position : prep_position;
   assign request_source = extend ? s2_next_source : prep_source;
-  assign request_current = extend ? s2_next_current : prep_position;
+  assign request_current = extend ? s2_next_current : prep_position[5:0];
   assign request_offset = extend ? s2_next_offset : 6'd0;
   assign request_limit = extend ? s2_limit : prep_limit;
   assign request_distance = extend ? s2_distance : prep_distance;
   assign request_need_chain = extend ? s2_need_chain : prep_need_chain;
-  assign request_rows = extend ? s2_next_rows : prep_rows;
+  assign request_chain_nearer = extend ? s2_chain_nearer : prep_chain_nearer;
+  assign request_recent = extend ? recent_words(s2_next_source, oldest_word) : recent_words(prep_source, oldest_word);
 
   assign history_read = request_valid && request_kind != KIND_LITERAL;
-  assign {history_row_even, history_row_odd} = request_rows;
+  assign {history_row_even, history_row_odd} = bank_rows(request_source);
 
   // Take each candidate word from the lookahead until it has been written to the history
-  logic [12:0]  source_word;
-  logic [12:0]  source_lag;
-  logic [12:0]  source_lag_next;
+  logic [2:0]   source_slot;
   logic [2:0]   current_slot;
   logic [127:0] current_pair;
 
-  assign source_word = request_source[15:3];
-  assign source_lag = source_word - oldest_word;
-  assign source_lag_next = source_lag + 13'd1;
+  assign source_slot = request_source[5:3];
   assign current_slot = request_current[5:3];
   assign current_pair = {slot_data[current_slot + 3'd1], slot_data[current_slot]};
 
@@ -200,13 +217,14 @@ module bpc_eng_matcher
   logic        s1_valid;
   logic        s1_clk;
   logic [1:0]  s1_kind;
-  logic [15:0] s1_position;
-  logic [15:0] s1_source;
-  logic [15:0] s1_current;
+  logic [7:0]  s1_position;
+  logic [10:0] s1_source;
+  logic [5:0]  s1_current;
   logic [5:0]  s1_offset;
   logic [5:0]  s1_limit;
   logic [9:0]  s1_distance;
   logic        s1_need_chain;
+  logic        s1_chain_nearer;
   logic        s1_recent_low;
   logic        s1_recent_high;
   logic [63:0] s1_recent_low_data;
@@ -237,10 +255,10 @@ module bpc_eng_matcher
     s1_limit <= request_limit;
     s1_distance <= request_distance;
     s1_need_chain <= request_need_chain;
-    s1_recent_low <= source_lag[12:3] == 10'd0;
-    s1_recent_high <= source_lag_next[12:3] == 10'd0;
-    s1_recent_low_data <= slot_data[source_word[2:0]];
-    s1_recent_high_data <= slot_data[source_word[2:0] + 3'd1];
+    s1_chain_nearer <= request_chain_nearer;
+    {s1_recent_high, s1_recent_low} <= request_recent;
+    s1_recent_low_data <= slot_data[source_slot];
+    s1_recent_high_data <= slot_data[source_slot + 3'd1];
     s1_current_bytes <= 64'(current_pair >> {request_current[2:0], 3'd0});
   end
 
@@ -297,15 +315,15 @@ module bpc_eng_matcher
     s2_position <= s1_position;
     s2_distance <= s1_distance;
     s2_need_chain <= s1_need_chain;
+    s2_chain_nearer <= s1_chain_nearer;
     s2_limit <= s1_limit;
     s2_start <= s1_offset == 6'd0;
     s2_literal <= s1_current_bytes[7:0];
     s2_more <= more;
     s2_length <= s1_offset + {2'd0, run};
-    s2_next_source <= s1_source + 16'(COMPARE_BYTES);
-    s2_next_current <= s1_current + 16'(COMPARE_BYTES);
+    s2_next_source <= s1_source + 11'(COMPARE_BYTES);
+    s2_next_current <= s1_current + STEP;
     s2_next_offset <= s1_offset + STEP;
-    s2_next_rows <= bank_rows(s1_source + 16'(COMPARE_BYTES));
   end
 
   // Results gathered for the match position
@@ -314,6 +332,7 @@ module bpc_eng_matcher
   logic [5:0] head_length;
   logic [9:0] head_distance_kept;
   logic       need_chain;
+  logic       chain_nearer;
   logic       chain_done;
   logic [5:0] chain_length;
   logic [9:0] chain_distance_kept;
@@ -327,6 +346,7 @@ module bpc_eng_matcher
   logic [5:0] now_head_length;
   logic [9:0] now_head_distance;
   logic       now_need_chain;
+  logic       now_chain_nearer;
   logic       now_chain_done;
   logic [5:0] now_chain_length;
   logic [9:0] now_chain_distance;
@@ -337,8 +357,15 @@ module bpc_eng_matcher
   logic [5:0] best_length;
   logic [9:0] best_distance;
   logic       is_match;
+  logic [10:0] one_later;
+  logic [10:0] event_later;
+  logic [10:0] head_kept_later;
+  logic [10:0] chain_kept_later;
+  logic [10:0] head_later;
+  logic [10:0] chain_later;
 
-  assign event_here = s2_valid && s2_position == match_seq;
+  // Results carry the low eight bits of their position, which is enough for the few positions in flight
+  assign event_here = s2_valid && s2_position == match_seq[7:0];
   assign head_event = event_here && s2_kind == KIND_HEAD;
   assign chain_event = event_here && s2_kind == KIND_CHAIN;
 
@@ -347,6 +374,7 @@ module bpc_eng_matcher
   assign now_head_length = head_event ? s2_length : head_length;
   assign now_head_distance = head_event ? s2_distance : head_distance_kept;
   assign now_need_chain = head_event ? s2_need_chain : need_chain;
+  assign now_chain_nearer = head_event ? s2_chain_nearer : chain_nearer;
   assign now_chain_done = chain_done || (chain_event && !s2_more);
   assign now_chain_length = chain_event ? s2_length : chain_length;
   assign now_chain_distance = chain_event ? s2_distance : chain_distance_kept;
@@ -358,14 +386,21 @@ module bpc_eng_matcher
   // Prefer the head candidate unless the chain candidate is longer, or as long and nearer
   assign chain_wins = now_need_chain
                       && (now_chain_length > now_head_length
-                          || (now_chain_length == now_head_length && now_chain_distance < now_head_distance));
+                          || (now_chain_length == now_head_length && now_chain_nearer));
   assign best_length = chain_wins ? now_chain_length : now_head_length;
   assign best_distance = chain_wins ? now_chain_distance : now_head_distance;
   assign is_match = !now_literal && best_length >= MIN_LENGTH;
 
-  assign next_match_seq = match_seq + (is_match ? {10'd0, best_length} : 16'd1);
+  // Form the possible next positions from registers, ahead of the choice
+  assign one_later = match_seq + 11'd1;
+  assign event_later = match_seq + {5'd0, s2_length};
+  assign head_kept_later = match_seq + {5'd0, head_length};
+  assign chain_kept_later = match_seq + {5'd0, chain_length};
+  assign head_later = head_event ? event_later : head_kept_later;
+  assign chain_later = chain_event ? event_later : chain_kept_later;
+  assign next_match_seq = !is_match ? one_later : (chain_wins ? chain_later : head_later);
   assign flush = resolve && is_match;
-  assign block_done = resolve && next_match_seq[15:8] != match_seq[15:8];
+  assign block_done = resolve && next_match_seq[10:8] != match_seq[10:8];
 
   assign token_valid = resolve;
   assign token_data = is_match ? {1'b1, 5'(best_length - MIN_LENGTH), best_distance}
@@ -393,6 +428,7 @@ module bpc_eng_matcher
     head_length <= now_head_length;
     head_distance_kept <= now_head_distance;
     need_chain <= now_need_chain;
+    chain_nearer <= now_chain_nearer;
     chain_length <= now_chain_length;
     chain_distance_kept <= now_chain_distance;
     literal <= now_literal_byte;

@@ -11,10 +11,10 @@ module bpc_eng_token_writer (
   output logic             block_open,
   input  logic             buf_ready,
 
-  input  logic [15:0]      match_seq,
-  input  logic [15:0]      insert_seq,
+  input  logic [10:0]      match_seq,
+  input  logic [10:0]      insert_seq,
   input  logic [7:0][63:0] slot_data,
-  input  logic [12:0]      oldest_word,
+  input  logic [7:0]       oldest_word,
   output logic             retire,
   output logic [6:0]       retire_word,
   output logic [63:0]      retire_data,
@@ -28,12 +28,12 @@ module bpc_eng_token_writer (
 );
 
   // Retire a word once the match position has passed it and the inserter holds its own copy
-  logic [12:0] match_lead;
-  logic [12:0] insert_lead;
+  logic [7:0] match_lead;
+  logic [7:0] insert_lead;
 
-  assign match_lead = match_seq[15:3] - oldest_word;
-  assign insert_lead = insert_seq[15:3] - oldest_word;
-  assign retire = !match_lead[12] && match_lead != 13'd0 && !insert_lead[12];
+  assign match_lead = match_seq[10:3] - oldest_word;
+  assign insert_lead = insert_seq[10:3] - oldest_word;
+  assign retire = !match_lead[7] && match_lead != 8'd0 && !insert_lead[7];
   assign retire_word = oldest_word[6:0];
   assign retire_data = slot_data[oldest_word[2:0]];
 
