@@ -124,7 +124,7 @@ set used [expr {$used / $unit / $unit}]
 set target_sites [expr {int(ceil($used / $utilization_target / $core_height / $site_width))}]
 puts [format "utilization %.1f%% of the core, %.0f um2 of cells, taps and macros" \
   [expr {100.0 * $used / ($core_width * $core_height)}] $used]
-puts [format "core for %.0f%%: %d sites (%.3f um) by %d rows" \
+puts [format "core for %.0f%% before placement repair: %d sites (%.3f um) by %d rows" \
   [expr {100 * $utilization_target}] $target_sites [expr {$target_sites * $site_width}] $core_rows]
 
 save_stage floorplan
