@@ -87,10 +87,10 @@ images: doc/images/bpc_engine.png doc/images/bpc_slice.png
 
 doc/images/bpc_engine.png: $(ENGINE_BUILD)/detail_place.odb flow/common/picture.tcl
 	@echo "picture: $@"
-	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.05 PICTURE=$@ PICTURE_DEF=$(ENGINE_BUILD)/detail_place.def PICTURE_LEFS="$(ENGINE_LEFS)" \
+	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.1 PICTURE=$@ PICTURE_DEF=$(ENGINE_BUILD)/detail_place.def PICTURE_LEFS="$(ENGINE_LEFS)" \
 	  openroad -exit -no_init flow/common/picture.tcl > $(ENGINE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(ENGINE_BUILD)/logs/picture.log; false)
 
 doc/images/bpc_slice.png: $(SLICE_BUILD)/detail_place.odb flow/common/picture.tcl
 	@echo "picture: $@"
-	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.15 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/detail_place.def PICTURE_LEFS="$(SLICE_LEFS)" \
+	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.25 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/detail_place.def PICTURE_LEFS="$(SLICE_LEFS)" \
 	  openroad -exit -no_init flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(SLICE_BUILD)/logs/picture.log; false)
