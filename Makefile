@@ -20,9 +20,6 @@ ENGINE_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
 ENGINE_MACRO_LIBS := $(foreach macro,$(ENGINE_MACROS),$(LIB_DIR)/$(macro).lib)
 
 # slice sources and macros, with the engine as a black box
-SLICE_BUILD := build/bpc_slice
-SLICE_NETLIST := $(SLICE_BUILD)/synth.v
-SLICE_SDC := constraints/bpc_slice.sdc
 SLICE_FILES := $(call json_list,design.json,['files'])
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib
 

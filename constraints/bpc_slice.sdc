@@ -92,8 +92,8 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # scan chains
 # Chains 3, 7, 11, 15 and 19 shift on ring_clk and the others on clk. In func the scan ports are static, so they
-# take no outside delay and the whole cycle is left for the route to the engines.
-set scan_delay [expr {$mode eq "shift" ? 4000 : 0}]
+# take only 100 ps outside and most of the cycle is left for the route to the engines.
+set scan_delay [expr {$mode eq "shift" ? 4000 : 100}]
 set ring_chains {3 7 11 15 19}
 set core_scan_inputs {}
 set core_scan_outputs {}

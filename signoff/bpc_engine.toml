@@ -2,9 +2,13 @@
 include = "signoff/bpc_engine.limits.toml"
 design = "designs/bpc_engine.json"
 
+# layout to judge, another stage by -D layout=...
+[vars]
+layout = "build/bpc_engine/final.def"
+
 [files]
 synth = "build/bpc_engine/synth.v"
-def = "build/bpc_engine/final.def"
+def = "$layout"
 gds = "build/bpc_engine/final.gds"
 
 [[mode]]
@@ -67,6 +71,24 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
+
+# ring to core write handshake and reset notice
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_handshake.request*", "u_ring_node.u_handshake.acknowledge*", "u_ring_node.u_handshake.reset_notice*", "u_ring_node.u_handshake.notice_seen*"]
+reason = "single-bit request, acknowledge and core reset notice of the four-phase handshake, each through bpc_sync"
+
+# TABLE_ENABLE read copy
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.table_enable*"]
+reason = "quasi-static register copied for ring reads; a read within 4 ring cycles of a change may return the old value"
+
+# held write word
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_*"]
+reason = "the word, address and kind of a write are loaded before the request rises and are read in the core domain only under the synchronized request, until the acknowledge returns"
 
 # scan swap and stitching happen in the layout flow
 [[inserted]]

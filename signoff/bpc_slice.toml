@@ -2,9 +2,13 @@
 include = "signoff/bpc_slice.limits.toml"
 design = "design.json"
 
+# layout to judge, another stage by -D layout=...
+[vars]
+layout = "build/bpc_slice/final.def"
+
 [files]
 synth = "build/bpc_slice/synth.v"
-def = "build/bpc_slice/final.def"
+def = "$layout"
 gds = "build/bpc_slice/final.gds"
 
 [[mode]]
@@ -16,6 +20,32 @@ vars = { BPC_MODE = "func" }
 name = "shift"
 sdc = ["constraints/bpc_slice.sdc"]
 vars = { BPC_MODE = "shift" }
+
+# streams in shift mode, at their functional budgets
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+# scan ports, static in func
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # drivers and loads of every port
 [[timing.port]]
@@ -53,6 +83,24 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets come raw from outside the slice and enter two-flop reset synchronizers"
+
+# CONTROL write handshake and reset notice
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_handshake.request*", "u_ring.u_handshake.acknowledge*", "u_ring.u_handshake.reset_notice*", "u_ring.u_handshake.notice_seen*"]
+reason = "single-bit request, acknowledge and core reset notice of the four-phase handshake, each through bpc_sync"
+
+# hold guard and status copies
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.guard_active*", "u_ring.control_hold*", "u_ring.hold_status*", "u_ring.idle_status*"]
+reason = "single-bit levels, each through its own bpc_sync stage; a read within 4 ring cycles of a change may return the old value"
+
+# held CONTROL value
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.control_data*"]
+reason = "loaded before the request rises and read in the core domain only under the synchronized request"
 
 # scan swap and stitching happen in the layout flow
 [[inserted]]
