@@ -24,7 +24,7 @@ SLICE_FILES := $(call json_list,design.json,['files'])
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib
 
 # cell libraries of the equivalence check
-CELL_LIBS := $(foreach vt,RVT LVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
 # Rewrite a stamp only when the hash of its inputs changes, so that targets follow content rather than dates.
 define refresh_stamp
