@@ -7,17 +7,17 @@ module bpc_eng_cand_queue (
 
   input  logic        write,
   input  logic [3:0]  write_index,
-  input  logic [21:0] write_entry,
+  input  logic [24:0] write_entry,
 
   input  logic [3:0]  read_index,
-  output logic [21:0] read_entry
+  output logic [24:0] read_entry
 );
 
-  logic [21:0] entry [16];
+  logic [24:0] entry [16];
 
   for (genvar index = 0; index < 16; index++) begin : g_entry
     logic        entry_clk;
-    logic [21:0] stored;
+    logic [24:0] stored;
 
     bpc_clock_gate u_gate (
       .clk     (clk),

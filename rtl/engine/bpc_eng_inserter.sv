@@ -16,7 +16,7 @@ module bpc_eng_inserter (
 
   output logic             queue_write,
   output logic [3:0]       queue_index,
-  output logic [21:0]      queue_entry
+  output logic [24:0]      queue_entry
 );
 
   localparam logic [7:0] LAST_START = 8'd252;
@@ -244,7 +244,7 @@ module bpc_eng_inserter (
            && distance[9:0] <= MAX_DISTANCE && distance[9:0] <= count;
   endfunction
 
-  // Stage 5: chain validity and the queue write
+  // Stage 5: chain validity, candidate sources and the queue write
   logic        stage5_valid;
   logic [10:0] stage5_seq;
   logic [9:0]  stage5_count;
@@ -253,6 +253,9 @@ module bpc_eng_inserter (
   logic [9:0]  stage5_head_distance;
   logic [15:0] stage5_chain_distance;
   logic        chain_valid;
+  logic        chain_nearer;
+  logic [10:0] head_source;
+  logic [10:0] chain_source;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -272,10 +275,13 @@ module bpc_eng_inserter (
   end
 
   assign chain_valid = usable(stage5_chain_distance, stage5_count);
+  assign chain_nearer = stage5_chain_distance[9:0] < stage5_head_distance;
+  assign head_source = stage5_seq - {1'b0, stage5_head_distance};
+  assign chain_source = stage5_seq - {1'b0, stage5_chain_distance[9:0]};
 
   assign queue_write = stage5_valid && stage5_start;
   assign queue_index = stage5_seq[3:0];
-  assign queue_entry = {chain_valid, stage5_chain_distance[9:0], stage5_head_valid, stage5_head_distance};
+  assign queue_entry = {chain_nearer, chain_valid, chain_source, stage5_head_valid, head_source};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -37,9 +37,9 @@ module bpc_eng_match (
   logic [10:0]      inserted_seq;
   logic             queue_write;
   logic [3:0]       queue_write_index;
-  logic [21:0]      queue_write_entry;
+  logic [24:0]      queue_write_entry;
   logic [3:0]       queue_read_index;
-  logic [21:0]      queue_read_entry;
+  logic [24:0]      queue_read_entry;
   logic             history_read;
   logic [5:0]       history_row_even;
   logic [5:0]       history_row_odd;

@@ -12,7 +12,7 @@ module bpc_eng_matcher
   input  logic [7:0]       fill_word,
 
   output logic [3:0]       queue_index,
-  input  logic [21:0]      queue_entry,
+  input  logic [24:0]      queue_entry,
   input  logic [10:0]      inserted_seq,
 
   output logic             history_read,
@@ -54,12 +54,13 @@ module bpc_eng_matcher
   endfunction
 
   // Queue entry fields
-  logic       head_valid;
-  logic [9:0] head_distance;
-  logic       chain_valid;
-  logic [9:0] chain_distance;
+  logic        head_valid;
+  logic [10:0] head_source;
+  logic        chain_valid;
+  logic [10:0] chain_source;
+  logic        chain_nearer_entry;
 
-  assign {chain_valid, chain_distance, head_valid, head_distance} = queue_entry;
+  assign {chain_nearer_entry, chain_valid, chain_source, head_valid, head_source} = queue_entry;
 
   // Resolution outputs used by earlier stages
   logic        flush;
@@ -72,7 +73,7 @@ module bpc_eng_matcher
   logic [1:0]  s2_kind;
   logic [7:0]  s2_position;
   logic [10:0] s2_next_source;
-  logic [5:0]  s2_next_current;
+  logic [10:0] s2_next_current;
   logic [5:0]  s2_next_offset;
   logic [5:0]  s2_limit;
   logic [9:0]  s2_distance;
@@ -88,10 +89,9 @@ module bpc_eng_matcher
   logic        issue_chain;
   logic        prep_valid;
   logic [1:0]  prep_kind;
-  logic [7:0]  prep_position;
+  logic [10:0] prep_position;
   logic [10:0] prep_source;
   logic [5:0]  prep_limit;
-  logic [9:0]  prep_distance;
   logic        prep_need_chain;
   logic        prep_chain_nearer;
   logic        issue_from_prep;
@@ -109,9 +109,9 @@ module bpc_eng_matcher
   logic        gate;
   logic        prep_load;
   logic        literal_only;
-  logic [9:0]  distance;
   logic [10:0] source;
   logic        advance;
+  logic [10:0] issue_next;
 
   assign queue_index = issue_seq[3:0];
   assign issue_offset = issue_seq[7:0];
@@ -131,9 +131,9 @@ module bpc_eng_matcher
   assign prep_load = (!prep_valid || issue_from_prep) && !restart && gate && ready && loaded;
 
   assign literal_only = tail || !head_valid;
-  assign distance = issue_chain ? chain_distance : head_distance;
-  assign source = issue_seq - {1'b0, distance};
+  assign source = issue_chain ? chain_source : head_source;
   assign advance = literal_only || issue_chain || !chain_valid;
+  assign issue_next = issue_seq + 11'd1;
 
   // Restart the issue pointer in the cycle after a match, from the match position it has set
   always_ff @(posedge clk) begin
@@ -154,7 +154,9 @@ module bpc_eng_matcher
       issue_chain <= 1'b0;
       prep_valid <= 1'b0;
     end else if (prep_load) begin
-      issue_seq <= issue_seq + {10'd0, advance};
+      if (advance) begin
+        issue_seq <= issue_next;
+      end
       issue_chain <= !advance;
       prep_valid <= 1'b1;
     end else if (issue_from_prep) begin
@@ -165,12 +167,11 @@ module bpc_eng_matcher
   always_ff @(posedge clk) begin
     if (prep_load) begin
       prep_kind <= literal_only ? KIND_LITERAL : (issue_chain ? KIND_CHAIN : KIND_HEAD);
-      prep_position <= issue_seq[7:0];
+      prep_position <= issue_seq;
       prep_source <= source;
       prep_limit <= limit;
-      prep_distance <= distance;
       prep_need_chain <= chain_valid;
-      prep_chain_nearer <= chain_distance < head_distance;
+      prep_chain_nearer <= chain_nearer_entry;
     end
   end
 
@@ -179,10 +180,9 @@ module bpc_eng_matcher
   logic [1:0]  request_kind;
   logic [7:0]  request_position;
   logic [10:0] request_source;
-  logic [5:0]  request_current;
+  logic [10:0] request_current;
   logic [5:0]  request_offset;
   logic [5:0]  request_limit;
-  logic [9:0]  request_distance;
   logic        request_need_chain;
   logic        request_chain_nearer;
   logic [1:0]  request_recent;
@@ -191,12 +191,11 @@ module bpc_eng_matcher
   assign issue_from_prep = prep_valid && !extend;
   assign request_valid = extend || prep_valid;
   assign request_kind = extend ? s2_kind : prep_kind;
-  assign request_position = extend ? s2_position : prep_position;
+  assign request_position = extend ? s2_position : prep_position[7:0];
   assign request_source = extend ? s2_next_source : prep_source;
-  assign request_current = extend ? s2_next_current : prep_position[5:0];
+  assign request_current = extend ? s2_next_current : prep_position;
   assign request_offset = extend ? s2_next_offset : 6'd0;
   assign request_limit = extend ? s2_limit : prep_limit;
-  assign request_distance = extend ? s2_distance : prep_distance;
   assign request_need_chain = extend ? s2_need_chain : prep_need_chain;
   assign request_chain_nearer = extend ? s2_chain_nearer : prep_chain_nearer;
   assign request_recent = extend ? recent_words(s2_next_source, oldest_word) : recent_words(prep_source, oldest_word);
@@ -219,10 +218,9 @@ module bpc_eng_matcher
   logic [1:0]  s1_kind;
   logic [7:0]  s1_position;
   logic [10:0] s1_source;
-  logic [5:0]  s1_current;
+  logic [10:0] s1_current;
   logic [5:0]  s1_offset;
   logic [5:0]  s1_limit;
-  logic [9:0]  s1_distance;
   logic        s1_need_chain;
   logic        s1_chain_nearer;
   logic        s1_recent_low;
@@ -253,7 +251,6 @@ module bpc_eng_matcher
     s1_current <= request_current;
     s1_offset <= request_offset;
     s1_limit <= request_limit;
-    s1_distance <= request_distance;
     s1_need_chain <= request_need_chain;
     s1_chain_nearer <= request_chain_nearer;
     {s1_recent_high, s1_recent_low} <= request_recent;
@@ -267,6 +264,7 @@ module bpc_eng_matcher
   logic [63:0]      stored_high;
   logic [63:0]      candidate_bytes;
   logic [5:0]       span;
+  logic [10:0]      distance;
   logic [WIDTH-1:0] equal;
   logic [3:0]       run;
   logic             more;
@@ -276,6 +274,7 @@ module bpc_eng_matcher
   assign candidate_bytes = 64'({s1_recent_high ? s1_recent_high_data : stored_high,
                                 s1_recent_low ? s1_recent_low_data : stored_low} >> {s1_source[2:0], 3'd0});
   assign span = s1_limit - s1_offset;
+  assign distance = s1_current - s1_source;
 
   always_comb begin
     for (int index = 0; index < WIDTH; index++) begin
@@ -313,7 +312,7 @@ module bpc_eng_matcher
   always_ff @(posedge s2_clk) begin
     s2_kind <= s1_kind;
     s2_position <= s1_position;
-    s2_distance <= s1_distance;
+    s2_distance <= distance[9:0];
     s2_need_chain <= s1_need_chain;
     s2_chain_nearer <= s1_chain_nearer;
     s2_limit <= s1_limit;
@@ -322,7 +321,7 @@ module bpc_eng_matcher
     s2_more <= more;
     s2_length <= s1_offset + {2'd0, run};
     s2_next_source <= s1_source + 11'(COMPARE_BYTES);
-    s2_next_current <= s1_current + STEP;
+    s2_next_current <= s1_current + 11'(COMPARE_BYTES);
     s2_next_offset <= s1_offset + STEP;
   end
 
@@ -363,6 +362,9 @@ module bpc_eng_matcher
   logic [10:0] chain_kept_later;
   logic [10:0] head_later;
   logic [10:0] chain_later;
+  logic        head_crosses;
+  logic        chain_crosses;
+  logic        crosses;
 
   // Results carry the low eight bits of their position, which is enough for the few positions in flight
   assign event_here = s2_valid && s2_position == match_seq[7:0];
@@ -400,7 +402,12 @@ module bpc_eng_matcher
   assign chain_later = chain_event ? event_later : chain_kept_later;
   assign next_match_seq = !is_match ? one_later : (chain_wins ? chain_later : head_later);
   assign flush = resolve && is_match;
-  assign block_done = resolve && next_match_seq[10:8] != match_seq[10:8];
+
+  // Detect the end of the block on bit 8 of each sum, since a step is shorter than a block
+  assign head_crosses = head_later[8] != match_seq[8];
+  assign chain_crosses = chain_later[8] != match_seq[8];
+  assign crosses = !is_match ? match_seq[7:0] == 8'hFF : (chain_wins ? chain_crosses : head_crosses);
+  assign block_done = resolve && crosses;
 
   assign token_valid = resolve;
   assign token_data = is_match ? {1'b1, 5'(best_length - MIN_LENGTH), best_distance}
