@@ -88,7 +88,11 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bpc_model.py",
-  "macros": [],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
