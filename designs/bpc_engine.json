@@ -57,6 +57,7 @@
   "bench": {
     "top": "bpc_slice_tb",
     "files": [
+      "rtl/common/bpc_sram_256x256.sv",
       "rtl/slice/bpc_reg_fifo.sv",
       "rtl/slice/bpc_input.sv",
       "rtl/slice/bpc_staging.sv",

@@ -72,6 +72,11 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# staging and output SRAMs of the slice around the engine in the bench
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
 # ring to core write handshake and reset notice
 [[crossing]]
 scheme = "synchroniser"
