@@ -84,6 +84,12 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets come raw from outside the slice and enter two-flop reset synchronizers"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the raw resets still reach only their reset synchronizers, which have no scan bypass"
+
 # CONTROL write handshake and reset notice
 [[crossing]]
 scheme = "synchroniser"
