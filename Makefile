@@ -42,10 +42,10 @@ define run_synthesis
 	@grep -E '^count|FLOW-04[0-2]' $(2)/synth.log
 endef
 
-.PHONY: help synth-engine synth-slice synth equiv-engine check-rtl check-early check-placed ci FORCE
+.PHONY: help synth-engine synth-slice synth equiv-engine check-rtl check-early check-placed check-slvt ci FORCE
 
 help:
-	@echo "targets: synth-engine synth-slice equiv-engine check-rtl check-early check-placed ci"
+	@echo "targets: synth-engine synth-slice equiv-engine check-rtl check-early check-placed check-slvt ci"
 	@echo "layout: engine-floorplan engine-power engine-place engine-abstract"
 
 # synthesis
@@ -97,6 +97,10 @@ check-placed: $(ENGINE_BUILD)/global_place.odb
 	@$(ENGINE_ENV) CHECK_STAGE=global_place $(PNR_BATCH) .ci/check_placed.tcl > $(PLACED_LOG) 2>&1 || (tail -n 30 $(PLACED_LOG); false)
 	@grep '^check:' $(PLACED_LOG)
 	@if grep -E 'unconstrained endpoint|STA-03[0-9][0-9].* not found|STA-0567' $(PLACED_LOG); then echo "layout checks: FAIL"; false; fi
+
+# SLVT share of both levels, with the engine counted once for each of its four copies
+check-slvt:
+	@python3 scripts/check_slvt.py $(ENGINE_BUILD)/$(CHECK_STAGE).def:4 $(SLICE_BUILD)/$(CHECK_STAGE).def
 
 # continuous integration
 ci:
