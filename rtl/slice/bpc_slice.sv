@@ -30,6 +30,7 @@ module bpc_slice (
   // Synchronize the core reset
   logic core_reset_synced;
   logic engine_rst_n;
+  logic core_reset_delayed;
   logic top_rst_n;
 
   bpc_reset_sync u_core_reset_sync (
@@ -38,15 +39,20 @@ module bpc_slice (
     .rst_n_out (core_reset_synced)
   );
 
-  // The engines take the first register and the top logic the second, so the engine ports leave reset a cycle ahead.
+  // Drive the engines from the first register
   always_ff @(posedge clk) begin
-    engine_rst_n <= core_reset_synced;
-    top_rst_n    <= engine_rst_n;
+    engine_rst_n       <= core_reset_synced;
+    core_reset_delayed <= engine_rst_n;
   end
+
+  // The top logic enters reset with the synchronizer output and leaves it with the second register, so its ports
+  // close three cycles after rst_n falls and open only after the engines.
+  assign top_rst_n = core_reset_synced && core_reset_delayed;
 
   // Synchronize the ring reset
   logic ring_reset_synced;
   logic engine_ring_rst_n;
+  logic ring_reset_delayed;
   logic top_ring_rst_n;
 
   bpc_reset_sync u_ring_reset_sync (
@@ -55,10 +61,13 @@ module bpc_slice (
     .rst_n_out (ring_reset_synced)
   );
 
+  // Release the first node after the engine nodes
   always_ff @(posedge ring_clk) begin
-    engine_ring_rst_n <= ring_reset_synced;
-    top_ring_rst_n    <= engine_ring_rst_n;
+    engine_ring_rst_n  <= ring_reset_synced;
+    ring_reset_delayed <= engine_ring_rst_n;
   end
+
+  assign top_ring_rst_n = ring_reset_synced && ring_reset_delayed;
 
   // Receive and stage blocks
   logic         stage_write_valid;
