@@ -3,8 +3,10 @@
 
 module bpc_reset_x_tb;
 
-  localparam int CORE_RESET_CYCLES = 8;
-  localparam int RING_RESET_CYCLES = 5;
+  // Check from the 8th cycle of each reset, well after the reset has reached every port register
+  localparam int CORE_RESET_CYCLES = 12;
+  localparam int RING_RESET_CYCLES = 10;
+  localparam int CHECK_FROM_CYCLE = 8;
   localparam int CHECK_CYCLES = 400;
 
   // Slice ports
@@ -125,20 +127,22 @@ module bpc_reset_x_tb;
     $display("reset with every input but the clocks unknown, scan_en low");
     fork
       begin
-        repeat (CORE_RESET_CYCLES) @(negedge clk);
+        repeat (CHECK_FROM_CYCLE) @(posedge clk);
+        core_checking = 1'b1;
+        $display("checking s_axis_tready, m_axis_tvalid, m_axis_tlast and scan_out");
+        repeat (CORE_RESET_CYCLES - CHECK_FROM_CYCLE) @(negedge clk);
         s_axis_tvalid = 1'b0;
         rst_n = 1'b1;
-        repeat (4) @(posedge clk);
-        core_checking = 1'b1;
-        $display("core reset released, checking s_axis_tready, m_axis_tvalid, m_axis_tlast and scan_out");
+        $display("core reset released");
       end
       begin
-        repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+        repeat (CHECK_FROM_CYCLE) @(posedge ring_clk);
+        ring_checking = 1'b1;
+        $display("checking ring_out_valid");
+        repeat (RING_RESET_CYCLES - CHECK_FROM_CYCLE) @(negedge ring_clk);
         ring_in_valid = 1'b0;
         ring_rst_n = 1'b1;
-        repeat (4) @(posedge ring_clk);
-        ring_checking = 1'b1;
-        $display("ring reset released, checking ring_out_valid");
+        $display("ring reset released");
       end
     join
 

@@ -34,6 +34,14 @@ module bpc_slice_tb;
   localparam int RING_REPLY_WAIT = 64;
   localparam int IDLE_POLLS = 2000;
 
+  // Ports must be low from the 3rd cycle after a reset port falls to the 3rd after it
+  // rises, so they are sampled low from the 4th edge after the fall to the 4th after the rise
+  localparam int RESET_CLOSE_EDGES = 4;
+  localparam int RESET_OPEN_EDGES = 4;
+
+  // The ring domain sees a core reset for a few ring_clk cycles after it ends
+  localparam int CORE_RESET_RING_WAIT = 8;
+
   localparam int ERROR_LIMIT = 20;
 
   typedef struct packed {
@@ -535,8 +543,11 @@ module bpc_slice_tb;
       return;
     end
     block_info = sent_blocks.pop_front();
-    for (int b = 0; b < BLOCK_BEATS; b++)
-      block_data[b] = (b < int'(block_info.beats)) ? sent_beats.pop_front() : 128'h0;
+    for (int b = 0; b < BLOCK_BEATS; b++) begin
+      block_data[b] = 128'h0;
+      if (b < int'(block_info.beats))
+        block_data[b] = sent_beats.pop_front();
+    end
     header = frame_beats[0];
 
     // Compare with the model
@@ -631,6 +642,7 @@ module bpc_slice_tb;
   // Core domain monitor
   int core_low_edges = 0;
   int core_high_edges = 0;
+  int core_fall_edges = 0;
   bit core_window;
   bit core_active;
   bit output_waiting = 1'b0;
@@ -639,6 +651,9 @@ module bpc_slice_tb;
 
   always @(posedge clk) begin
     cycle++;
+    if (!rst_n && core_low_edges == 0)
+      core_fall_edges = 0;
+    core_fall_edges++;
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
@@ -648,8 +663,8 @@ module bpc_slice_tb;
     end
 
     // Check the ports while the internal reset is asserted
-    core_window = core_low_edges >= 4 || (core_high_edges >= 1 && core_high_edges <= 4);
-    core_active = rst_n && core_high_edges > 4;
+    core_window = core_fall_edges >= RESET_CLOSE_EDGES && (!rst_n || core_high_edges <= RESET_OPEN_EDGES);
+    core_active = rst_n && core_high_edges > RESET_OPEN_EDGES;
     if (core_window) begin
       if (s_axis_tready !== 1'b0)
         fail("s_axis_tready is not low during the core reset");
@@ -695,6 +710,7 @@ module bpc_slice_tb;
   // Ring domain monitor
   int ring_low_edges = 0;
   int ring_high_edges = 0;
+  int ring_fall_edges = 0;
   bit ring_window;
   logic [7:0] ring_packet [$];
   ring_reply_t ring_replies [$];
@@ -702,6 +718,9 @@ module bpc_slice_tb;
   always @(posedge ring_clk) begin
     ring_reply_t reply;
     ring_cycle++;
+    if (!ring_rst_n && ring_low_edges == 0)
+      ring_fall_edges = 0;
+    ring_fall_edges++;
     if (!ring_rst_n) begin
       ring_low_edges++;
       ring_high_edges = 0;
@@ -709,7 +728,8 @@ module bpc_slice_tb;
       ring_high_edges++;
       ring_low_edges = 0;
     end
-    ring_window = ring_low_edges >= 4 || (ring_high_edges >= 1 && ring_high_edges <= 4);
+    ring_window = ring_fall_edges >= RESET_CLOSE_EDGES
+                  && (!ring_rst_n || ring_high_edges <= RESET_OPEN_EDGES);
     if (ring_window && ring_out_valid !== 1'b0)
       fail("ring_out_valid is not low during the ring reset");
 
@@ -717,7 +737,7 @@ module bpc_slice_tb;
     if (!ring_rst_n) begin
       ring_packet.delete();
       ring_replies.delete();
-    end else if (ring_high_edges > 4) begin
+    end else if (ring_high_edges > RESET_OPEN_EDGES) begin
       if ($isunknown(ring_out_valid) || (ring_out_valid && $isunknown(ring_out_data)))
         fail("ring_out_valid or ring_out_data is unknown");
       if (ring_out_valid) begin
@@ -920,6 +940,7 @@ module bpc_slice_tb;
 
   // Load the case's tables and TABLE_ENABLE with the slice held
   task automatic configure(logic [RING_NODES-1:0] expected_errors);
+    repeat (CORE_RESET_RING_WAIT) @(posedge ring_clk);
     hold_slice();
     if (case_enable != 4'h0 && !tables_loaded_match())
       load_code_tables(case_table, 1'b0);
@@ -1052,8 +1073,10 @@ module bpc_slice_tb;
       fail("s_axis_tready never fell while m_axis_tready was held low");
     else
       note($sformatf("s_axis stalled with %0d input beats sent", input_sent));
-    if (frames_seen != case_frame_base || output_waiting == 1'b0)
-      fail("no frame should have moved while m_axis_tready was low");
+    if (frames_seen != case_frame_base)
+      fail("a frame left while m_axis_tready was low");
+    if (!output_waiting)
+      fail("no beat was waiting on m_axis after the long stall");
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     wait_case_done(200000);
@@ -1121,7 +1144,7 @@ module bpc_slice_tb;
     join_none
     wait_frames(1, 50000);
 
-    // Cut a 40-byte read packet with the reset, then read in the first cycle after it
+    // Cut a 40-byte read packet with the reset
     note("ring reset in mid-packet");
     ring_message = {ring_header(COMMAND_READ, 1'b0, 0), REG_STATUS};
     repeat (38) ring_message.push_back(8'h00);
@@ -1137,24 +1160,43 @@ module bpc_slice_tb;
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
+
+    // Send a hold write in the first cycle after the reset; no node has seen
+    // ring_in_valid low since its reset, so the write must be dropped whole
+    ring_message = {ring_header(COMMAND_WRITE, 1'b0, 0), REG_CONTROL, 8'h01};
+    ring_replies.delete();
+    ring_send();
+    repeat (RING_REPLY_WAIT) @(posedge ring_clk);
+    if (ring_replies.size() != 0)
+      fail("a packet sent in the first cycle after the ring reset came back on ring_out");
+    expect_register(0, REG_CONTROL, 8'h00, "CONTROL after a write in the first cycle after ring reset");
+    expect_register(4, REG_TABLE_ENABLE, {4'h0, case_enable}, "TABLE_ENABLE after ring reset");
+
+    // Read in the second cycle after the reset, one cycle after ring_in_valid was seen low
+    note("ring reset, then a read in its second cycle");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (5) @(posedge ring_clk);
     ring_read(4, REG_TABLE_ENABLE, value);
     if (value !== {4'h0, case_enable})
-      fail($sformatf("engine 3 TABLE_ENABLE reads %h in the first packet after the ring reset", value));
+      fail($sformatf("engine 3 TABLE_ENABLE reads %h in the second cycle after the ring reset", value));
 
-    // Send a hold write that is arriving as the reset ends; it must be dropped whole
-    note("ring reset under an arriving packet");
+    // Start a hold write once the reset has taken effect and end the reset under it
+    note("ring reset ending under an arriving packet");
     ring_message = {ring_header(COMMAND_WRITE, 1'b0, 0), REG_CONTROL, 8'h01};
     repeat (27) ring_message.push_back(8'h00);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
     foreach (ring_message[i]) begin
-      @(negedge ring_clk);
       ring_in_valid = 1'b1;
       ring_in_data = ring_message[i];
-      if (i == 3)
+      if (i == 4)
         ring_rst_n = 1'b1;
+      @(negedge ring_clk);
     end
-    @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
     repeat (RING_REPLY_WAIT) @(posedge ring_clk);
@@ -1195,11 +1237,11 @@ module bpc_slice_tb;
     if (frames_seen != case_frame_base)
       fail("a frame left the slice while it was held");
     hold_slice();
+    note($sformatf("%0d blocks wait in staging", sent_blocks.size()));
     load_code_tables(case_table, 1'b0);
     write_table_enable(case_enable);
     check_errors('0);
     release_hold();
-    note($sformatf("hold released with %0d input beats sent", input_sent));
 
     // Refused load with frames waiting on m_axis
     wait_frames(2, 50000);
@@ -1230,14 +1272,15 @@ module bpc_slice_tb;
     wait_frames(2, 50000);
     hold_slice();
     staged_frames = frames_seen - case_frame_base;
-    if (staged_frames >= case_frames)
-      fail("every block had left before the hold");
+    if (sent_blocks.size() == 0)
+      fail("no block was waiting in staging when the slice went idle");
     expect_raw = 1'b0;
     write_table_enable(case_enable);
     if (frames_seen - case_frame_base != staged_frames)
       fail("a frame left while the slice was idle");
     release_hold();
-    note($sformatf("%0d frames left raw, the rest must follow TABLE_ENABLE 0x%h", staged_frames, case_enable));
+    note($sformatf("%0d frames left raw, %0d blocks wait for TABLE_ENABLE 0x%h",
+                   staged_frames, case_frames - staged_frames, case_enable));
     wait_case_done(100000);
   endtask
 
@@ -1289,7 +1332,7 @@ module bpc_slice_tb;
     ring_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
-    repeat (8) @(posedge clk);
+    repeat (8) @(posedge ring_clk);
 
     case (test_name)
       "workload": run_workload();
