@@ -24,7 +24,7 @@ print("runs=" + shlex.quote("\n".join(bench["plusargs"])))
 PY
 . "$work/bench.env"
 
-# Add the macro models that the sign-off configuration names
+# Add the macro models
 models=$(ls macros/*.sv)
 
 echo "building $top"

@@ -86,7 +86,7 @@ module bpc_reset_x_tb;
     return x;
   endfunction
 
-  // Check the core domain outputs in every cycle once its reset has ended
+  // Check the core domain outputs in every cycle from then on
   always @(posedge clk) begin
     if (core_checking) begin
       core_cycles++;

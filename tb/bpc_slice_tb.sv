@@ -39,7 +39,8 @@ module bpc_slice_tb;
   localparam int RESET_CLOSE_EDGES = 4;
   localparam int RESET_OPEN_EDGES = 4;
 
-  // The ring domain sees a core reset for a few ring_clk cycles after it ends
+  // Hold ring writes back after a core reset, because the ring domain sees the
+  // reset for a few ring_clk cycles after it ends
   localparam int CORE_RESET_RING_WAIT = 8;
 
   localparam int ERROR_LIMIT = 20;
@@ -193,7 +194,7 @@ module bpc_slice_tb;
     return 1'b1;
   endfunction
 
-  // Load one case; a missing or short file fails the run
+  // Load one case, failing the run on a missing or short file
   task automatic load_case(string name);
     string folder;
     bit complete;
@@ -1161,8 +1162,8 @@ module bpc_slice_tb;
     ring_rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
 
-    // Send a hold write in the first cycle after the reset; no node has seen
-    // ring_in_valid low since its reset, so the write must be dropped whole
+    // Send a hold write in the first cycle after the reset. No node has seen
+    // ring_in_valid low since its reset, so the write must be dropped whole.
     ring_message = {ring_header(COMMAND_WRITE, 1'b0, 0), REG_CONTROL, 8'h01};
     ring_replies.delete();
     ring_send();
