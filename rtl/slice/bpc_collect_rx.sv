@@ -122,7 +122,7 @@ module bpc_collect_rx (
     assign write_data[64*beat +: 64] = stored;
   end
 
-  assign write_request = pending && !write_grant;
+  assign write_request = pending;
 
   // Queue finished payloads
   bpc_reg_fifo #(

@@ -35,47 +35,88 @@ module bpc_dispatch (
   logic [3:0][3:0] slot_pointer;
   logic [3:0][2:0] word_index;
   logic [3:0][2:0] credits;
-  logic [1:0]      last_engine;
   logic            hold_seen;
   logic            hold_latched;
   logic [3:0]      boundary;
 
-  // Find engines that may read
-  logic [3:0] eligible;
+  // Register each engine's read conditions, so the pick starts from flops. The terms are a cycle old, which is safe
+  // because an engine that has just read has no credit for the next three cycles, and an old completed-block pointer
+  // or hold only delays a start.
+  logic [3:0]      credit_ready;
+  logic [3:0]      block_ready;
+  logic [3:0]      in_block;
+  logic [3:0]      start_open;
+  logic [3:0]      first_word;
+  logic [3:0][3:0] slot_pointer_next;
+  logic [3:0][2:0] word_index_next;
+  logic [3:0][2:0] credits_next;
+  logic            issue;
+  logic [1:0]      grant;
+  logic [3:0]      grant_bit;
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      logic available;
-      logic may_start;
-      available        = slot_pointer[engine] != complete_pointer;
-      may_start        = !hold_seen || (hold_latched && slot_pointer[engine] != boundary);
-      eligible[engine] = credits[engine] >= 3'd4 && available && (word_index[engine] != 3'd0 || may_start);
+      logic issued;
+      logic returned;
+      issued                    = issue && grant_bit[engine];
+      returned                  = in_valid[engine] && in_ready[engine];
+      word_index_next[engine]   = word_index[engine] + {2'd0, issued};
+      slot_pointer_next[engine] = slot_pointer[engine] + {3'd0, issued && word_index[engine] == 3'd7};
+      credits_next[engine]      = credits[engine] - (issued ? 3'd4 : 3'd0) + {2'd0, returned};
     end
   end
 
-  // Pick round-robin
-  wire request_free = !read_valid || read_taken;
-
-  logic       issue;
-  logic [1:0] grant;
-
-  always_comb begin
-    issue = 1'b0;
-    grant = 2'd0;
-    for (int step = 1; step <= 4; step++) begin
-      logic [1:0] candidate;
-      candidate = last_engine + 2'(step);
-      if (!issue && eligible[candidate]) begin
-        issue = 1'b1;
-        grant = candidate;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_pointer <= '0;
+      word_index   <= '0;
+      credits      <= {4{LINK_BEATS}};
+      credit_ready <= 4'b1111;
+      block_ready  <= 4'b0000;
+      in_block     <= 4'b0000;
+      start_open   <= 4'b0000;
+      first_word   <= 4'b0000;
+    end else begin
+      slot_pointer <= slot_pointer_next;
+      word_index   <= word_index_next;
+      credits      <= credits_next;
+      for (int engine = 0; engine < 4; engine++) begin
+        credit_ready[engine] <= credits_next[engine] >= 3'd4;
+        block_ready[engine]  <= slot_pointer[engine] != complete_pointer;
+        in_block[engine]     <= word_index[engine] != 3'd0;
+        start_open[engine]   <= !hold_seen || (hold_latched && slot_pointer[engine] != boundary);
+        first_word[engine]   <= slot_first[slot_pointer[engine][2:0]];
       end
     end
-    issue = issue && request_free;
+  end
+
+  // Hold no starts while hold is being latched
+  wire       latching = hold_seen && !hold_latched;
+  wire [3:0] eligible = credit_ready & block_ready & (in_block | (start_open & {4{!latching}}));
+
+  // Pick round-robin, engines after the last grant first
+  logic [3:0] after_last;
+
+  wire request_free    = !read_valid || read_taken;
+  wire [3:0] preferred = eligible & after_last;
+  wire [3:0] candidate = preferred != 4'd0 ? preferred : eligible;
+  assign grant_bit     = candidate & ~(candidate - 4'd1);
+  wire [4:0] grant_up  = {grant_bit, 1'b0} - 5'd1;
+
+  assign issue = eligible != 4'd0 && request_free;
+
+  always_comb begin
+    grant = 2'd0;
+    for (int engine = 0; engine < 4; engine++) begin
+      if (grant_bit[engine]) begin
+        grant = 2'(engine);
+      end
+    end
   end
 
   wire [2:0] grant_slot  = slot_pointer[grant][2:0];
   wire [2:0] grant_word  = word_index[grant];
-  wire       grant_first = grant_word == 3'd0 && slot_first[grant_slot];
+  wire       grant_first = grant_word == 3'd0 && first_word[grant];
 
   // Register the read request
   always_ff @(posedge clk) begin
@@ -83,35 +124,13 @@ module bpc_dispatch (
       read_valid   <= 1'b0;
       read_address <= 8'd0;
       read_tag     <= 6'd0;
-      last_engine  <= 2'd3;
+      after_last   <= 4'b1111;
     end else if (request_free) begin
       read_valid <= issue;
       if (issue) begin
         read_address <= {grant_slot, grant, grant_word};
         read_tag     <= {grant_first, grant_word, grant};
-        last_engine  <= grant;
-      end
-    end
-  end
-
-  // Count progress and credits
-  for (genvar engine = 0; engine < 4; engine++) begin : g_progress
-    wire issued   = issue && grant == 2'(engine);
-    wire returned = in_valid[engine] && in_ready[engine];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        slot_pointer[engine] <= 4'd0;
-        word_index[engine]   <= 3'd0;
-        credits[engine]      <= LINK_BEATS;
-      end else begin
-        if (issued) begin
-          word_index[engine] <= word_index[engine] + 3'd1;
-          if (word_index[engine] == 3'd7) begin
-            slot_pointer[engine] <= slot_pointer[engine] + 4'd1;
-          end
-        end
-        credits[engine] <= credits[engine] - (issued ? 3'd4 : 3'd0) + (returned ? 3'd1 : 3'd0);
+        after_last   <= ~grant_up[3:0];
       end
     end
   end
@@ -143,20 +162,18 @@ module bpc_dispatch (
     end
   end
 
-  // Stop every engine after the last block that any engine has started
-  logic [3:0] lead_offset;
+  // Track the newest block that any engine has started
+  logic [3:0] lead_pointer;
 
-  always_comb begin
-    lead_offset = 4'd0;
-    for (int engine = 0; engine < 4; engine++) begin
-      logic [3:0] offset;
-      offset = slot_pointer[engine] + {3'd0, word_index[engine] != 3'd0} - free_pointer;
-      if (offset > lead_offset) begin
-        lead_offset = offset;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_pointer <= 4'd0;
+    end else if (issue && word_index[grant] == 3'd0 && slot_pointer[grant] == lead_pointer) begin
+      lead_pointer <= lead_pointer + 4'd1;
     end
   end
 
+  // Stop every engine after that block
   logic at_boundary;
 
   always_comb begin
@@ -180,7 +197,7 @@ module bpc_dispatch (
         hold_latched <= 1'b0;
       end else if (!hold_latched) begin
         hold_latched <= 1'b1;
-        boundary     <= free_pointer + lead_offset;
+        boundary     <= lead_pointer;
       end
       stopped <= hold_latched && at_boundary;
     end

@@ -268,7 +268,7 @@ module bpc_input (
   logic [1:0] write_plane;
   logic [2:0] write_group;
   logic [2:0] write_slot;
-  logic       next_buffer;
+  logic       queued_buffer;
 
   wire plane_last  = write_plane == 2'd3;
   wire buffer_done = write_active && !write_zero && plane_last;
@@ -279,6 +279,45 @@ module bpc_input (
 
   assign release_buffer = buffer_done;
 
+  // Step the writer
+  logic       write_active_next;
+  logic       write_zero_next;
+  logic       write_buffer_next;
+  logic [1:0] write_plane_next;
+  logic [2:0] write_group_next;
+  logic [2:0] write_slot_next;
+  logic       take_buffer;
+
+  always_comb begin
+    write_active_next = write_active;
+    write_zero_next   = write_zero;
+    write_buffer_next = write_buffer;
+    write_plane_next  = write_plane;
+    write_group_next  = write_group;
+    write_slot_next   = write_slot;
+    take_buffer       = 1'b0;
+    if (write_active && !plane_last) begin
+      write_plane_next = write_plane + 2'd1;
+    end else if (buffer_done && pad_needed) begin
+      write_zero_next  = 1'b1;
+      write_plane_next = 2'd0;
+      write_group_next = write_group + 3'd1;
+    end else if (write_active && write_zero && write_group != 3'd7) begin
+      write_plane_next = 2'd0;
+      write_group_next = write_group + 3'd1;
+    end else if (take_next) begin
+      write_active_next = buffer_busy[queued_buffer];
+      write_zero_next   = 1'b0;
+      write_plane_next  = 2'd0;
+      if (buffer_busy[queued_buffer]) begin
+        write_buffer_next = queued_buffer;
+        write_group_next  = buffer_group[queued_buffer];
+        write_slot_next   = buffer_slot[queued_buffer];
+        take_buffer       = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_active     <= 1'b0;
@@ -287,52 +326,60 @@ module bpc_input (
       write_plane      <= 2'd0;
       write_group      <= 3'd0;
       write_slot       <= 3'd0;
-      next_buffer      <= 1'b0;
+      queued_buffer    <= 1'b0;
       complete_pointer <= 4'd0;
     end else begin
+      write_active  <= write_active_next;
+      write_zero    <= write_zero_next;
+      write_buffer  <= write_buffer_next;
+      write_plane   <= write_plane_next;
+      write_group   <= write_group_next;
+      write_slot    <= write_slot_next;
+      queued_buffer <= queued_buffer ^ take_buffer;
       if (block_done) begin
         complete_pointer <= complete_pointer + 4'd1;
       end
+    end
+  end
 
-      if (write_active && !plane_last) begin
-        write_plane <= write_plane + 2'd1;
-      end else if (buffer_done && pad_needed) begin
-        write_zero  <= 1'b1;
-        write_plane <= 2'd0;
-        write_group <= write_group + 3'd1;
-      end else if (write_active && write_zero && write_group != 3'd7) begin
-        write_plane <= 2'd0;
-        write_group <= write_group + 3'd1;
-      end else if (take_next) begin
-        write_active <= buffer_busy[next_buffer];
-        write_zero   <= 1'b0;
-        write_plane  <= 2'd0;
-        if (buffer_busy[next_buffer]) begin
-          write_buffer <= next_buffer;
-          write_group  <= buffer_group[next_buffer];
-          write_slot   <= buffer_slot[next_buffer];
-          next_buffer  <= !next_buffer;
+  // Decode one select per 32-bit chunk a cycle ahead, which keeps the SRAM data path to an AND-OR. Chunks past the
+  // last beat of a group and fill words get no select, so they are written as zeros.
+  logic [1:0][3:0][7:0] chunk_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_select <= '0;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int plane = 0; plane < 4; plane++) begin
+          for (int beat = 0; beat < 8; beat++) begin
+            chunk_select[buffer][plane][beat] <= write_active_next && !write_zero_next
+                                                 && write_buffer_next == 1'(buffer)
+                                                 && write_plane_next == 2'(plane)
+                                                 && 4'(beat) < buffer_beats[write_buffer_next];
+          end
         end
       end
     end
   end
 
-  // Transpose one plane, zeros past the last beat
-  logic [255:0] plane_word;
-
+  // Transpose the selected plane
   always_comb begin
-    for (int beat = 0; beat < 8; beat++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        plane_word[32*beat + 8*lane +: 8] = buffer_beat[write_buffer][beat][32*lane + 8*write_plane +: 8];
-      end
-      if (4'(beat) >= buffer_beats[write_buffer]) begin
-        plane_word[32*beat +: 32] = 32'd0;
+    write_data = '0;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int plane = 0; plane < 4; plane++) begin
+        for (int beat = 0; beat < 8; beat++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            write_data[32*beat + 8*lane +: 8] = write_data[32*beat + 8*lane +: 8]
+                                                | ({8{chunk_select[buffer][plane][beat]}}
+                                                   & buffer_beat[buffer][beat][32*lane + 8*plane +: 8]);
+          end
+        end
       end
     end
   end
 
   assign write_valid   = write_active;
   assign write_address = {write_slot, write_plane, write_group};
-  assign write_data    = write_zero ? 256'd0 : plane_word;
 
 endmodule

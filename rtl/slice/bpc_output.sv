@@ -34,6 +34,7 @@ module bpc_output (
   typedef enum logic [1:0] {
     SEND_IDLE,
     SEND_PAYLOAD,
+    SEND_CLOSE,
     SEND_SETTLE
   } send_state_t;
 
@@ -56,6 +57,20 @@ module bpc_output (
     .count     (info_count)
   );
 
+  // Copy the payload state beside the sender
+  // The payload FIFOs sit under the engines, so their flags and word counts are registered here before use. The
+  // sender waits two cycles after a frame until the copies show the popped heads.
+  logic [3:0]      payload_waiting;
+  logic [3:0][5:0] frame_words;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_waiting <= 4'd0;
+    end else begin
+      payload_waiting <= payload_valid;
+    end
+  end
+
   // Send frames in block order
   send_state_t     send_state;
   logic [1:0]      send_plane;
@@ -64,7 +79,7 @@ module bpc_output (
   logic [2:0]      queue_reserved;
   logic            queue_pop;
 
-  wire [5:0] payload_words = payload_head[send_plane][20:15];
+  wire [5:0] payload_words = frame_words[send_plane];
   wire [5:0] words_rounded = payload_words + 6'd3;
   wire [3:0] sram_words    = words_rounded[5:2];
   wire       last_word     = {1'b0, send_word} == sram_words - 4'd1;
@@ -75,7 +90,7 @@ module bpc_output (
   wire       read_last     = last_word && send_plane == 2'd3;
   wire [2:0] read_beats    = read_double ? 3'd2 : 3'd1;
 
-  wire frame_ready  = info_count != 5'd0 && &payload_valid;
+  wire frame_ready  = info_count != 5'd0 && &payload_waiting;
   wire issue_header = send_state == SEND_IDLE && frame_ready && queue_reserved < 3'(QUEUE_DEPTH);
   wire issue_read   = send_state == SEND_PAYLOAD && {1'b0, queue_reserved} + {1'b0, read_beats} <= 4'(QUEUE_DEPTH);
 
@@ -112,10 +127,13 @@ module bpc_output (
               send_word               <= 3'd0;
               send_plane              <= send_plane + 2'd1;
               if (send_plane == 2'd3) begin
-                send_state <= SEND_SETTLE;
+                send_state <= SEND_CLOSE;
               end
             end
           end
+        end
+        SEND_CLOSE: begin
+          send_state <= SEND_SETTLE;
         end
         default: begin
           send_state <= SEND_IDLE;
@@ -136,6 +154,9 @@ module bpc_output (
   );
 
   always_ff @(posedge header_clock) begin
+    for (int plane = 0; plane < 4; plane++) begin
+      frame_words[plane] <= payload_head[plane][20:15];
+    end
     header_data <= {1'b0, payload_head[3][14:0],
                     1'b0, payload_head[2][14:0],
                     1'b0, payload_head[1][14:0],
@@ -148,6 +169,7 @@ module bpc_output (
 
   // Grant writes when no read is issued
   logic [1:0] last_writer;
+  wire  [3:0] write_waiting = write_request & ~write_grant;
   logic       write_pick_valid;
   logic [1:0] write_pick;
 
@@ -157,7 +179,7 @@ module bpc_output (
     for (int step = 1; step <= 4; step++) begin
       logic [1:0] candidate;
       candidate = last_writer + 2'(step);
-      if (!write_pick_valid && write_request[candidate]) begin
+      if (!write_pick_valid && write_waiting[candidate]) begin
         write_pick_valid = 1'b1;
         write_pick       = candidate;
       end
