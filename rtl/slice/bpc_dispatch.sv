@@ -40,8 +40,8 @@ module bpc_dispatch (
   logic [3:0]      boundary;
 
   // Register each engine's read conditions, so the pick starts from flops. The terms are a cycle old, which is safe
-  // because an engine that has just read has no credit for the next three cycles, and an old completed-block pointer
-  // or hold only delays a start.
+  // because an engine that has just been granted a read has no credit in the next cycle, and an old completed-block
+  // pointer or hold only delays a start.
   logic [3:0]      credit_ready;
   logic [3:0]      block_ready;
   logic [3:0]      in_block;

@@ -57,7 +57,6 @@ module bpc_output (
     .count     (info_count)
   );
 
-  // Copy the payload state beside the sender
   // The payload FIFOs sit under the engines, so their flags and word counts are registered here before use. The
   // sender waits two cycles after a frame until the copies show the popped heads.
   logic [3:0]      payload_waiting;
