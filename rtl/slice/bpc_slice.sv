@@ -31,6 +31,7 @@ module bpc_slice (
   logic core_reset_synced;
   logic engine_rst_n;
   logic core_reset_delayed;
+  logic core_reset_released;
   logic top_rst_n;
 
   bpc_reset_sync u_core_reset_sync (
@@ -41,18 +42,20 @@ module bpc_slice (
 
   // Drive the engines from the first register
   always_ff @(posedge clk) begin
-    engine_rst_n       <= core_reset_synced;
-    core_reset_delayed <= engine_rst_n;
+    engine_rst_n        <= core_reset_synced;
+    core_reset_delayed  <= engine_rst_n;
+    core_reset_released <= core_reset_delayed;
   end
 
-  // The top logic enters reset with the synchronizer output and leaves it with the second register, so its ports
-  // close three cycles after rst_n falls and open only after the engines.
-  assign top_rst_n = core_reset_synced && core_reset_delayed;
+  // The top logic enters reset with the synchronizer output and leaves it with the third register. Its ports close
+  // three cycles after rst_n falls, and it leaves reset one cycle after the engines, which register the reset again.
+  assign top_rst_n = core_reset_synced && core_reset_released;
 
   // Synchronize the ring reset
   logic ring_reset_synced;
   logic engine_ring_rst_n;
   logic ring_reset_delayed;
+  logic ring_reset_released;
   logic top_ring_rst_n;
 
   bpc_reset_sync u_ring_reset_sync (
@@ -63,11 +66,12 @@ module bpc_slice (
 
   // Release the first node after the engine nodes
   always_ff @(posedge ring_clk) begin
-    engine_ring_rst_n  <= ring_reset_synced;
-    ring_reset_delayed <= engine_ring_rst_n;
+    engine_ring_rst_n   <= ring_reset_synced;
+    ring_reset_delayed  <= engine_ring_rst_n;
+    ring_reset_released <= ring_reset_delayed;
   end
 
-  assign top_ring_rst_n = ring_reset_synced && ring_reset_delayed;
+  assign top_ring_rst_n = ring_reset_synced && ring_reset_released;
 
   // Receive and stage blocks
   logic         stage_write_valid;
