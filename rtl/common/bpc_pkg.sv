@@ -30,6 +30,6 @@ package bpc_pkg;
   localparam logic [7:0] REG_TABLE_ENABLE = 8'h00;
 
   // ring cycles that hold stays in force after an engine write
-  localparam int HOLD_GUARD_CYCLES = 16;
+  localparam int HOLD_GUARD_CYCLES = 32;
 
 endpackage

@@ -18,6 +18,8 @@ module bpc_eng_ring_node
 );
 
   logic        armed;
+  logic        ring_valid;
+  logic [7:0]  ring_data;
   logic        byte_valid;
   logic [1:0]  byte_count;
   logic        header_byte;
@@ -54,19 +56,35 @@ module bpc_eng_ring_node
   logic        error;
   logic        error_set;
   logic        error_clear;
+  logic        refused_write_byte;
   logic [7:0]  read_value;
   logic [7:0]  out_byte;
+
+  // register the ring input
+  // The registered valid reads high through reset, so the node first sees the
+  // port as it was in the first cycle after reset when it waits for a gap.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_valid <= 1'b1;
+    end else begin
+      ring_valid <= ring_in_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_data <= ring_in_data;
+  end
 
   // wait for a gap after ring reset
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       armed <= 1'b0;
-    end else if (!ring_in_valid) begin
+    end else if (!ring_valid) begin
       armed <= 1'b1;
     end
   end
 
-  assign byte_valid = ring_in_valid & armed;
+  assign byte_valid = ring_valid & armed;
 
   // count bytes, saturating at 3
   always_ff @(posedge ring_clk) begin
@@ -83,10 +101,10 @@ module bpc_eng_ring_node
   assign packet_end = ~byte_valid & (byte_count != 2'd0);
 
   // decode the header byte
-  assign in_hop = ring_in_data[RING_HOP_LSB +: 4];
-  assign in_broadcast = ring_in_data[RING_BROADCAST_BIT];
-  assign in_refused = ring_in_data[RING_REFUSED_BIT];
-  assign in_command = ring_in_data[RING_COMMAND_LSB +: 2];
+  assign in_hop = ring_data[RING_HOP_LSB +: 4];
+  assign in_broadcast = ring_data[RING_BROADCAST_BIT];
+  assign in_refused = ring_data[RING_REFUSED_BIT];
+  assign in_command = ring_data[RING_COMMAND_LSB +: 2];
   assign in_target = in_broadcast | (in_hop == 4'd0);
 
   always_ff @(posedge ring_clk) begin
@@ -106,7 +124,7 @@ module bpc_eng_ring_node
     if (!ring_rst_n) begin
       packet_address <= 8'h00;
     end else if (byte_valid && byte_count == 2'd1) begin
-      packet_address <= ring_in_data;
+      packet_address <= ring_data;
     end else if (word_done) begin
       packet_address <= packet_address + 8'h01;
     end
@@ -139,7 +157,7 @@ module bpc_eng_ring_node
   );
 
   always_ff @(posedge word_clk) begin
-    word_low <= {ring_in_data, word_low[55:8]};
+    word_low <= {ring_data, word_low[55:8]};
   end
 
   // hand writes to the core domain
@@ -171,7 +189,7 @@ module bpc_eng_ring_node
   always_ff @(posedge hold_clk) begin
     hold_table <= start_table;
     hold_address <= packet_address;
-    hold_data <= start_table ? {ring_in_data, word_low} : {56'd0, ring_in_data};
+    hold_data <= start_table ? {ring_data, word_low} : {56'd0, ring_data};
   end
 
   // core-domain registers
@@ -207,7 +225,10 @@ module bpc_eng_ring_node
   // sticky error
   always_comb begin
     error_set = 1'b0;
-    if (header_byte && in_target && (in_refused || in_command == RING_RESERVED)) begin
+    if (header_byte && in_target && ((in_refused && in_command != RING_WRITE) || in_command == RING_RESERVED)) begin
+      error_set = 1'b1;
+    end
+    if (refused_write_byte && packet_address != REG_ERROR) begin
       error_set = 1'b1;
     end
     if (write_byte && packet_address != REG_TABLE_ENABLE && packet_address != REG_ERROR) begin
@@ -230,7 +251,11 @@ module bpc_eng_ring_node
     end
   end
 
-  assign error_clear = write_byte & (packet_address == REG_ERROR) & ring_in_data[0];
+  // Take an error clear even when u_ring refused the packet, because u_ring
+  // refuses by the header alone and clearing the bit changes no coding.
+  assign refused_write_byte = byte_valid & (byte_count == 2'd2) & packet_target & packet_refused
+                              & (packet_command == RING_WRITE);
+  assign error_clear = (write_byte | refused_write_byte) & (packet_address == REG_ERROR) & ring_data[0];
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -255,7 +280,7 @@ module bpc_eng_ring_node
   // Every node, the target included, decrements a unicast hop modulo 16. The
   // target turns hop 0 into 15, so no later node takes the packet again.
   always_comb begin
-    out_byte = ring_in_data;
+    out_byte = ring_data;
     if (header_byte && !in_broadcast) begin
       out_byte[RING_HOP_LSB +: 4] = in_hop - 4'd1;
     end

@@ -21,6 +21,8 @@ module bpc_ring
 
   logic       scan_unused;
   logic       armed;
+  logic       ring_valid;
+  logic [7:0] ring_data;
   logic       return_armed;
   logic       byte_valid;
   logic [1:0] byte_count;
@@ -42,7 +44,7 @@ module bpc_ring
   logic       write_byte;
   logic       read_byte;
   logic       engine_write_byte;
-  logic [4:0] guard_count;
+  logic [5:0] guard_count;
   logic       guard_active;
   logic       guard_sync;
   logic       crossing_busy;
@@ -69,16 +71,31 @@ module bpc_ring
   // no gated banks in this node
   assign scan_unused = scan_en;
 
+  // register the ring input
+  // The registered valid reads high through reset, so the node first sees the
+  // port as it was in the first cycle after reset when it waits for a gap.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_valid <= 1'b1;
+    end else begin
+      ring_valid <= ring_in_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_data <= ring_in_data;
+  end
+
   // wait for a gap after ring reset
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       armed <= 1'b0;
-    end else if (!ring_in_valid) begin
+    end else if (!ring_valid) begin
       armed <= 1'b1;
     end
   end
 
-  assign byte_valid = ring_in_valid & armed;
+  assign byte_valid = ring_valid & armed;
 
   // count bytes, saturating at 3
   always_ff @(posedge ring_clk) begin
@@ -95,10 +112,10 @@ module bpc_ring
   assign packet_end = ~byte_valid & (byte_count != 2'd0);
 
   // decode the header byte
-  assign in_hop = ring_in_data[RING_HOP_LSB +: 4];
-  assign in_broadcast = ring_in_data[RING_BROADCAST_BIT];
-  assign in_refused = ring_in_data[RING_REFUSED_BIT];
-  assign in_command = ring_in_data[RING_COMMAND_LSB +: 2];
+  assign in_hop = ring_data[RING_HOP_LSB +: 4];
+  assign in_broadcast = ring_data[RING_BROADCAST_BIT];
+  assign in_refused = ring_data[RING_REFUSED_BIT];
+  assign in_command = ring_data[RING_COMMAND_LSB +: 2];
   assign in_target = ~in_broadcast & (in_hop == 4'd0);
   assign in_engine_write = (in_command == RING_WRITE || in_command == RING_TABLE) & ~in_target;
 
@@ -123,7 +140,7 @@ module bpc_ring
     if (!ring_rst_n) begin
       packet_address <= 8'h00;
     end else if (byte_valid && byte_count == 2'd1) begin
-      packet_address <= ring_in_data;
+      packet_address <= ring_data;
     end
   end
 
@@ -134,19 +151,21 @@ module bpc_ring
 
   // hold guard after engine writes
   // The count starts one cycle early, at the edge that loads the last byte
-  // into to_engine_data, so it runs out 16 cycles after engine 0 takes it.
+  // into to_engine_data, so it runs out 32 cycles after engine 0 takes it.
+  // Engine 3 takes the byte 8 cycles after engine 0, and its handshake ends
+  // within 8 more, which leaves half the count as margin.
   assign engine_write_byte = header_byte ? (in_engine_write & ~refuse & ~in_refused) : (byte_valid & packet_engine_write);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      guard_count <= 5'd0;
+      guard_count <= 6'd0;
       guard_active <= 1'b0;
     end else if (engine_write_byte) begin
-      guard_count <= 5'(HOLD_GUARD_CYCLES + 1);
+      guard_count <= 6'(HOLD_GUARD_CYCLES + 1);
       guard_active <= 1'b1;
-    end else if (guard_count != 5'd0) begin
-      guard_count <= guard_count - 5'd1;
-      guard_active <= (guard_count != 5'd1);
+    end else if (guard_count != 6'd0) begin
+      guard_count <= guard_count - 6'd1;
+      guard_active <= (guard_count != 6'd1);
     end
   end
 
@@ -178,7 +197,7 @@ module bpc_ring
 
   always_ff @(posedge ring_clk) begin
     if (start) begin
-      control_data <= ring_in_data[0];
+      control_data <= ring_data[0];
     end
   end
 
@@ -217,7 +236,7 @@ module bpc_ring
   // A write that clears CONTROL.hold stops engine writes at once, before it
   // reaches the core. The view opens again only on a later write that sets
   // hold, or once the core copy shows hold cleared.
-  assign hold_clear_write = write_byte & (packet_address == REG_CONTROL) & ~ring_in_data[0];
+  assign hold_clear_write = write_byte & (packet_address == REG_CONTROL) & ~ring_data[0];
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -251,7 +270,7 @@ module bpc_ring
     end
   end
 
-  assign error_clear = write_byte & (packet_address == REG_ERROR) & ring_in_data[0];
+  assign error_clear = write_byte & (packet_address == REG_ERROR) & ring_data[0];
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -275,7 +294,7 @@ module bpc_ring
 
   // outgoing byte to engine 0
   always_comb begin
-    out_byte = ring_in_data;
+    out_byte = ring_data;
     if (header_byte && !in_broadcast) begin
       out_byte[RING_HOP_LSB +: 4] = in_hop - 4'd1;
     end
