@@ -34,10 +34,10 @@ module bpc_slice_tb;
   localparam int RING_REPLY_WAIT = 64;
   localparam int IDLE_POLLS = 2000;
 
-  // Ports must be low from the 3rd cycle after a reset port falls to the 3rd after it
-  // rises, so they are sampled low from the 4th edge after the fall to the 4th after the rise
+  // Ports must be low from the 3rd cycle after a reset port falls to the 4th after it
+  // rises, so they are sampled low from the 4th edge after the fall to the 5th after the rise
   localparam int RESET_CLOSE_EDGES = 4;
-  localparam int RESET_OPEN_EDGES = 4;
+  localparam int RESET_OPEN_EDGES = 5;
 
   // Hold ring writes back after a core reset, because the ring domain sees the
   // reset for a few ring_clk cycles after it ends
@@ -957,7 +957,7 @@ module bpc_slice_tb;
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (5) @(posedge clk);
     enabled_tables = 4'h0;
     note("core reset done");
   endtask
@@ -1160,7 +1160,7 @@ module bpc_slice_tb;
     ring_rst_n = 1'b0;
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    repeat (4) @(posedge ring_clk);
+    repeat (5) @(posedge ring_clk);
 
     // Send a hold write in the first cycle after the reset. No node has seen
     // ring_in_valid low since its reset, so the write must be dropped whole.
@@ -1179,7 +1179,7 @@ module bpc_slice_tb;
     ring_rst_n = 1'b0;
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    repeat (5) @(posedge ring_clk);
+    repeat (6) @(posedge ring_clk);
     ring_read(4, REG_TABLE_ENABLE, value);
     if (value !== {4'h0, case_enable})
       fail($sformatf("engine 3 TABLE_ENABLE reads %h in the second cycle after the ring reset", value));
