@@ -33,19 +33,34 @@ Clocks and resets
 Every flop has a synchronous reset or none. ``rst_n`` resets the core domain
 and ``ring_rst_n`` the ring domain. Both are active low and must stay low for
 at least 4 cycles of their own clock. The slice brings each through a two-flop
-synchronizer in its own domain. It drives the engines' reset ports from one
-register after the synchronizer and its own logic from two registers after it.
-An engine registers each reset port once before use. Every engine therefore
-leaves reset in the same cycle as the others and one cycle before the slice's
-own logic, and the engines' ring nodes leave ring reset one cycle before
-``u_ring``.
+synchronizer in its own domain and drives the engines' reset ports from one
+register after it. An engine registers each reset port once more before use.
+The slice's own logic takes its reset straight from the synchronizer and
+leaves it three registers after the synchronizer. Counting rising edges of the
+domain's clock after the reset port changes:
 
-The internal reset is asserted 3 cycles after the reset port falls and is
-released 4 cycles after it rises (3 cycles inside an engine). While it is
-asserted, no port of that domain accepts a transfer: ``s_axis_tready``,
-``m_axis_tvalid``, ``in_ready``, ``out_valid`` and the ring valid outputs are
-low. A transfer that is offered in the cycles between the fall of the reset
-port and the internal reset is lost.
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - First edge that resets it
+     - Last edge that resets it
+   * - slice (``u_input`` to ``u_output``, ``u_ring``)
+     - 3rd after the fall
+     - 5th after the rise
+   * - engines (all four alike)
+     - 5th after the fall
+     - 4th after the rise
+
+Every engine therefore leaves reset in the same cycle as the others and one
+cycle before the slice's own logic, and the engines' ring nodes leave ring
+reset one cycle before ``u_ring``. The slice's ports of a domain
+(``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` for the core,
+``ring_out_valid`` for the ring) are low from the 3rd edge after the fall
+until the 6th edge after the rise, and no transfer is accepted while they are.
+A transfer offered in the cycles before the 3rd edge after the fall may be
+lost. Inside the slice, ``in_ready`` and ``out_ready`` stay low while the logic
+behind them is in reset.
 
 Core reset alone
    Empties the input buffers, the staging and output buffers and every engine
@@ -59,14 +74,20 @@ Core reset alone
 
 Ring reset alone
    Returns every ring node to idle and drops the packets on the ring. Sticky
-   error bits clear. The core domain keeps its configuration. A register or
-   table write that was already handed to the core domain completes. After
-   its reset, a node ignores ``ring_in_valid`` until it has seen it low for
-   one cycle, so a packet that is already arriving when the reset ends is
-   dropped whole.
+   error bits clear. The core domain keeps its configuration, and ``u_ring``
+   takes its view of ``CONTROL.hold`` from the core again, so you need not
+   rewrite it. A register or table write that was already handed to the core
+   domain completes. After its reset, a node ignores its ring input until it
+   has seen the valid low for one cycle, so a packet that is already arriving
+   when the reset ends, or that starts in the first cycle after it, is dropped
+   whole.
 
 The four-phase handshake that carries a write from a ring node into the core
-domain returns to idle on either side's reset.
+domain returns to idle on either side's reset. A write that a core reset cuts
+short sets the node's ``ERROR`` bit, and a table word may or may not have been
+written. The ring side sees a core reset through a synchronizer, so for up to
+8 ``ring_clk`` cycles after a core reset ends, engine writes are still dropped
+with ``ERROR``. Wait that long before you write.
 
 Slice ports
 -----------
@@ -420,8 +441,9 @@ Register ring
 
 The ring is a byte-wide chain of nodes: ``ring_in`` feeds ``u_ring``, then
 ``u_engine0`` to ``u_engine3``, then ``u_ring`` again and ``ring_out``. Each
-node delays the ring by one ``ring_clk`` cycle, so a byte appears on
-``ring_out`` 6 cycles after it enters. There is no back-pressure.
+node registers its input and its output, so it delays the ring by two
+``ring_clk`` cycles, and the return pass through ``u_ring`` by one. A byte
+appears on ``ring_out`` 11 cycles after it enters. There is no back-pressure.
 
 A packet is the run of bytes during which ``ring_in_valid`` is high, and two
 packets are separated by at least one cycle with it low. The host should leave
@@ -454,8 +476,13 @@ packet can carry any number of words back to back.
      -
      - data
 
-Each node passes the packet on. A node that is not a target decrements
-``hop`` when it is not 0. A target node takes the packet as follows.
+Each node passes the packet on. A packet that is not a broadcast is taken by
+the node that sees ``hop`` 0. Every node on the first pass, the target
+included, decrements ``hop`` modulo 16, so a packet leaves its target with
+``hop`` 15 and no later node takes it. The return pass through ``u_ring``
+leaves ``hop`` alone, so a packet sent with ``hop`` n comes back with
+``hop`` n + 11 modulo 16. A broadcast packet keeps its ``hop``. A target node
+takes the packet as follows.
 
 Register write
    Byte 2 is written to the register. Bytes after it are ignored.
@@ -468,7 +495,8 @@ Table write
    symbol, wrapping from 255 to 0.
 
 A node drops a request and sets its sticky ``ERROR`` bit when the packet is
-too short (a register write or read of fewer than 3 bytes), when a table write
+too short (any request of fewer than 3 bytes), when a table write targets
+``u_ring``, when a table write
 ends inside a word (that word is dropped), when a write names a register that
 does not exist or is read-only, when a write arrives while the node's previous
 write is still crossing into the core domain, when its core domain is in
@@ -478,7 +506,12 @@ target's ``ERROR`` bit.
 
 ``u_ring`` marks a packet ``refused`` when it is a write (command 0 or 2) to
 an engine (``broadcast`` set or ``hop`` not 0) and the slice is not idle. Its
-own registers can always be written.
+own registers can always be written. It decides by the header alone, so an
+engine takes a write to its ``ERROR`` register even when it is marked
+``refused``, and you can clear an engine's error bit at any time. A read
+that arrives marked ``refused`` is dropped and sets the target's ``ERROR``.
+A broadcast read returns the value of ``u_engine3``, the last engine to
+write byte 2.
 
 Hold and idle
 -------------
@@ -493,7 +526,7 @@ empty. Blocks that are waiting in the staging buffer stay there, and
 ``STATUS.idle`` until it is 1, write the tables and registers, then clear
 ``CONTROL.hold``.
 
-Hold stays in force for 16 ``ring_clk`` cycles after the last engine write
+Hold stays in force for 32 ``ring_clk`` cycles after the last engine write
 packet leaves ``u_ring``, even when ``CONTROL.hold`` is cleared sooner, so that
 every accepted write is complete in the engines before dispatch resumes. A
 frame that follows a table or configuration change is coded entirely with the
@@ -567,8 +600,18 @@ Where requests meet
      - Outcome
    * - a staging write and a staging read in one cycle
      - the write goes first, the read waits a cycle
-   * - a head-table read and a write of the same bucket in one cycle
-     - the read returns the value written
+   * - staging reads for several engines in one cycle
+     - one read a cycle, granted round robin from the engine after the one
+       granted last, among engines with room for four beats
+   * - the input and a staging slot that engines still read
+     - the slot is free only once all four engines have read their planes of
+       it, and ``s_axis_tready`` waits for a free slot
+   * - a frame read and payload writes on the output SRAM in one cycle
+     - the frame read goes first, the four receivers' writes take the cycles
+       without a read in round robin
+   * - insertion of positions p and p + 1 into one bucket
+     - the head read for p + 1 returns p, and the chain read for p sees every
+       chain write of earlier positions
    * - the cost unit and the packer on the code-table SRAM
      - fixed slots: even cycles for the cost unit, odd cycles for the packer
    * - a table write and a block in progress
@@ -579,7 +622,7 @@ Where requests meet
      - a write handed to the core before the reset completes, and one that
        arrives during the reset is dropped with ``ERROR``
    * - a write to ``CONTROL.hold`` and an engine write in flight
-     - hold stays in force until 16 ``ring_clk`` cycles after the engine
+     - hold stays in force until 32 ``ring_clk`` cycles after the engine
        write
    * - ``m_axis_tready`` low for a long time
      - the output buffer fills, the engines stop, then dispatch and the
