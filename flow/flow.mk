@@ -13,14 +13,36 @@ define run_stage
 	@$(3) $(PNR_BATCH) $(1) > $(2) 2>&1 || (tail -n 30 $(2); false)
 endef
 
-.PHONY: engine-floorplan engine-power engine-place engine-abstract
+# views of the platform for the GDS merge
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+ENGINE_MACRO_LEFS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Merge the final DEF of a level with the cell layouts into final.gds: build folder, LEF files, GDS files.
+# The memories have no layout and stay empty cells.
+define merge_gds
+	@echo "layout: GDS of $(1)"
+	@klayout -zz -rd design=$(1)/final.def -rd out=$(1)/final.gds -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(2)" -rd gds="$(3)" -rd allow_empty="fake.*" -r flow/common/merge_gds.py \
+	  > $(1)/logs/merge_gds.log 2>&1 || (tail -n 20 $(1)/logs/merge_gds.log; false)
+endef
+
+.PHONY: engine-floorplan engine-power engine-place engine-cts engine-route engine-fill engine-final engine-views engine-abstract
 .PHONY: slice-floorplan slice-power slice-place
 .PHONY: check-floorplan check-floorplan-slice images
 
 engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
 engine-power: $(ENGINE_BUILD)/power.odb
 engine-place: $(ENGINE_BUILD)/detail_place.odb
+engine-cts: $(ENGINE_BUILD)/clock_tree.odb
+engine-groute: $(ENGINE_BUILD)/global_route.odb
+engine-route: $(ENGINE_BUILD)/detail_route.odb
+engine-fill: $(ENGINE_BUILD)/fill.odb
+engine-final: $(ENGINE_BUILD)/final.gds
 engine-abstract: $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib $(ENGINE_BUILD)/bpc_engine_ff.lib
+engine-views: engine-abstract $(ENGINE_BUILD)/bpc_engine_tt.lib
 
 $(ENGINE_BUILD)/floorplan.odb: flow/bpc_engine/floorplan.tcl $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_SETUP)
 	$(call run_stage,$<,$(ENGINE_BUILD)/logs/floorplan.log,$(ENGINE_ENV))
@@ -34,11 +56,33 @@ $(ENGINE_BUILD)/global_place.odb: flow/bpc_engine/global_place.tcl $(ENGINE_BUIL
 $(ENGINE_BUILD)/detail_place.odb: flow/bpc_engine/detail_place.tcl $(ENGINE_BUILD)/global_place.odb
 	$(call run_stage,$<,$(ENGINE_BUILD)/logs/detail_place.log,$(ENGINE_ENV))
 
-$(ENGINE_BUILD)/bpc_engine.lef: flow/bpc_engine/abstract.tcl $(ENGINE_BUILD)/detail_place.odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/abstract.log,$(ENGINE_ENV))
+$(ENGINE_BUILD)/clock_tree.odb: flow/bpc_engine/clock_tree.tcl flow/common/clock.tcl $(ENGINE_BUILD)/detail_place.odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/clock_tree.log,$(ENGINE_ENV))
 
-$(ENGINE_BUILD)/bpc_engine_%.lib: flow/bpc_engine/timing_view.tcl $(ENGINE_BUILD)/detail_place.odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/timing_view_$*.log,$(ENGINE_ENV) CORNER=$(shell echo $* | tr a-z A-Z))
+$(ENGINE_BUILD)/global_route.odb: flow/bpc_engine/global_route.tcl $(ENGINE_BUILD)/clock_tree.odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/global_route.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/detail_route.odb: flow/bpc_engine/detail_route.tcl $(ENGINE_BUILD)/global_route.odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/detail_route.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/fill.odb: flow/bpc_engine/fill.tcl $(ENGINE_BUILD)/detail_route.odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/fill.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/final.odb: flow/bpc_engine/final.tcl $(ENGINE_BUILD)/fill.odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/final.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/final.odb flow/common/merge_gds.py
+	$(call merge_gds,$(ENGINE_BUILD),$(PLATFORM_LEFS) $(ENGINE_MACRO_LEFS),$(CELL_GDS))
+
+# The hand-off views come from the finished engine. ENGINE_VIEW_STAGE=detail_place gives early views of the placed
+# engine, so that the slice can be checked without routing the engine.
+ENGINE_VIEW_STAGE ?= final
+
+$(ENGINE_BUILD)/bpc_engine.lef: flow/bpc_engine/abstract.tcl $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/abstract.log,$(ENGINE_ENV) VIEW_STAGE=$(ENGINE_VIEW_STAGE))
+
+$(ENGINE_BUILD)/bpc_engine_%.lib: flow/bpc_engine/timing_view.tcl $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb
+	$(call run_stage,$<,$(ENGINE_BUILD)/logs/timing_view_$*.log,$(ENGINE_ENV) VIEW_STAGE=$(ENGINE_VIEW_STAGE) CORNER=$(shell echo $* | tr a-z A-Z))
 
 SLICE_BUILD := build/bpc_slice
 SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
@@ -78,19 +122,19 @@ check-floorplan-slice: $(SLICE_BUILD)/$(CHECK_STAGE).odb
 	@$(SLICE_ENV) CHECK_LEVEL=bpc_slice CHECK_STAGE=$(CHECK_STAGE) $(PNR_BATCH) scripts/check_floorplan.tcl \
 	  > $(SLICE_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; grep '^check:\|^floorplan check' $(SLICE_BUILD)/logs/check_floorplan.log; exit $$status
 
-# Pictures of the placed levels
+# Pictures of the routed levels
 PICTURE_ENV := QT_QPA_PLATFORM=offscreen
 ENGINE_LEFS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(ENGINE_BUILD)/bpc_engine.lef
 
 images: doc/images/bpc_engine.png doc/images/bpc_slice.png
 
-doc/images/bpc_engine.png: $(ENGINE_BUILD)/detail_place.odb flow/common/picture.tcl
+doc/images/bpc_engine.png: $(ENGINE_BUILD)/final.odb flow/common/picture.tcl
 	@echo "picture: $@"
-	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.1 PICTURE=$@ PICTURE_DEF=$(ENGINE_BUILD)/detail_place.def PICTURE_LEFS="$(ENGINE_LEFS)" \
+	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.1 PICTURE=$@ PICTURE_DEF=$(ENGINE_BUILD)/final.def PICTURE_LEFS="$(ENGINE_LEFS)" \
 	  openroad -exit -no_init flow/common/picture.tcl > $(ENGINE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(ENGINE_BUILD)/logs/picture.log; false)
 
-doc/images/bpc_slice.png: $(SLICE_BUILD)/detail_place.odb flow/common/picture.tcl
+doc/images/bpc_slice.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
 	@echo "picture: $@"
-	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.25 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/detail_place.def PICTURE_LEFS="$(SLICE_LEFS)" \
+	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.25 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_LEFS="$(SLICE_LEFS)" \
 	  openroad -exit -no_init flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(SLICE_BUILD)/logs/picture.log; false)

@@ -25,12 +25,29 @@ set core_sites 1581
 set macro_halo 2.0
 set column_gap 1.08
 
-# routing
-set signal_layers M2-M6
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-
 # placement and scan
 set place_density 0.60
 set scan_chains {{clk 3 0} {ring_clk 1 3}}
 set sync_first_stage *sync.capture*
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 70
+
+# repair after the tree and after global routing
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# fill, in every flavor, because a gap takes the filler of its neighbours' implant
+set filler_cells {}
+foreach flavor $threshold_flavors {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

@@ -18,19 +18,40 @@ proc read_physical_views {macro_lefs} {
   }
 }
 
-# Read one corner's Liberty, cells first because the first file sets the units.
-proc read_timing_views {corner macro_libs} {
+# Read the Liberty of one corner, or of several corners each under its own name (ss, ff).
+# Cells come first because the first file sets the units.
+proc read_timing_views {corners macro_libs} {
   set lib_dir $::platform_dir/lib/NLDM
-  foreach flavor $::threshold_flavors {
-    set vt ${flavor}VT
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner [string tolower $corner]]
     }
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+    foreach flavor $::threshold_flavors {
+      set vt ${flavor}VT
+      # FF has two releases of some groups, and the later one lacks arcs of the earlier, so take the first.
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty {*}$options [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+      }
+      read_liberty {*}$options [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+    }
+    foreach lib [macro_libs_of $corner $macro_libs] {
+      read_liberty {*}$options $lib
+    }
   }
+}
+
+# Return the macro views of one corner.
+# A hardened block has a view per corner (NAME_ss.lib), which is swapped in, and the memories have one view only.
+proc macro_libs_of {corner macro_libs} {
+  set views {}
   foreach lib $macro_libs {
-    read_liberty $lib
+    lappend views [regsub {_ss\.lib$} $lib _[string tolower $corner].lib]
   }
+  return $views
 }
 
 # Set the wire values of the platform.

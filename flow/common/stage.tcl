@@ -8,9 +8,9 @@ proc save_stage {stage} {
   puts "saved $::build_dir/$stage.odb"
 }
 
-# Reload a stage with one corner's timing views and the constraints.
-proc load_stage {stage {corner SS}} {
-  read_timing_views $corner $::macro_libs
+# Reload a stage with the timing views of one or more corners and the constraints.
+proc load_stage {stage {corners SS}} {
+  read_timing_views $corners $::macro_libs
   read_db $::build_dir/$stage.odb
   set_dont_use $::barred_cells
   read_sdc $::sdc_file
@@ -34,4 +34,100 @@ proc master_size {master} {
   set cell [[ord::get_db] findMaster $master]
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   return [list [expr {double([$cell getWidth]) / $unit}] [expr {double([$cell getHeight]) / $unit}]]
+}
+
+# Report slack, limits, area and the clock arrivals of a stage, over every corner loaded.
+proc report_stage_timing {} {
+  report_design_area
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_clock_latency -digits 1
+  report_clock_skew -digits 1
+  report_clock_skew -hold -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 3 -digits 1
+}
+
+# Return a memory's x, moved by less than one M5 pitch towards direction (1 east, -1 west), so that its pin column
+# (0.024 um wide, at the west edge, or at the east edge when mirrored) lies midway between two M5 tracks.
+proc align_pin_column {x width orientation {direction 1}} {
+  set pitch 48
+  set offset 12
+  set left [expr {round($x * 1000)}]
+  if {$orientation eq "MY"} {
+    set centre [expr {$left + round($width * 1000) - 12}]
+  } else {
+    set centre [expr {$left + 12}]
+  }
+  set shift [expr {($offset + $pitch / 2 - $centre) % $pitch}]
+  if {$direction < 0 && $shift > 0} {
+    set shift [expr {$shift - $pitch}]
+  }
+  return [expr {($left + $shift) / 1000.0}]
+}
+
+# Return the signal nets named in a router violation report, with every net whose wire comes within a micron of one.
+proc nets_at_violations {report} {
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set file [open $report]
+  set text [read $file]
+  close $file
+
+  # Collect the named nets and the places
+  set nets {}
+  set boxes {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    lappend boxes [list [expr {round(($x0 - 1) * $unit)}] [expr {round(($y0 - 1) * $unit)}] \
+      [expr {round(($x1 + 1) * $unit)}] [expr {round(($y1 + 1) * $unit)}]]
+  }
+  if {![llength $boxes]} {
+    return $nets
+  }
+
+  # Add the neighbours, so that the router has room to move
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [lsearch -exact $nets $net] >= 0} {
+      continue
+    }
+    set area [$wire getBBox]
+    if {$area eq "NULL" || $area eq ""} {
+      continue
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$area xMin] <= $x1 && [$area xMax] >= $x0 && [$area yMin] <= $y1 && [$area yMax] >= $y0} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Route the nets at the violations of a router report again from scratch, with other random choices,
+# until none are left or five rounds have passed.
+proc route_violations_again {report} {
+  for {set round 1} {$round <= 5} {incr round} {
+    set nets [nets_at_violations $report]
+    if {![llength $nets]} {
+      puts "route clean"
+      return
+    }
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "round $round: routing [llength $nets] nets again"
+    detailed_route -output_drc $report -verbose 1 -or_seed $round
+  }
+  puts "route left with violations, see $report"
 }
