@@ -83,7 +83,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=tables",
-      "+test=directed"
+      "+test=directed",
+      "+test=long_stream"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,8 +30,11 @@ module bpc_eng_link_tx (
   assign load_output = (count != 4'd0) && (!out_valid || out_ready);
 
   // FIFO entries
+  // Each entry is a register of its own block, so that every reader of the
+  // design sees one driver for each array element.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [64:0] entry_word;
 
     bpc_clock_gate u_gate (
       .clk     (clk),
@@ -41,8 +44,10 @@ module bpc_eng_link_tx (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[index] <= {word_last, word_data};
+      entry_word <= {word_last, word_data};
     end
+
+    assign entry[index] = entry_word;
   end
 
   // Pointers and count

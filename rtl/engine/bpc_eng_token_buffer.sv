@@ -196,7 +196,10 @@ module bpc_eng_token_buffer (
   end
 
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
-    logic slot_clk;
+    logic        slot_clk;
+    logic        slot_buffer_q;
+    logic [4:0]  slot_index_q;
+    logic [63:0] slot_data_q;
 
     bpc_clock_gate u_gate (
       .clk     (clk),
@@ -206,10 +209,14 @@ module bpc_eng_token_buffer (
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_buffer[slot] <= target;
-      slot_index[slot] <= raw_index;
-      slot_data[slot] <= raw_data;
+      slot_buffer_q <= target;
+      slot_index_q <= raw_index;
+      slot_data_q <= raw_data;
     end
+
+    assign slot_buffer[slot] = slot_buffer_q;
+    assign slot_index[slot] = slot_index_q;
+    assign slot_data[slot] = slot_data_q;
   end
 
   // Buffer ownership

@@ -28,8 +28,10 @@ module bpc_eng_token_reader (
   logic [2:0]  pending_end;
   logic        pending_final;
   logic [1:0]  entry_valid;
-  logic [63:0] entry_data [2];
-  logic [2:0]  entry_end [2];
+  logic [63:0] head_data;
+  logic [2:0]  head_end;
+  logic [63:0] next_data;
+  logic [2:0]  next_end;
 
   // Read whatever is written of the next word, so a word can be read again once it fills
   logic [8:0] word_limit;
@@ -70,10 +72,10 @@ module bpc_eng_token_reader (
   logic next_load;
 
   assign token_valid = active && entry_valid[0];
-  assign token = entry_data[0][16 * issued[1:0] +: 16];
+  assign token = head_data[16 * issued[1:0] +: 16];
   assign token_last = complete && issued + 9'd1 == available;
   assign drained = complete && issued == available;
-  assign pop = token_take && {1'b0, issued[1:0]} + 3'd1 == entry_end[0];
+  assign pop = token_take && {1'b0, issued[1:0]} + 3'd1 == head_end;
   assign head_load = (read_pending && (!entry_valid[0] || (pop && !entry_valid[1]))) || (pop && entry_valid[1]);
   assign next_load = read_pending && entry_valid[0] && !(pop && !entry_valid[1]);
 
@@ -110,17 +112,17 @@ module bpc_eng_token_reader (
 
   always_ff @(posedge head_clk) begin
     if (pop && entry_valid[1]) begin
-      entry_data[0] <= entry_data[1];
-      entry_end[0] <= entry_end[1];
+      head_data <= next_data;
+      head_end <= next_end;
     end else begin
-      entry_data[0] <= rd_data;
-      entry_end[0] <= pending_end;
+      head_data <= rd_data;
+      head_end <= pending_end;
     end
   end
 
   always_ff @(posedge next_clk) begin
-    entry_data[1] <= rd_data;
-    entry_end[1] <= pending_end;
+    next_data <= rd_data;
+    next_end <= pending_end;
   end
 
 endmodule
