@@ -171,7 +171,7 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
        accept a table write that the hold procedure forbids.
      - serious
      - ``u_ring`` marks every engine write packet as refused unless the slice
-       is idle, and keeps hold in force for 16 ring cycles after the last
+       is idle, and keeps hold in force for 32 ring cycles after the last
        engine write.
      - ``+test=tables``, a load during traffic refused with ``ERROR``
      - pending

@@ -198,7 +198,7 @@ leave idle in the middle of a table load.
 An engine's ring node cannot see whether the slice is idle. ``u_ring``
 therefore marks every engine write packet as refused unless the slice is idle,
 and the engine drops a refused write and sets its error bit. Hold stays in
-force for 16 ring cycles after the last engine write leaves ``u_ring``, so that
+force for 32 ring cycles after the last engine write leaves ``u_ring``, so that
 every accepted write is complete before dispatch resumes. The packet format,
 the registers and the procedure are given in the interface specification,
 sections Register ring, Hold and idle, and Registers.
@@ -246,10 +246,11 @@ asynchronous reset. ``rst_n`` and ``ring_rst_n`` are active low and must stay
 low for at least 4 cycles of their own clock. The top brings each through a
 two-flop synchronizer (``bpc_reset_sync``) in its own domain and drives the
 four engines from one register after it. The engines register the reset once
-more, and the top's own logic takes it two registers after the synchronizer.
-All four engines therefore leave reset in the same cycle, one cycle before the
-top's ports open, and the engines' ring nodes leave ring reset one cycle before
-``u_ring``.
+more. The top's own logic enters reset straight from the synchronizer, so its
+ports close three cycles after the reset port falls, and leaves it three
+registers after the synchronizer. All four engines therefore leave reset in
+the same cycle, one cycle before the top's own logic, and the engines' ring
+nodes leave ring reset one cycle before ``u_ring``.
 
 A core reset alone empties the buffers and every engine pipeline and returns
 ``CONTROL`` and ``TABLE_ENABLE`` to their reset values. The code tables and the
