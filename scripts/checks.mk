@@ -1,0 +1,82 @@
+# Flat checks across both levels
+
+FLAT_BUILD := build/sta
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+
+# A whole sign-off run leaves each level's netlist and extraction in build/signoff/<level>.
+# flat-parasitics writes the same files into a folder of their own, so that no sign-off report is emptied.
+FLAT_SIGNOFF_DIR ?= $(FLAT_BUILD)/signoff
+
+# The slice is read from its finished layout, or from an earlier stage with estimated parasitics.
+FLAT_STAGE ?= final
+ifeq ($(FLAT_STAGE),final)
+FLAT_SLICE_NETLIST := $(FLAT_SIGNOFF_DIR)/bpc_slice/layout/final.v
+FLAT_SLICE_SPEF := $(FLAT_SIGNOFF_DIR)/bpc_slice/parasitics/CORNER.spef
+FLAT_ESTIMATE := 0
+FLAT_INPUTS :=
+else
+FLAT_SLICE_NETLIST := $(FLAT_BUILD)/estimate/$(FLAT_STAGE)/bpc_slice.v
+FLAT_SLICE_SPEF := $(FLAT_BUILD)/estimate/$(FLAT_STAGE)/bpc_slice.spef
+FLAT_ESTIMATE := 1
+FLAT_INPUTS := flat-estimate
+endif
+FLAT_ENV = FLAT_TOP=bpc_slice FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_REPORT_DIR=$(FLAT_BUILD)/reports \
+  ENGINE_NETLIST=$(FLAT_SIGNOFF_DIR)/bpc_engine/layout/final.v \
+  ENGINE_SPEF=$(FLAT_SIGNOFF_DIR)/bpc_engine/parasitics/$$corner.spef \
+  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(subst CORNER,$$corner,$(FLAT_SLICE_SPEF))
+
+# Run one flat script for each mode and corner given, print its figures, and fail at the end if any run failed.
+# Arguments: script, log name, modes, corners.
+define run_flat
+	@mkdir -p $(FLAT_BUILD)/logs
+	@status=0; \
+	for mode in $(3); do for corner in $(4); do \
+	  log=$(FLAT_BUILD)/logs/$(2)_$${mode}_$${corner}.log; \
+	  echo "$(2): $$mode $$corner"; \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_SETTINGS) $(PNR_BATCH) $(1) > $$log 2>&1 || status=1; \
+	  grep -E '^(flat|flat timing|clock tree):' $$log || { tail -n 5 $$log; status=1; }; \
+	done; done; \
+	exit $$status
+endef
+
+.PHONY: flat-parasitics flat-estimate flat-timing clock-report ir-split flat-checks
+
+# extraction of both finished levels, one sign-off run at a time
+flat-parasitics:
+	@echo "flat: extracting bpc_engine into $(FLAT_SIGNOFF_DIR)/bpc_engine"
+	signoff run signoff/bpc_engine.toml --only parasitics --out $(FLAT_SIGNOFF_DIR)/bpc_engine -j $(THREADS)
+	@echo "flat: extracting bpc_slice into $(FLAT_SIGNOFF_DIR)/bpc_slice"
+	signoff run signoff/bpc_slice.toml --only parasitics --out $(FLAT_SIGNOFF_DIR)/bpc_slice -j $(THREADS)
+
+# estimated parasitics of an unrouted slice stage
+# The stage database is only read, never remade here, because it belongs to the layout flow.
+flat-estimate:
+	@mkdir -p $(FLAT_BUILD)/logs
+	@test -f $(SLICE_BUILD)/$(FLAT_STAGE).odb || { echo "flat: FAIL, $(SLICE_BUILD)/$(FLAT_STAGE).odb does not exist"; false; }
+	@echo "flat: estimating parasitics of bpc_slice at $(FLAT_STAGE)"
+	@$(SLICE_ENV) LEVEL=bpc_slice ESTIMATE_STAGE=$(FLAT_STAGE) ESTIMATE_DIR=$(dir $(FLAT_SLICE_NETLIST)) \
+	  $(PNR_BATCH) scripts/estimate_stage.tcl > $(FLAT_BUILD)/logs/estimate_$(FLAT_STAGE).log 2>&1 \
+	  || (tail -n 20 $(FLAT_BUILD)/logs/estimate_$(FLAT_STAGE).log; false)
+
+# setup and hold of the flat slice in both modes at both corners
+flat-timing: $(FLAT_INPUTS)
+	$(call run_flat,scripts/flat_timing.tcl,flat_timing,$(FLAT_MODES),$(FLAT_CORNERS))
+
+# insertion and skew of the core clock, flat, at the slow corner
+clock-report: $(FLAT_INPUTS)
+	$(call run_flat,scripts/clock_tree_report.tcl,clock_tree,func,SS)
+
+# static drop of each rail, split between the levels, from whole sign-off runs
+IR_ENGINE_RUN ?= build/signoff/bpc_engine
+IR_SLICE_RUN ?= build/signoff/bpc_slice
+
+ir-split:
+	@python3 scripts/ir_split.py --engine $(IR_ENGINE_RUN) --slice $(IR_SLICE_RUN)
+
+flat-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory ir-split || status=1; \
+	exit $$status
