@@ -85,9 +85,15 @@ module bpc_eng_token_buffer (
   logic [63:0] merged_data;
   logic        urgent;
 
+  // Place the token lane by lane with constant selects. A variable-base part-select write becomes a
+  // negative-offset select in the flattened netlist, and the simulator reads that as zeros.
   always_comb begin
     merged_data = assembly_data;
-    merged_data[16 * token_index[1:0] +: 16] = tok_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (token_index[1:0] == 2'(lane)) begin
+        merged_data[16 * lane +: 16] = tok_data;
+      end
+    end
   end
 
   assign urgent = tok_valid && assembly_dirty
