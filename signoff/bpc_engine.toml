@@ -101,3 +101,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, and scan_out is tied low in the RTL"
+
+# planted faults
+[[fault]]
+name = "turned_history_bank"
+build = "tests/faults/turn_macro.sh"
+command = "make -s -o build/bpc_engine/detail_place.odb check-floorplan"
+says = "is R0, not MY"
+needs = ["build/bpc_engine/detail_place.odb"]

@@ -115,6 +115,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, and scan_out is tied low in the RTL"
 
+# planted faults
+[[fault]]
+patch = "tests/faults/slow_engine.patch"
+fails = "goals"
+
+[[fault]]
+patch = "tests/faults/unreset_tvalid.patch"
+command = "scripts/check_reset_x.sh"
+says = "reset check FAILED"
+
+[[fault]]
+name = "slvt_heavy_engine"
+build = "python3 tests/faults/slvt_swap.py build/bpc_engine/detail_place.def"
+command = "make -s check-slvt"
+says = "slvt: FAIL all levels"
+needs = ["build/bpc_engine/detail_place.def", "build/bpc_slice/detail_place.def"]
+
 # supply bumps
 # Each rail has bumps on a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um.
 # A bump feeds the M9 straps under its 16 um pad at five points each. VDD straps are centred at 9.08 + 10k um
