@@ -8,6 +8,9 @@ FLAT_CORNERS := SS FF
 # flat-parasitics writes the same files into a folder of their own, so that no sign-off report is emptied.
 FLAT_SIGNOFF_DIR ?= $(FLAT_BUILD)/signoff
 
+# FLAT_TOP=bpc_engine times the engine alone, for a comparison with its own sign-off.
+FLAT_TOP ?= bpc_slice
+
 # The slice is read from its finished layout, or from an earlier stage with estimated parasitics.
 FLAT_STAGE ?= final
 ifeq ($(FLAT_STAGE),final)
@@ -21,7 +24,7 @@ FLAT_SLICE_SPEF := $(FLAT_BUILD)/estimate/$(FLAT_STAGE)/bpc_slice.spef
 FLAT_ESTIMATE := 1
 FLAT_INPUTS := flat-estimate
 endif
-FLAT_ENV = FLAT_TOP=bpc_slice FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_REPORT_DIR=$(FLAT_BUILD)/reports \
+FLAT_ENV = FLAT_TOP=$(FLAT_TOP) FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_REPORT_DIR=$(FLAT_BUILD)/reports \
   ENGINE_NETLIST=$(FLAT_SIGNOFF_DIR)/bpc_engine/layout/final.v \
   ENGINE_SPEF=$(FLAT_SIGNOFF_DIR)/bpc_engine/parasitics/$$corner.spef \
   SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(subst CORNER,$$corner,$(FLAT_SLICE_SPEF))
