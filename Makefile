@@ -8,6 +8,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
