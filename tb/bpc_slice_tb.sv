@@ -14,6 +14,7 @@ module bpc_slice_tb;
   localparam int MAX_DISTANCE = 1016;
   localparam int HISTORY_SIZE = 1024;
   localparam int MAX_FRAME_BEATS = 65;
+  localparam int BLOCK_CYCLE_LIMIT = 540;
 
   // Case files
   localparam int MAX_INPUT_BEATS = 32768;
@@ -351,6 +352,7 @@ module bpc_slice_tb;
   int current_frame_start = 0;
   int case_frame_base = 0;
   bit expect_raw = 1'b0;
+  bit model_frames = 1'b1;
 
   // Frame being decoded
   block_info_t block_info;
@@ -364,6 +366,7 @@ module bpc_slice_tb;
   task automatic start_case_frames();
     case_frame_base = frames_seen;
     expect_raw = 1'b0;
+    model_frames = 1'b1;
   endtask
 
   task automatic store_byte(int plane, int position, logic [7:0] value);
@@ -555,7 +558,7 @@ module bpc_slice_tb;
     number = frames_seen - case_frame_base;
     if (number >= case_frames) begin
       fail($sformatf("frame %0d is more than the %0d frames of case %s", frames_seen, case_frames, case_name));
-    end else begin
+    end else if (model_frames) begin
       start = frame_offsets[number];
       expected.delete();
       if (expect_raw) begin
@@ -1004,6 +1007,64 @@ module bpc_slice_tb;
     wait_case_done(timeout);
   endtask
 
+  // Code tables that use every bit of the table word
+  // Table t codes symbol 65t in 1 bit, the 16 symbols after it in 6 bits and the rest in 12 bits. The 12-bit
+  // codes spread the symbols over all ten free code bits with an odd multiplier, which keeps them distinct.
+  localparam int BIT_TABLE_BLOCKS = 4;
+  localparam int BIT_TABLE_MULTIPLIER [4] = '{619, 827, 389, 941};
+
+  function automatic logic [63:0] bit_table_word(int symbol);
+    logic [63:0] word;
+    int offset;
+    int length;
+    int code;
+    word = '0;
+    for (int t = 0; t < 4; t++) begin
+      offset = (symbol - 65 * t + 256) % 256;
+      if (offset == 0) begin
+        length = 1;
+        code = 0;
+      end else if (offset <= 16) begin
+        length = 6;
+        code = 1 | ((offset - 1) << 2);
+      end else begin
+        length = 12;
+        code = 3 | (((symbol * BIT_TABLE_MULTIPLIER[t]) % 1024) << 2);
+      end
+      word[16 * t +: 16] = {4'(length), 12'(code)};
+    end
+    return word;
+  endfunction
+
+  // Build a stream whose blocks 4t to 4t+3 are mostly symbol 65t, so that they choose table t.
+  // Every fourth byte runs through all 256 symbols in four blocks, in every plane.
+  task automatic make_bit_table_case();
+    logic [127:0] data;
+    int block;
+    int position;
+    case_name = "table_bits";
+    case_frames = 4 * BIT_TABLE_BLOCKS;
+    case_inputs = case_frames * BLOCK_BEATS;
+    case_enable = 4'hf;
+    for (int s = 0; s < 256; s++)
+      case_table[s] = bit_table_word(s);
+    for (int beat = 0; beat < case_inputs; beat++) begin
+      block = beat / BLOCK_BEATS;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int plane = 0; plane < PLANES; plane++) begin
+          position = 4 * (beat % BLOCK_BEATS) + lane;
+          if (position % 4 == 3)
+            data[32 * lane + 8 * plane +: 8] = 8'((block * 64 + position / 4 + 17 * plane) % 256);
+          else
+            data[32 * lane + 8 * plane +: 8] = 8'(65 * (block / BIT_TABLE_BLOCKS));
+        end
+      end
+      input_memory[beat] = {2'b00, 1'b0, beat == case_inputs - 1, data};
+    end
+    note($sformatf("case %s: %0d input beats, %0d frames, checked by decoding only", case_name, case_inputs,
+                   case_frames));
+  endtask
+
   // Three mixes, each 16 blocks of warm-up and 16 measured
   task automatic run_workload();
     string mixes [3];
@@ -1029,6 +1090,8 @@ module bpc_slice_tb;
       end
     end
     $display("FIGURE block_cycles %0d", int'($ceil(worst)));
+    if (worst > real'(BLOCK_CYCLE_LIMIT))
+      fail($sformatf("%0.1f core cycles between frame starts, the limit is %0d", worst, BLOCK_CYCLE_LIMIT));
   endtask
 
   task automatic run_formats();
@@ -1283,6 +1346,14 @@ module bpc_slice_tb;
     note($sformatf("%0d frames left raw, %0d blocks wait for TABLE_ENABLE 0x%h",
                    staged_frames, case_frames - staged_frames, case_enable));
     wait_case_done(100000);
+
+    // Load tables in which every bit of a word changes some code, and use each one
+    make_bit_table_case();
+    configure('0);
+    start_case_frames();
+    model_frames = 1'b0;
+    send_input(case_inputs);
+    wait_case_done(100000);
   endtask
 
   task automatic run_directed();
@@ -1298,6 +1369,17 @@ module bpc_slice_tb;
         core_reset();
       run_case(names[i], 100000);
     end
+
+    // Store the matching data raw under output stalls, so that every raw word of the token buffer reaches a frame
+    core_reset();
+    load_case("directed_r6");
+    case_enable = 4'h0;
+    ready_percent = 40;
+    configure('0);
+    start_case_frames();
+    expect_raw = 1'b1;
+    send_input(case_inputs);
+    wait_case_done(100000);
   endtask
 
   task automatic run_long_stream();
