@@ -19,6 +19,7 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 ENGINE_MACRO_LEFS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+SLICE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(ENGINE_BUILD)/bpc_engine.lef
 
 # Merge the final DEF of a level with the cell layouts into final.gds: build folder, LEF files, GDS files.
 # The memories have no layout and stay empty cells.
@@ -29,8 +30,8 @@ define merge_gds
 	  > $(1)/logs/merge_gds.log 2>&1 || (tail -n 20 $(1)/logs/merge_gds.log; false)
 endef
 
-.PHONY: engine-floorplan engine-power engine-place engine-cts engine-route engine-fill engine-final engine-views engine-abstract
-.PHONY: slice-floorplan slice-power slice-place
+.PHONY: engine-floorplan engine-power engine-place engine-cts engine-groute engine-route engine-fill engine-final engine-views engine-abstract
+.PHONY: slice-floorplan slice-power slice-place slice-cts slice-groute slice-route slice-fill slice-final
 .PHONY: check-floorplan check-floorplan-slice images
 
 engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
@@ -93,6 +94,11 @@ SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-power: $(SLICE_BUILD)/power.odb
 slice-place: $(SLICE_BUILD)/detail_place.odb
+slice-cts: $(SLICE_BUILD)/clock_tree.odb
+slice-groute: $(SLICE_BUILD)/global_route.odb
+slice-route: $(SLICE_BUILD)/detail_route.odb
+slice-fill: $(SLICE_BUILD)/fill.odb
+slice-final: $(SLICE_BUILD)/final.gds
 
 $(SLICE_BUILD)/floorplan.odb: flow/bpc_slice/floorplan.tcl $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETUP) \
     $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib
@@ -106,6 +112,24 @@ $(SLICE_BUILD)/global_place.odb: flow/bpc_slice/global_place.tcl $(SLICE_BUILD)/
 
 $(SLICE_BUILD)/detail_place.odb: flow/bpc_slice/detail_place.tcl $(SLICE_BUILD)/global_place.odb
 	$(call run_stage,$<,$(SLICE_BUILD)/logs/detail_place.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/clock_tree.odb: flow/bpc_slice/clock_tree.tcl flow/common/clock.tcl $(SLICE_BUILD)/detail_place.odb
+	$(call run_stage,$<,$(SLICE_BUILD)/logs/clock_tree.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/global_route.odb: flow/bpc_slice/global_route.tcl $(SLICE_BUILD)/clock_tree.odb
+	$(call run_stage,$<,$(SLICE_BUILD)/logs/global_route.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/detail_route.odb: flow/bpc_slice/detail_route.tcl $(SLICE_BUILD)/global_route.odb
+	$(call run_stage,$<,$(SLICE_BUILD)/logs/detail_route.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/fill.odb: flow/bpc_slice/fill.tcl $(SLICE_BUILD)/detail_route.odb
+	$(call run_stage,$<,$(SLICE_BUILD)/logs/fill.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/final.odb: flow/bpc_slice/final.tcl $(SLICE_BUILD)/fill.odb
+	$(call run_stage,$<,$(SLICE_BUILD)/logs/final.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds flow/common/merge_gds.py
+	$(call merge_gds,$(SLICE_BUILD),$(PLATFORM_LEFS) $(SLICE_MACRO_LEFS),$(CELL_GDS) $(ENGINE_BUILD)/final.gds)
 
 # Floorplan and scan check of a placed level, after detailed placement unless CHECK_STAGE names another stage
 CHECK_STAGE ?= detail_place

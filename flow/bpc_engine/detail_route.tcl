@@ -11,7 +11,7 @@ load_stage global_route {SS FF}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build_dir/reports
 set drc_report $build_dir/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_iterations
 route_violations_again $drc_report
 
 # Repair hold on the extracted wires, because the estimates of global routing left the memory inputs short
@@ -23,7 +23,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_iterations
 route_violations_again $drc_report
 
 save_stage detail_route

@@ -1,4 +1,4 @@
-# Engine final views
+# Engine final layout
 
 source flow/common/platform.tcl
 source flow/common/stage.tcl

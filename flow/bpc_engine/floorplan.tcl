@@ -114,7 +114,7 @@ set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_clk ring_rst_n scan_
   -region bottom:[expr {$middle - 6}]-[expr {$middle + 6}]
 set_io_pin_constraint -pin_names [get_ports out_*] -region bottom:[expr {$middle + 6}]-[expr {$die_width - 2}]
 set_io_pin_constraint -pin_names [get_ports {out_data*}] -group -order
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing -min_distance_in_tracks
 
 # Swap the flops for scan flops
 swap_scan_flops scan_en

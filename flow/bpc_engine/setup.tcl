@@ -43,8 +43,13 @@ set hold_margin 5
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+# Stop the router after this many iterations and route the nets around the faults left again, because the
+# last few faults at pins did not move in further iterations.
+set route_iterations 20
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# Pins stand at least ten tracks apart, because buses packed two tracks apart left router faults at the engine edge
+set pin_spacing 10
 
 # fill, in every flavor, because a gap takes the filler of its neighbours' implant
 set filler_cells {}

@@ -101,7 +101,7 @@ set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:2-[expr {$str
 set_io_pin_constraint -pin_names [get_ports {s_axis_tdata*}] -group -order
 set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:2-[expr {$strip_top - 2}]
 set_io_pin_constraint -pin_names [get_ports {m_axis_tdata*}] -group -order
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing -min_distance_in_tracks
 
 # Swap the flops for scan flops
 swap_scan_flops scan_en

@@ -25,12 +25,34 @@ set stream_column 20.0
 set link_band 24.0
 set link_patterns {u_dispatch*tx%d* u_collect*rx%d*}
 
-# routing
-set signal_layers M2-M7
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-
 # placement and scan
 set place_density 0.60
 set scan_chains {{clk 3 16} {ring_clk 1 19}}
 set sync_first_stage *sync.capture*
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 70
+
+# repair after the tree and after global routing
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+# Stop the router after this many iterations and route the nets around the faults left again, because the
+# last few faults at pins did not move in further iterations.
+set route_iterations 15
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+# Pins stand at least ten tracks apart, because buses packed two tracks apart left router faults at the engine edge
+set pin_spacing 10
+
+# fill, in every flavor, because a gap takes the filler of its neighbours' implant
+set filler_cells {}
+foreach flavor $threshold_flavors {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

@@ -127,7 +127,7 @@ proc route_violations_again {report} {
       odb::dbWire_destroy [$net getWire]
     }
     puts "round $round: routing [llength $nets] nets again"
-    detailed_route -output_drc $report -verbose 1 -or_seed $round
+    detailed_route -output_drc $report -verbose 1 -or_seed $round -droute_end_iter $::route_iterations
   }
   puts "route left with violations, see $report"
 }
