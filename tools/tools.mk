@@ -15,6 +15,7 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 # place and route, OpenROAD command line
 PNR := laypnr
 PNR_BATCH := $(PNR) -exit -no_init -threads $(THREADS)
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
 # equivalence
 EQUIV := eqcheck
