@@ -6,6 +6,11 @@ ENGINE_SDC := constraints/bpc_engine.sdc
 ENGINE_SETUP := flow/bpc_engine/setup.tcl $(wildcard flow/common/*.tcl)
 ENGINE_ENV := BUILD_DIR=$(ENGINE_BUILD) NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC)
 
+# Rewrite a stage's stamp from the content of its inputs, so that a stage reruns only when they change
+define stage_stamp
+	$(call refresh_stamp,$(filter-out FORCE,$^),$(PNR_VERSION))
+endef
+
 # Run one stage script, keep its log and show the end of it on a failure
 define run_stage
 	@mkdir -p $(dir $(2))
@@ -45,45 +50,83 @@ engine-final: $(ENGINE_BUILD)/final.gds
 engine-abstract: $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib $(ENGINE_BUILD)/bpc_engine_ff.lib
 engine-views: engine-abstract $(ENGINE_BUILD)/bpc_engine_tt.lib
 
-$(ENGINE_BUILD)/floorplan.odb: flow/bpc_engine/floorplan.tcl $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_SETUP)
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/floorplan.log,$(ENGINE_ENV))
+$(ENGINE_BUILD)/floorplan.stamp: flow/bpc_engine/floorplan.tcl $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
 
-$(ENGINE_BUILD)/power.odb: flow/bpc_engine/power.tcl $(ENGINE_BUILD)/floorplan.odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/power.log,$(ENGINE_ENV))
+$(ENGINE_BUILD)/floorplan.odb: $(ENGINE_BUILD)/floorplan.stamp
+	$(call run_stage,flow/bpc_engine/floorplan.tcl,$(ENGINE_BUILD)/logs/floorplan.log,$(ENGINE_ENV))
 
-$(ENGINE_BUILD)/global_place.odb: flow/bpc_engine/global_place.tcl $(ENGINE_BUILD)/power.odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/global_place.log,$(ENGINE_ENV))
+$(ENGINE_BUILD)/power.stamp: flow/bpc_engine/power.tcl $(ENGINE_BUILD)/floorplan.odb $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
 
-$(ENGINE_BUILD)/detail_place.odb: flow/bpc_engine/detail_place.tcl $(ENGINE_BUILD)/global_place.odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/detail_place.log,$(ENGINE_ENV))
+$(ENGINE_BUILD)/power.odb: $(ENGINE_BUILD)/power.stamp
+	$(call run_stage,flow/bpc_engine/power.tcl,$(ENGINE_BUILD)/logs/power.log,$(ENGINE_ENV))
 
-$(ENGINE_BUILD)/clock_tree.odb: flow/bpc_engine/clock_tree.tcl flow/common/clock.tcl $(ENGINE_BUILD)/detail_place.odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/clock_tree.log,$(ENGINE_ENV))
+$(ENGINE_BUILD)/global_place.stamp: flow/bpc_engine/global_place.tcl $(ENGINE_BUILD)/power.odb $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
 
-$(ENGINE_BUILD)/global_route.odb: flow/bpc_engine/global_route.tcl $(ENGINE_BUILD)/clock_tree.odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/global_route.log,$(ENGINE_ENV))
+$(ENGINE_BUILD)/global_place.odb: $(ENGINE_BUILD)/global_place.stamp
+	$(call run_stage,flow/bpc_engine/global_place.tcl,$(ENGINE_BUILD)/logs/global_place.log,$(ENGINE_ENV))
 
-$(ENGINE_BUILD)/detail_route.odb: flow/bpc_engine/detail_route.tcl $(ENGINE_BUILD)/global_route.odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/detail_route.log,$(ENGINE_ENV))
+$(ENGINE_BUILD)/detail_place.stamp: flow/bpc_engine/detail_place.tcl $(ENGINE_BUILD)/global_place.odb $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
 
-$(ENGINE_BUILD)/fill.odb: flow/bpc_engine/fill.tcl $(ENGINE_BUILD)/detail_route.odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/fill.log,$(ENGINE_ENV))
+$(ENGINE_BUILD)/detail_place.odb: $(ENGINE_BUILD)/detail_place.stamp
+	$(call run_stage,flow/bpc_engine/detail_place.tcl,$(ENGINE_BUILD)/logs/detail_place.log,$(ENGINE_ENV))
 
-$(ENGINE_BUILD)/final.odb: flow/bpc_engine/final.tcl $(ENGINE_BUILD)/fill.odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/final.log,$(ENGINE_ENV))
+$(ENGINE_BUILD)/clock_tree.stamp: flow/bpc_engine/clock_tree.tcl $(ENGINE_BUILD)/detail_place.odb $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/final.odb flow/common/merge_gds.py
+$(ENGINE_BUILD)/clock_tree.odb: $(ENGINE_BUILD)/clock_tree.stamp
+	$(call run_stage,flow/bpc_engine/clock_tree.tcl,$(ENGINE_BUILD)/logs/clock_tree.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/global_route.stamp: flow/bpc_engine/global_route.tcl $(ENGINE_BUILD)/clock_tree.odb $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
+
+$(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/global_route.stamp
+	$(call run_stage,flow/bpc_engine/global_route.tcl,$(ENGINE_BUILD)/logs/global_route.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/detail_route.stamp: flow/bpc_engine/detail_route.tcl $(ENGINE_BUILD)/global_route.odb $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
+
+$(ENGINE_BUILD)/detail_route.odb: $(ENGINE_BUILD)/detail_route.stamp
+	$(call run_stage,flow/bpc_engine/detail_route.tcl,$(ENGINE_BUILD)/logs/detail_route.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/fill.stamp: flow/bpc_engine/fill.tcl $(ENGINE_BUILD)/detail_route.odb $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
+
+$(ENGINE_BUILD)/fill.odb: $(ENGINE_BUILD)/fill.stamp
+	$(call run_stage,flow/bpc_engine/fill.tcl,$(ENGINE_BUILD)/logs/fill.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/final.stamp: flow/bpc_engine/final.tcl $(ENGINE_BUILD)/fill.odb $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
+
+$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/final.stamp
+	$(call run_stage,flow/bpc_engine/final.tcl,$(ENGINE_BUILD)/logs/final.log,$(ENGINE_ENV))
+
+$(ENGINE_BUILD)/gds.stamp: $(ENGINE_BUILD)/final.odb flow/common/merge_gds.py FORCE
+	$(stage_stamp)
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/gds.stamp
 	$(call merge_gds,$(ENGINE_BUILD),$(PLATFORM_LEFS) $(ENGINE_MACRO_LEFS),$(CELL_GDS))
 
 # The hand-off views come from the finished engine. ENGINE_VIEW_STAGE=detail_place gives early views of the placed
 # engine, so that the slice can be checked without routing the engine.
 ENGINE_VIEW_STAGE ?= final
 
-$(ENGINE_BUILD)/bpc_engine.lef: flow/bpc_engine/abstract.tcl $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/abstract.log,$(ENGINE_ENV) VIEW_STAGE=$(ENGINE_VIEW_STAGE))
+$(ENGINE_BUILD)/abstract.stamp: flow/bpc_engine/abstract.tcl $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
 
-$(ENGINE_BUILD)/bpc_engine_%.lib: flow/bpc_engine/timing_view.tcl $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb
-	$(call run_stage,$<,$(ENGINE_BUILD)/logs/timing_view_$*.log,$(ENGINE_ENV) VIEW_STAGE=$(ENGINE_VIEW_STAGE) CORNER=$(shell echo $* | tr a-z A-Z))
+$(ENGINE_BUILD)/bpc_engine.lef: $(ENGINE_BUILD)/abstract.stamp
+	$(call run_stage,flow/bpc_engine/abstract.tcl,$(ENGINE_BUILD)/logs/abstract.log,$(ENGINE_ENV) VIEW_STAGE=$(ENGINE_VIEW_STAGE))
+
+# Each corner's view is written in a session of its own, because with several corners loaded the fast view
+# takes the slow corner's clock-to-output.
+$(ENGINE_BUILD)/timing_view.stamp: flow/bpc_engine/timing_view.tcl $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SDC) $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
+
+$(ENGINE_BUILD)/bpc_engine_%.lib: $(ENGINE_BUILD)/timing_view.stamp
+	$(call run_stage,flow/bpc_engine/timing_view.tcl,$(ENGINE_BUILD)/logs/timing_view_$*.log,$(ENGINE_ENV) VIEW_STAGE=$(ENGINE_VIEW_STAGE) CORNER=$(shell echo $* | tr a-z A-Z))
 
 SLICE_BUILD := build/bpc_slice
 SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
@@ -100,35 +143,65 @@ slice-route: $(SLICE_BUILD)/detail_route.odb
 slice-fill: $(SLICE_BUILD)/fill.odb
 slice-final: $(SLICE_BUILD)/final.gds
 
-$(SLICE_BUILD)/floorplan.odb: flow/bpc_slice/floorplan.tcl $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETUP) \
-    $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib
-	$(call run_stage,$<,$(SLICE_BUILD)/logs/floorplan.log,$(SLICE_ENV))
+$(SLICE_BUILD)/floorplan.stamp: flow/bpc_slice/floorplan.tcl $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETUP) \
+    $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib $(ENGINE_BUILD)/bpc_engine_ff.lib FORCE
+	$(stage_stamp)
 
-$(SLICE_BUILD)/power.odb: flow/bpc_slice/power.tcl $(SLICE_BUILD)/floorplan.odb
-	$(call run_stage,$<,$(SLICE_BUILD)/logs/power.log,$(SLICE_ENV))
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
+	$(call run_stage,flow/bpc_slice/floorplan.tcl,$(SLICE_BUILD)/logs/floorplan.log,$(SLICE_ENV))
 
-$(SLICE_BUILD)/global_place.odb: flow/bpc_slice/global_place.tcl $(SLICE_BUILD)/power.odb
-	$(call run_stage,$<,$(SLICE_BUILD)/logs/global_place.log,$(SLICE_ENV))
+$(SLICE_BUILD)/power.stamp: flow/bpc_slice/power.tcl $(SLICE_BUILD)/floorplan.odb $(SLICE_SETUP) FORCE
+	$(stage_stamp)
 
-$(SLICE_BUILD)/detail_place.odb: flow/bpc_slice/detail_place.tcl $(SLICE_BUILD)/global_place.odb
-	$(call run_stage,$<,$(SLICE_BUILD)/logs/detail_place.log,$(SLICE_ENV))
+$(SLICE_BUILD)/power.odb: $(SLICE_BUILD)/power.stamp
+	$(call run_stage,flow/bpc_slice/power.tcl,$(SLICE_BUILD)/logs/power.log,$(SLICE_ENV))
 
-$(SLICE_BUILD)/clock_tree.odb: flow/bpc_slice/clock_tree.tcl flow/common/clock.tcl $(SLICE_BUILD)/detail_place.odb
-	$(call run_stage,$<,$(SLICE_BUILD)/logs/clock_tree.log,$(SLICE_ENV))
+$(SLICE_BUILD)/global_place.stamp: flow/bpc_slice/global_place.tcl $(SLICE_BUILD)/power.odb $(SLICE_SETUP) FORCE
+	$(stage_stamp)
 
-$(SLICE_BUILD)/global_route.odb: flow/bpc_slice/global_route.tcl $(SLICE_BUILD)/clock_tree.odb
-	$(call run_stage,$<,$(SLICE_BUILD)/logs/global_route.log,$(SLICE_ENV))
+$(SLICE_BUILD)/global_place.odb: $(SLICE_BUILD)/global_place.stamp
+	$(call run_stage,flow/bpc_slice/global_place.tcl,$(SLICE_BUILD)/logs/global_place.log,$(SLICE_ENV))
 
-$(SLICE_BUILD)/detail_route.odb: flow/bpc_slice/detail_route.tcl $(SLICE_BUILD)/global_route.odb
-	$(call run_stage,$<,$(SLICE_BUILD)/logs/detail_route.log,$(SLICE_ENV))
+$(SLICE_BUILD)/detail_place.stamp: flow/bpc_slice/detail_place.tcl $(SLICE_BUILD)/global_place.odb $(SLICE_SETUP) FORCE
+	$(stage_stamp)
 
-$(SLICE_BUILD)/fill.odb: flow/bpc_slice/fill.tcl $(SLICE_BUILD)/detail_route.odb
-	$(call run_stage,$<,$(SLICE_BUILD)/logs/fill.log,$(SLICE_ENV))
+$(SLICE_BUILD)/detail_place.odb: $(SLICE_BUILD)/detail_place.stamp
+	$(call run_stage,flow/bpc_slice/detail_place.tcl,$(SLICE_BUILD)/logs/detail_place.log,$(SLICE_ENV))
 
-$(SLICE_BUILD)/final.odb: flow/bpc_slice/final.tcl $(SLICE_BUILD)/fill.odb
-	$(call run_stage,$<,$(SLICE_BUILD)/logs/final.log,$(SLICE_ENV))
+$(SLICE_BUILD)/clock_tree.stamp: flow/bpc_slice/clock_tree.tcl $(SLICE_BUILD)/detail_place.odb $(SLICE_SETUP) FORCE
+	$(stage_stamp)
 
-$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds flow/common/merge_gds.py
+$(SLICE_BUILD)/clock_tree.odb: $(SLICE_BUILD)/clock_tree.stamp
+	$(call run_stage,flow/bpc_slice/clock_tree.tcl,$(SLICE_BUILD)/logs/clock_tree.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/global_route.stamp: flow/bpc_slice/global_route.tcl $(SLICE_BUILD)/clock_tree.odb $(SLICE_SETUP) FORCE
+	$(stage_stamp)
+
+$(SLICE_BUILD)/global_route.odb: $(SLICE_BUILD)/global_route.stamp
+	$(call run_stage,flow/bpc_slice/global_route.tcl,$(SLICE_BUILD)/logs/global_route.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/detail_route.stamp: flow/bpc_slice/detail_route.tcl $(SLICE_BUILD)/global_route.odb $(SLICE_SETUP) FORCE
+	$(stage_stamp)
+
+$(SLICE_BUILD)/detail_route.odb: $(SLICE_BUILD)/detail_route.stamp
+	$(call run_stage,flow/bpc_slice/detail_route.tcl,$(SLICE_BUILD)/logs/detail_route.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/fill.stamp: flow/bpc_slice/fill.tcl $(SLICE_BUILD)/detail_route.odb $(SLICE_SETUP) FORCE
+	$(stage_stamp)
+
+$(SLICE_BUILD)/fill.odb: $(SLICE_BUILD)/fill.stamp
+	$(call run_stage,flow/bpc_slice/fill.tcl,$(SLICE_BUILD)/logs/fill.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/final.stamp: flow/bpc_slice/final.tcl $(SLICE_BUILD)/fill.odb $(SLICE_SETUP) FORCE
+	$(stage_stamp)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.stamp
+	$(call run_stage,flow/bpc_slice/final.tcl,$(SLICE_BUILD)/logs/final.log,$(SLICE_ENV))
+
+$(SLICE_BUILD)/gds.stamp: $(SLICE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds flow/common/merge_gds.py FORCE
+	$(stage_stamp)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.stamp
 	$(call merge_gds,$(SLICE_BUILD),$(PLATFORM_LEFS) $(SLICE_MACRO_LEFS),$(CELL_GDS) $(ENGINE_BUILD)/final.gds)
 
 # Floorplan and scan check of a placed level, after detailed placement unless CHECK_STAGE names another stage

@@ -109,3 +109,9 @@ build = "tests/faults/turn_macro.sh"
 command = "make -s -o build/bpc_engine/detail_place.odb check-floorplan"
 says = "is R0, not MY"
 needs = ["build/bpc_engine/detail_place.odb"]
+
+# link framing
+[[allow]]
+what = "unread_input"
+names = ["in_last"]
+reason = "blocks are always 32 beats, so the link receiver counts beats and in_last is only the sender's framing mark"

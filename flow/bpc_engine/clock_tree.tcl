@@ -34,6 +34,7 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_hold_in_shift
 detailed_placement
 check_placement -verbose
 

@@ -20,6 +20,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+repair_hold_in_shift
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -10,11 +10,15 @@ load_stage power
 # Spread the cells for timing and routes
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Stitch the chains by location
+stitch_scan_chains $scan_chains $sync_first_stage
+
+# Buffer every port. The functional constraints hold scan_en at 0, and buffer_ports passes over such an input.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+
 # Repair slew, capacitance and fanout on the placed wires
 estimate_parasitics -placement
 repair_design
-
-# Stitch the chains by location
-stitch_scan_chains $scan_chains $sync_first_stage
 
 save_stage global_place

@@ -22,6 +22,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_hold_in_shift
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt

@@ -27,6 +27,7 @@ set column_gap 1.08
 
 # placement and scan
 set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
 set scan_chains {{clk 3 0} {ring_clk 1 3}}
 set sync_first_stage *sync.capture*
 

@@ -10,6 +10,9 @@ load_stage detail_place {SS FF}
 # Estimate clock wires on M5, where the tree is routed, instead of the platform's average
 set_wire_rc -clock -layer M5
 
+# Size the clock gates by their loads before the tree is built
+size_clock_gates R
+
 # Build both trees with a bounded skew, so that skew is not spent on data paths.
 # The memories stay on clk: the builder gives each memory clock pin a leaf of its own in the register tree,
 # which arrived within the registers' spread, while taking them off and hanging them on later leaves arrived up to 70 ps late.
@@ -34,6 +37,7 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_hold_in_shift
 detailed_placement
 check_placement -verbose
 

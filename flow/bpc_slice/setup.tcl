@@ -27,6 +27,7 @@ set link_patterns {u_dispatch*tx%d* u_collect*rx%d*}
 
 # placement and scan
 set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
 set scan_chains {{clk 3 16} {ring_clk 1 19}}
 set sync_first_stage *sync.capture*
 

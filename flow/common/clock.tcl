@@ -35,3 +35,28 @@ proc assign_trunk_rule {port rule} {
   }
   puts "trunk of $port: [llength $trunk] nets under rule $rule"
 }
+
+# Size each clock gate by the registers it drives. The wrapper instantiates the weakest gate, whose edge
+# reached 200 ps behind a leaf buffer, and the tree builder does not resize gates.
+proc size_clock_gates {flavor} {
+  set db [ord::get_db]
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$sinks <= 4} {
+      set drive 1
+    } elseif {$sinks <= 16} {
+      set drive 2
+    } elseif {$sinks <= 32} {
+      set drive 3
+    } else {
+      set drive 4
+    }
+    $inst swapMaster [$db findMaster ICGx${drive}_ASAP7_75t_$flavor]
+    dict incr counts ICGx$drive
+  }
+  puts "clock gates sized: $counts"
+}

@@ -143,21 +143,36 @@ proc link_chain {chain ordered} {
     set previous [$output getNet]
   }
 
-  # Hand scan_out from its tie cell to the last flop
+  # Hand scan_out to the last flop
   set port [$block findBTerm scan_out\[$chain\]]
   set old_net [$port getNet]
   $port disconnect
   $port connect $previous
-  if {$old_net ne "NULL"} {
-    foreach iterm [$old_net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
+  remove_constant_drivers $old_net
+  puts "chain $chain: [llength $ordered] flops, ends at [[lindex $ordered end] getName]"
+}
+
+# Remove the buffers and tie cells that drove a net with a constant, back to the tie, and the nets left empty.
+# The synthesized netlist drives an unused scan_out through a buffer from a shared tie, and that buffer would
+# still drive the port's old net, which keeps the port's name in a written netlist.
+proc remove_constant_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
+    if {$loads > 0 || $driver eq "" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      return
     }
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
   }
-  puts "chain $chain: [llength $ordered] flops, ends at [[lindex $ordered end] getName]"
 }

@@ -131,3 +131,14 @@ proc route_violations_again {report} {
   }
   puts "route left with violations, see $report"
 }
+
+# Repair hold in shift mode as well, then return to the functional constraints.
+# In func the SDC holds scan_en at 0, which leaves the scan enable and the scan data inputs without hold checks.
+proc repair_hold_in_shift {} {
+  unset_case_analysis [get_ports scan_en]
+  set ::BPC_MODE shift
+  read_sdc $::sdc_file
+  repair_timing -hold -hold_margin $::hold_margin
+  set ::BPC_MODE func
+  read_sdc $::sdc_file
+}
