@@ -189,6 +189,36 @@ proc clock_of {iterm} {
   return ""
 }
 
+# Return the next scan flop that a chain net feeds, through buffers, inverters and delay cells, and whether the net reaches
+# the named scan_out port instead. Port buffers and hold buffers stand between the links.
+proc chain_step {net port} {
+  set pending [list $net]
+  set next ""
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+      return [list "" 1]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next $inst
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$next ne ""} {
+      return [list $next 0]
+    }
+  }
+  return [list "" 0]
+}
+
 # Check the scan chains: each one runs from scan_in to scan_out on one clock, and every flop is on one chain
 set plain_flops 0
 set scan_flops {}
@@ -210,14 +240,9 @@ foreach chain $scan_chains {
     set length 0
     set last ""
     while {1} {
-      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_out\[$index\]] >= 0} {
+      lassign [chain_step $net scan_out\[$index\]] next at_port
+      if {$at_port} {
         break
-      }
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-        }
       }
       if {$next eq ""} {
         fail "chain $index breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"

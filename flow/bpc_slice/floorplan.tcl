@@ -41,15 +41,17 @@ foreach engine $engines {
 }
 set strip_top [expr {$y - $macro_halo}]
 
-# Stand the staging SRAM at the strip's west end, pins facing the input pins
+# Stand the staging SRAM at the strip's west end, mirrored so that its pins face the input and dispatch logic.
+# The stream ports cross it on M6, because its pins facing the edge crowded the input logic into the narrow column.
 set staging [find_macros fakeram7_256x256 *staging*]
 set output [find_macros fakeram7_256x256 *output*]
 lassign [master_size fakeram7_256x256] sram_width sram_height
-place_macro -macro_name $staging -location [list [expr {$core_left + $stream_column}] $core_bottom] -orientation R0
+set x [align_pin_column [expr {$core_left + $stream_column}] $sram_width MY]
+place_macro -macro_name $staging -location [list $x $core_bottom] -orientation MY
 
-# Mirror the output SRAM at the east end, so that its pins face the output pins
-set x [expr {$core_right - $stream_column - $sram_width}]
-place_macro -macro_name $output -location [list $x $core_bottom] -orientation MY
+# Stand the output SRAM at the east end, pins facing the collect and output logic
+set x [align_pin_column [expr {$core_right - $stream_column - $sram_width}] $sram_width R0 -1]
+place_macro -macro_name $output -location [list $x $core_bottom] -orientation R0
 
 # Fix the macros in place
 foreach inst [[ord::get_db_block] getInsts] {

@@ -21,7 +21,7 @@ set engine_channel 11.988
 # The side halo is wider than half a channel and than the side margins, so neither holds rows.
 set engine_halo_x 7.0
 set macro_halo 2.0
-set stream_column 20.0
+set stream_column 8.0
 set link_band 24.0
 set link_patterns {u_dispatch*tx%d* u_collect*rx%d*}
 
