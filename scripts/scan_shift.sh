@@ -80,6 +80,16 @@ for path in files:
     used.update(re.findall(r"^\s*(TAPCELL\w*_ASAP7_75t_\w+)\s", text, flags=re.M))
 for name in sorted(used - known):
     print(f"module {name};\nendmodule")
+
+# Give every other drive of the clock gate the function of the modelled one
+gate_model = "ICGx1_ASAP7_75t_R"
+gates = set()
+for path in files:
+    gates.update(re.findall(r"^\s*(ICGx\w+_ASAP7_75t_\w+)\s", open(path).read(), flags=re.M))
+for name in sorted(gates - known):
+    print(f"module {name} (output logic GCLK, input logic ENA, input logic SE, input logic CLK);")
+    print(f"  {gate_model} u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));")
+    print("endmodule")
 PY
 echo "$work/stubs.v" >> "$list"
 
