@@ -3,7 +3,7 @@
 ENGINE_BUILD := build/bpc_engine
 ENGINE_NETLIST ?= $(ENGINE_BUILD)/synth.v
 ENGINE_SDC := constraints/bpc_engine.sdc
-ENGINE_SETUP := flow/bpc_engine/setup.tcl $(wildcard flow/common/*.tcl)
+ENGINE_SETUP := flow/bpc_engine/setup.tcl $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl
 ENGINE_ENV := BUILD_DIR=$(ENGINE_BUILD) NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC)
 
 # Rewrite a stage's stamp from the content of its inputs, so that a stage reruns only when they change
@@ -131,7 +131,7 @@ $(ENGINE_BUILD)/bpc_engine_%.lib: $(ENGINE_BUILD)/timing_view.stamp
 SLICE_BUILD := build/bpc_slice
 SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
 SLICE_SDC := constraints/bpc_slice.sdc
-SLICE_SETUP := flow/bpc_slice/setup.tcl $(wildcard flow/common/*.tcl)
+SLICE_SETUP := flow/bpc_slice/setup.tcl $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl
 SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) ENGINE_DIR=$(ENGINE_BUILD)
 
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb

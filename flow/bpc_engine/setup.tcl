@@ -40,6 +40,7 @@ set clock_max_slew 70
 # repair after the tree and after global routing
 set setup_margin 10
 set hold_margin 5
+set slew_margin 10
 
 # routing
 set signal_layers M2-M6

@@ -13,7 +13,7 @@ set ::env(BPC_PORT_DRIVERS) 0
 set ::clock_tree_built [expr {$stage ni {global_place detail_place}}]
 load_stage $stage $corner
 if {$stage in {detail_route fill final}} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  time_extracted_routes
 } else {
   estimate_parasitics -placement
 }

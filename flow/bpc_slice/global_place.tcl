@@ -19,6 +19,6 @@ insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port_b
 
 # Repair slew, capacitance and fanout on the placed wires
 estimate_parasitics -placement
-repair_design
+repair_limits_all_nets
 
 save_stage global_place

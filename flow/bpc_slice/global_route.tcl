@@ -19,7 +19,7 @@ report_worst_slack -min -digits 1
 
 # Repair what the routes changed and route the touched nets again
 global_route -start_incremental
-repair_design
+repair_limits_all_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_hold_in_shift

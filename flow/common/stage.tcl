@@ -1,5 +1,7 @@
 # Stage databases
 
+source tools/layout_hooks.tcl
+
 # Write the database and a DEF of a finished stage.
 proc save_stage {stage} {
   file mkdir $::build_dir
@@ -139,6 +141,17 @@ proc repair_hold_in_shift {} {
   set ::BPC_MODE shift
   read_sdc $::sdc_file
   repair_timing -hold -hold_margin $::hold_margin
+  set ::BPC_MODE func
+  read_sdc $::sdc_file
+}
+
+# Repair on the extracted routes in func, then limits and hold in shift, and return to func
+proc repair_routed_in_modes {drc_report} {
+  repair_extracted_routes $drc_report 0
+  unset_case_analysis [get_ports scan_en]
+  set ::BPC_MODE shift
+  read_sdc $::sdc_file
+  repair_extracted_routes $drc_report 1
   set ::BPC_MODE func
   read_sdc $::sdc_file
 }
