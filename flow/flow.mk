@@ -36,7 +36,7 @@ define merge_gds
 endef
 
 .PHONY: engine-floorplan engine-power engine-place engine-cts engine-groute engine-route engine-fill engine-final engine-views engine-abstract
-.PHONY: slice-floorplan slice-power slice-place slice-cts slice-groute slice-route slice-fill slice-final
+.PHONY: slice-floorplan slice-power slice-place slice-cts slice-groute slice-route slice-fill slice-final slice-views
 .PHONY: check-floorplan check-floorplan-slice images
 
 engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
@@ -48,7 +48,7 @@ engine-route: $(ENGINE_BUILD)/detail_route.odb
 engine-fill: $(ENGINE_BUILD)/fill.odb
 engine-final: $(ENGINE_BUILD)/final.gds
 engine-abstract: $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib $(ENGINE_BUILD)/bpc_engine_ff.lib
-engine-views: engine-abstract $(ENGINE_BUILD)/bpc_engine_tt.lib
+engine-views: engine-abstract $(ENGINE_BUILD)/bpc_engine_tt.lib $(ENGINE_BUILD)/bpc_engine.spef
 
 $(ENGINE_BUILD)/floorplan.stamp: flow/bpc_engine/floorplan.tcl $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_SETUP) FORCE
 	$(stage_stamp)
@@ -128,6 +128,13 @@ $(ENGINE_BUILD)/timing_view.stamp: flow/bpc_engine/timing_view.tcl $(ENGINE_BUIL
 $(ENGINE_BUILD)/bpc_engine_%.lib: $(ENGINE_BUILD)/timing_view.stamp
 	$(call run_stage,flow/bpc_engine/timing_view.tcl,$(ENGINE_BUILD)/logs/timing_view_$*.log,$(ENGINE_ENV) VIEW_STAGE=$(ENGINE_VIEW_STAGE) CORNER=$(shell echo $* | tr a-z A-Z))
 
+# parasitics and the constraints of both modes of the finished engine
+$(ENGINE_BUILD)/export.stamp: flow/bpc_engine/export.tcl $(ENGINE_BUILD)/final.odb $(ENGINE_SDC) $(ENGINE_SETUP) FORCE
+	$(stage_stamp)
+
+$(ENGINE_BUILD)/bpc_engine.spef: $(ENGINE_BUILD)/export.stamp
+	$(call run_stage,flow/bpc_engine/export.tcl,$(ENGINE_BUILD)/logs/export.log,$(ENGINE_ENV))
+
 SLICE_BUILD := build/bpc_slice
 SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
 SLICE_SDC := constraints/bpc_slice.sdc
@@ -142,6 +149,8 @@ slice-groute: $(SLICE_BUILD)/global_route.odb
 slice-route: $(SLICE_BUILD)/detail_route.odb
 slice-fill: $(SLICE_BUILD)/fill.odb
 slice-final: $(SLICE_BUILD)/final.gds
+slice-views: slice-final $(SLICE_BUILD)/bpc_slice.lef $(foreach corner,ss ff tt,$(SLICE_BUILD)/bpc_slice_$(corner).lib) \
+  $(SLICE_BUILD)/bpc_slice.spef
 
 $(SLICE_BUILD)/floorplan.stamp: flow/bpc_slice/floorplan.tcl $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETUP) \
     $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib $(ENGINE_BUILD)/bpc_engine_ff.lib FORCE
@@ -203,6 +212,25 @@ $(SLICE_BUILD)/gds.stamp: $(SLICE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds flo
 
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.stamp
 	$(call merge_gds,$(SLICE_BUILD),$(PLATFORM_LEFS) $(SLICE_MACRO_LEFS),$(CELL_GDS) $(ENGINE_BUILD)/final.gds)
+
+# Hand-off views of the finished slice: abstract, timing views, parasitics and constraints
+$(SLICE_BUILD)/abstract.stamp: flow/bpc_slice/abstract.tcl $(SLICE_BUILD)/final.odb $(SLICE_SETUP) FORCE
+	$(stage_stamp)
+
+$(SLICE_BUILD)/bpc_slice.lef: $(SLICE_BUILD)/abstract.stamp
+	$(call run_stage,flow/bpc_slice/abstract.tcl,$(SLICE_BUILD)/logs/abstract.log,$(SLICE_ENV) VIEW_STAGE=final)
+
+$(SLICE_BUILD)/timing_view.stamp: flow/bpc_slice/timing_view.tcl $(SLICE_BUILD)/final.odb $(SLICE_SDC) $(SLICE_SETUP) FORCE
+	$(stage_stamp)
+
+$(SLICE_BUILD)/bpc_slice_%.lib: $(SLICE_BUILD)/timing_view.stamp
+	$(call run_stage,flow/bpc_slice/timing_view.tcl,$(SLICE_BUILD)/logs/timing_view_$*.log,$(SLICE_ENV) VIEW_STAGE=final CORNER=$(shell echo $* | tr a-z A-Z))
+
+$(SLICE_BUILD)/export.stamp: flow/bpc_slice/export.tcl $(SLICE_BUILD)/final.odb $(SLICE_SDC) $(SLICE_SETUP) FORCE
+	$(stage_stamp)
+
+$(SLICE_BUILD)/bpc_slice.spef: $(SLICE_BUILD)/export.stamp
+	$(call run_stage,flow/bpc_slice/export.tcl,$(SLICE_BUILD)/logs/export.log,$(SLICE_ENV))
 
 # Floorplan and scan check of a placed level, after detailed placement unless CHECK_STAGE names another stage
 CHECK_STAGE ?= detail_place

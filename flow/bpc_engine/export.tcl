@@ -1,0 +1,24 @@
+# Engine parasitics and constraints
+
+source flow/common/platform.tcl
+source flow/common/stage.tcl
+source flow/bpc_engine/setup.tcl
+
+set ::clock_tree_built 1
+load_stage final
+
+# Write the extracted parasitics of the routed layout
+time_extracted_routes
+write_spef $build_dir/${design}.spef
+puts "wrote $build_dir/${design}.spef"
+
+# Write the constraints of each mode as the layout resolves them
+foreach mode {func shift} {
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set ::BPC_MODE $mode
+  read_sdc $sdc_file
+  write_sdc $build_dir/${design}_$mode.sdc
+  puts "wrote $build_dir/${design}_$mode.sdc"
+}

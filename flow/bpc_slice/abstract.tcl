@@ -1,0 +1,11 @@
+# Slice abstract
+
+source flow/common/platform.tcl
+source flow/common/stage.tcl
+source flow/bpc_slice/setup.tcl
+
+load_stage $::env(VIEW_STAGE)
+
+# Block every layer that the slice uses, leaving its pins open
+write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+puts "wrote $build_dir/$design.lef"
