@@ -1,15 +1,14 @@
 Turbot-BPC design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported
-the faults R1 to R15 below, each with a failing case. Cases C1 to C3 were found
-later on reading the plan. The plan was fixed for every row, and the
-specification and the interface specification describe the fixed design.
+The design review of the plan reported the faults R1 to R15 below, each with
+a failing case. Cases C1 to C3 came from a second reading of the plan. The plan
+was fixed for every row, and the specification and the interface specification
+describe the fixed design.
 
-The last column says whether the covering test or run has passed. A test or
-run that does not exist yet is pending. At present the reference model and its
-generated cases exist, and no testbench, synthesis or layout run has been made.
+The last column gives the result of the covering test or run on the current
+design. Bench runs are the slice testbench's (``scripts/run_bench.sh``), and
+sign-off results are those of the whole runs named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +30,7 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
        after ``CONTROL.hold``. A write that arrives otherwise is dropped and
        sets ``ERROR``. A table write carries a whole 64-bit word.
      - ``+test=tables``
-     - pending
+     - passed
    * - R2
      - A ring register written with 0x5A behind a clock gate that opens only
        on a write sees no edge during its reset, so it keeps 0x5A, and it is
@@ -39,7 +38,7 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
      - serious
      - Every clock-gate enable includes its domain's reset.
      - four-state reset simulation, ``+test=ring_reset``
-     - pending
+     - passed
    * - R3
      - A 5-beat FP32 stream never fills a block, so no frame is sent, and the
        next BF16 stream would share its block.
@@ -47,7 +46,7 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
      - ``s_axis_tlast`` fills the block with zeros, the header records the
        value count, and the next stream starts a new block.
      - ``+test=short`` with case ``short``
-     - case written, bench pending
+     - passed
    * - R4
      - After a core reset the configuration reloads from the ring domain in
        about 24 cycles, but block 0 can reach an engine after 14 and is coded
@@ -56,7 +55,7 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
      - Configuration registers are in the core domain and reset with it, so
        nothing is reloaded.
      - ``+test=core_reset``, case ``after_reset``
-     - case written, bench pending
+     - passed
    * - R5
      - A one-cycle reset pulse that ends while the raw reset is still crossing
        to ``u_engine3`` resets the top but not that engine. A ring node
@@ -66,7 +65,7 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
        engines from one register, engines leave reset first, and a ring node
        ignores input until ``ring_in_valid`` is low.
      - ``+test=core_reset``, ``+test=ring_reset`` with the minimum pulse
-     - pending
+     - passed
    * - R6
      - A match at position 87 with distance 17 extends into bytes 78 to 85,
        whose history word is written in the same cycle, so it compares bytes
@@ -75,7 +74,7 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
      - Each compared byte takes its source by position, from the history SRAM
        only when it is older than the history write point.
      - ``+test=directed`` with case ``directed_r6``
-     - case written, bench pending
+     - passed
    * - R7
      - The rate was averaged over accepted blocks of random data. Staging
        takes 8 blocks at input speed, so an engine 2.1 times too slow still
@@ -85,7 +84,7 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
        over 16 blocks after a 16-block warm-up, worst of raw, literal-only and
        match-heavy data.
      - ``+test=workload``, and one run with a slowed engine that must fail
-     - pending
+     - passed, 516 cycles
    * - R8
      - At ``COMPARE_BYTES`` = 16 a candidate at 8w + 3 needs words w to w+2,
        and w and w+2 share a bank, so each candidate takes two reads and a
@@ -94,35 +93,35 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
      - The design accepts 4 to 8. If the cell count is off the estimate, the
        estimate is corrected and no logic is added.
      - synthesis cell count record at the chosen width
-     - pending
+     - done, 14,302 cells at width 8
    * - R9
      - 92 by 111 um at 54% leaves 2,940 um2 for cells, but scan flops add
        204 um2 and taps about 73 um2, so the engine reads 56.7% once placed.
      - minor
      - The outline is derived from the placed area after scan and taps.
      - floorplan check script on the placed engine
-     - pending until the layout runs exist
+     - passed, 54.1%
    * - R10
      - The east column of 33.6 + 33.6 + 42.0 = 109.2 um leaves 1.8 um in a
        111 um engine, so halos do not fit.
      - minor
      - The engine is 118.8 um high.
      - engine floorplan with its macro check
-     - pending until the layout runs exist
+     - passed
    * - R11
      - ``s_axis_tready`` was given the 560 ps input delay, but it is an output.
      - minor
      - Both ``tready`` ports take 620 ps, the stricter value under either
        reading, and the locked limits hold it.
      - port budgets in the slice sign-off timing
-     - pending
+     - passed
    * - R12
      - M6 and M8 are both horizontal, so a top M8 strap joins an engine's M6
        pin only where it lies over it.
      - minor
      - The top adds M7 straps that cross every engine's M6 pins.
      - slice grid check and the top's IR run
-     - pending until the layout runs exist
+     - passed
    * - R13
      - At about 1.6 W/mm2 over the engine row, one feed point for each bump
        gives 2.6 to 2.9% at the top against its 2.5% share.
@@ -130,14 +129,14 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
      - Bumps are on a 50 um pitch for each rail, and each feeds the grid as a
        16 um pad-wide group of points on the M9 straps.
      - the top's IR run
-     - pending until the layout runs exist
+     - passed
    * - R14
      - Positions 253 to 255 of every block were never inserted, although the
        requirements insert every position.
      - minor
      - They are inserted at the start of the next block of the same stream.
      - ``+test=directed`` with case ``directed_r14``
-     - case written, bench pending
+     - passed
    * - R15
      - A 4-bit length allows 0 and 13 to 15. A length-0 entry costs a literal
        1 bit, wins the table choice and loses the byte.
@@ -145,7 +144,7 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
      - Lengths run from 1 to 12, and a block with a literal that a table
        cannot code never chooses that table.
      - ``+test=directed`` with case ``directed_r15``
-     - case written, bench pending
+     - passed
    * - C1
      - With idle defined as staging empty, a host that sets hold while blocks
        wait in staging never sees idle and waits forever. A slice that did go
@@ -156,7 +155,7 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
        after the same block in all four engines and that the engines and the
        output buffer are empty. Staged blocks wait until hold is cleared.
      - ``+test=tables`` with blocks queued in staging during the load
-     - pending
+     - passed
    * - C2
      - The output stream budget of 590 ps appeared to leave about 12 ps once
        the 550 ps clock insertion delay was taken from it.
@@ -164,8 +163,8 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
      - No change. Port budgets count from the mean clock arrival at the port
        registers, as the sign-off timing does, so the insertion delay is not
        subtracted.
-     - flat timing run of the slice after clock tree synthesis
-     - pending until the layout runs exist
+     - flat timing run of the routed slice (``make flat-timing``)
+     - passed, flat setup +98.6 ps
    * - C3
      - An engine ring node cannot tell whether the slice is idle, so it would
        accept a table write that the hold procedure forbids.
@@ -174,4 +173,4 @@ generated cases exist, and no testbench, synthesis or layout run has been made.
        is idle, and keeps hold in force for 32 ring cycles after the last
        engine write.
      - ``+test=tables``, a load during traffic refused with ``ERROR``
-     - pending
+     - passed

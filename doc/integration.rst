@@ -15,24 +15,27 @@ need around them to integrate the slice.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None of them has been
-built yet, because the layout of the slice does not exist yet.
+The Makefile builds every view from a clean checkout with ``make slice-views``
+(the engine's with ``make engine-views``), into ``build/bpc_slice`` and
+``build/bpc_engine``.
 
-=========  ==============================================  ===============
-View       Content                                         Status
-=========  ==============================================  ===============
-GDS        slice layout with the four engines merged in    not yet built
-LEF        slice abstract, pins and blockages up to M9     not yet built
-Liberty    slice timing at the slow and fast corners       not yet built
-netlist    routed Verilog netlist with scan stitched       not yet built
-SPEF       extracted parasitics of the slice, flat         not yet built
-SDC        slice constraints for modes func and shift      written, not
-                                                           signed off
-=========  ==============================================  ===============
+=========  ==============================================  ==========================
+View       Content                                         File
+=========  ==============================================  ==========================
+GDS        slice layout with the four engines merged in    ``final.gds``
+LEF        slice abstract, pins and blockages              ``bpc_slice.lef``
+Liberty    slice timing at SS, TT and FF                   ``bpc_slice_ss.lib`` and
+                                                           the others
+netlist    routed Verilog netlist with scan stitched       ``final.v``
+SPEF       extracted parasitics of the slice's top level   ``bpc_slice.spef``
+SDC        slice constraints for modes func and shift      ``bpc_slice_func.sdc``,
+                                                           ``bpc_slice_shift.sdc``
+=========  ==============================================  ==========================
 
-The timing views will be written from the signed-off layout. Until then, every
-figure below is a budget and not a measured result. The SRAMs have typical
-views only, so every timing figure that includes them is an estimate.
+The engines stay blocks in the slice's netlist and SPEF, so a flat analysis
+reads the engine's ``final.v`` and ``bpc_engine.spef`` for each of the four
+copies. The SRAMs have typical views only, so every timing figure that includes
+them is an estimate. The README gives the signed-off status of each level.
 
 Clocks and resets
 -----------------
@@ -162,6 +165,6 @@ Signal                    Use
 
 While ``scan_en`` is high, every SRAM chip enable and write enable is forced
 off and every clock gate is open. Shift at 100 MHz on both clocks. In mode
-``shift`` the scan ports are timed with 4.0 ns of external delay. The engine
-chains hold about 930 flops each (an estimate until the scan flops are
-stitched), so a load takes about 9.3 us.
+``shift`` the scan ports are timed with 4.0 ns of external delay. The longest
+chains are the top's, with 2,708 flops, so a load takes about 27.1 us. The
+engine's core chains hold 1,520 flops each.

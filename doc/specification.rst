@@ -13,17 +13,37 @@ The slice is built in ASAP7 at 800 MHz as two levels. The engine is hardened
 once and placed four times (``u_engine0`` to ``u_engine3``). The top holds the
 input, staging, dispatch, collection and output logic and the first ring node.
 
-============  =========  ============================  ===============
-Level         Instances  Standard cells (estimate)     SRAM macros
-============  =========  ============================  ===============
-engine        4          22,000 each                   8 each
-top           1          15,000                        2
-slice                    103,000                       34
-============  =========  ============================  ===============
+============  =========  ==========================  ===========================  ===========
+Level         Instances  Standard cells, planned     Standard cells, synthesized  SRAM macros
+============  =========  ==========================  ===========================  ===========
+engine        4          22,000 each                 14,302 each                  8 each
+top           1          15,000                      16,985                       2
+slice                    103,000                     74,193                       34
+============  =========  ==========================  ===========================  ===========
 
-Every cell count, area and outline in this document is an estimate until the
-trial synthesis and the RTL freeze. The figures that rest on the SRAMs'
-typical-only timing views are estimates as well.
+The planned counts were estimates made before the first synthesis. At
+``COMPARE_BYTES`` = 8, the largest value allowed, the engine synthesizes to
+14,302 cells, so its estimate is corrected to that figure and no logic is added
+to reach the old one. The figures that rest on the SRAMs' typical-only timing
+views are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit f5d6894, the last change under ``rtl/``. The
+bench's nine runs, the four-state reset check and coverage pass on it at both
+levels, and both levels route to GDS from it. The outlines below are fixed
+from the placed areas of that RTL.
+
+========  =================  ===================  ============
+Level     Outline            Die area             Core area
+========  =================  ===================  ============
+engine    86.454 x 118.8 um  10,271 um2           10,050 um2
+slice     420.12 x 210.06 um 88,250 um2           86,894 um2
+========  =================  ===================  ============
+
+A change to the RTL after the freeze is an ECO, made as a patch with its own
+sign-off configuration, so that the frozen design can still be rebuilt.
 
 What you see at the ports and registers, including the frame format and the
 exact compression rule, is given in the interface specification (Turbot-BPC
@@ -272,17 +292,18 @@ clocks. The slice has 20 chains.
 ==========  ==============  ============  =================================
 Chains      Where           Clock         Flops (estimate)
 ==========  ==============  ============  =================================
-4e to 4e+2  engine e        ``clk``       about 930 each
-4e+3        engine e        ``ring_clk``  ring node flops of the engine
-16 to 18    top             ``clk``       the top's core flops, in thirds
-19          top             ``ring_clk``  ``u_ring`` ring-domain flops
+4e to 4e+2  engine e        ``clk``       1,520 each
+4e+3        engine e        ``ring_clk``  181, the ring node
+16 to 18    top             ``clk``       2,708, 2,708 and 2,706
+19          top             ``ring_clk``  71, ``u_ring``
 ==========  ==============  ============  =================================
 
-The engine flop count follows from the scan area in the engine outline below.
-The scan flops add 204 um2, and each swap costs 0.0729 um2 (SDFHx1 at
-0.3645 um2 against 0.2916 um2), which gives about 2,800 flops. The chains are
-swapped and stitched in the layout flow by location, and ``scan_out`` is tied
-to 0 in the RTL.
+The engine has 4,741 flops, more than the 2,800 that the first area estimate
+gave, because the candidate queue and the link FIFOs are registers. Each swap
+to a scan flop costs 0.0729 um2 (SDFHx1 at 0.3645 um2 against 0.2916 um2), or
+346 um2 in the engine. The chains are swapped and stitched in the layout flow
+by location, and ``scan_out`` is tied to 0 in the RTL. The flow removes that
+tie and its buffer when it hands ``scan_out`` to the last flop of the chain.
 
 Register banks that are loaded together go through ``bpc_clock_gate``, with
 the test enable tied to ``scan_en``. The enable of every gate includes its
@@ -293,8 +314,8 @@ write enable is forced off inside its wrapper.
 Floorplan
 ---------
 
-The slice outline is a 2:1 rectangle of about 420 by 210 um, fixed at RTL
-freeze from the engine area.
+The slice outline is a 2:1 rectangle of 420.12 by 210.06 um, fixed at the
+RTL freeze from the engine area.
 
 The four engines stand in a row along the north edge, all in R0, with plain
 12 um channels between them. The top logic fills a strip 90 um high along the
@@ -321,19 +342,20 @@ Dimension                          Derivation                               Resu
 engine core height                 east column 109.2 + two gaps of 1.08     117.72 um
                                    + 2.0 halo + 4.36 for the ring ports     (436 rows)
 engine height                      core + two margins of 0.54               118.8 um
-engine width                       1,684 sites of 0.054 + two margins       92.0 um
-engine row                         4 x 92.0 + 3 x 12                        404 um
-slice width                        engine row + about 8 at each end         420 um
+engine width                       1,581 sites of 0.054 + two margins       86.454 um
+engine row                         4 x 86.454 + 3 x 11.988                  381.8 um
+slice width                        7,740 sites of 0.054 + two margins       420.12 um
 top strip height                   256x256 SRAM 84.0 + 3.0 halo each side   90 um
 slice height                       118.8 + 90, rounded up                   210 um
 =================================  =======================================  ==========
 
-The engine width comes from the area. The core is 90.9 by 117.7 um, or
-10,705 um2. The 8 macros take 2,575 um2 (five 128x64 at 280.9, two 64x64 at
-234.1 and one 256x64 at 702.2). The trial estimate of 22,000 cells is about
-2,940 um2, and the scan flops and taps add about 280 um2. Cells and macros then
-fill 54% of the core. The outline is fixed at RTL freeze from the placed area
-after scan and taps, because the netlist area alone reads about 3 points low.
+The engine width comes from the area. The core is 85.374 by 117.72 um, or
+10,050 um2. The 8 macros take 2,575 um2 (five 128x64 at 280.9, two 64x64 at
+234.1 and one 256x64 at 702.2). The placed cells, with scan flops and taps,
+take 2,862 um2, so cells and macros fill 54.1% of the core. The outline is
+fixed from the placed area after scan and taps, because the netlist area alone
+reads about 3 points low. The slice is wider than the engine row needs, by
+19 um at each end, because the 2:1 outline of the plan is kept.
 
 Each engine is split along the pin sides. The match unit takes the west half,
 next to the link inputs, and the packer the east half, next to the link
@@ -367,11 +389,14 @@ Engines route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 Clock tree
 ----------
 
-The top's tree runs a trunk east along the middle of the strip, with
-non-default width and spacing, to a balanced split that feeds the four engine
-clock pins, both SRAMs and the top's register groups. The top tree balances
-its own sinks against the engine's internal insertion delay, which it reads
-from the engine's timing view.
+The top's tree is built by the clock tree builder from the ``clk`` port, with
+a skew bound of 30 ps, and feeds the four engine clock pins, both SRAMs and the
+top's register groups. It balances its own sinks against the engine's internal
+insertion delay, which it reads from the engine's timing view. Its trunk nets
+get double width and spacing. Each of the top's 103 clock gates is sized by the
+registers it drives (ICGx3 up to 32, ICGx4 above) before the tree is built,
+because the wrapper's ICGx1 gave edges of 200 ps behind a leaf buffer and put
+the top's gated registers 50 ps to 100 ps after the rest.
 
 ========================================  =========  =====================
 Budget                                    Insertion  Skew
@@ -459,8 +484,8 @@ streams, code tables and expected frames into ``tests/cases``, and checks that
 every case decodes back to its input. The README beside the cases lists them
 with the command that rebuilds them.
 
-The self-checking testbench is written from the interface specification by an
-engineer other than the RTL's author. It compares every frame with the
+The self-checking testbench is written from the interface specification,
+independently of the RTL units. It compares every frame with the
 model's, decodes every frame against the input values, and runs these tests.
 
 =================  =======================================================
@@ -492,5 +517,6 @@ Each level has its own sign-off configuration with the modes ``func`` and
 does not: insertion and skew across both levels, flat timing of the slice with
 extracted parasitics, the SLVT share, utilization and channel widths.
 
-None of these runs has been made yet. The design review table lists the tests
-and runs that cover each finding, with their status.
+The design review table lists the tests and runs that cover each finding, with
+their status, and the README gives the measured figures with the runs that
+made them.

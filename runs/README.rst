@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is the flow's own figure at
-the stage reached: setup at SS and hold at FF, with 5% derates and 40 ps of
-setup uncertainty, on global route estimates or on the flow's extraction after
-detailed routing. Sign-off extracts again and has not been run on these
-layouts. Area is the design area that the flow reports, macros included.
+Each row is a run that decided something. Slack is setup at SS and hold at FF,
+with 5% derates and 40 ps of setup uncertainty. For the earlier rows it is the
+flow's own figure at the stage reached, and the flow's figures after detailed
+routing in those rows were later found to rest on placement estimates, because
+the extraction did not reach the timer. The rows that reach a whole sign-off
+run give sign-off's figures on its own extraction. Area is the design area
+that the flow reports, macros included, or the die where named.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +57,21 @@ layouts. Area is the design area that the flow reports, macros included.
      - 0
      - 0
      - 5,623
+   * - ``engine_scan_ports``
+     - engine
+     - whole sign-off
+     - +230.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10,271 (die)
+   * - ``slice_clock_floorplan``
+     - slice
+     - whole sign-off
+     - +97.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 88,250 (die)

@@ -118,7 +118,7 @@ reason = "scan flops are swapped in and stitched after the floorplan, and scan_o
 # planted faults
 [[fault]]
 patch = "tests/faults/slow_engine.patch"
-fails = "goals"
+fails = "bench"
 
 [[fault]]
 patch = "tests/faults/unreset_tvalid.patch"
