@@ -505,7 +505,10 @@ Test               Content
 ``tables``         a table load refused during traffic, then accepted after
                    hold and idle
 ``directed``       the distance, deferred-insertion and uncodable-symbol
-                   cases
+                   cases, then streams sent one at a time that end where
+                   the token buffer's last word is written late
+                   (``stream_end``), each of whose frames must leave within
+                   four block budgets
 =================  =======================================================
 
 A short four-state simulation checks that no control output is unknown after

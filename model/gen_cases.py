@@ -1,5 +1,6 @@
 # Turbot-BPC test case generator
 
+import copy
 import math
 import random
 import struct
@@ -371,6 +372,94 @@ def case_long_stream(rng):
     return stream(bpc.FP32, bpc.join_planes(planes, length // 4)), 0xF
 
 
+# Token buffer corners
+
+STREAM_END_MATCH = 34
+RUN_START = 200
+RUN_MATCH = 249
+
+
+def head_misses(engine, block, first):
+    """Return the offsets of a block that find no valid head candidate, and the block's tokens."""
+    tokens = copy.deepcopy(engine).search(block, first)
+    probe = copy.deepcopy(engine)
+    if first:
+        probe.history = bytearray()
+        probe.deferred = []
+    base = len(probe.history)
+    probe.history += block
+    for position in probe.deferred:
+        probe.insert(position)
+    misses = set()
+    for offset in range(bpc.BLOCK_BYTES - 3):
+        if not probe.distance(probe.insert(base + offset), base + offset):
+            misses.add(offset)
+    return misses, tokens
+
+
+def stream_end_block(plane):
+    """Append a block that ends in a 34-byte match up to byte 253 and three literals."""
+    plane.fresh(bpc.BLOCK_BYTES - 3 - STREAM_END_MATCH)
+    distance = plane.rng.randint(40, 120)
+    plane.copy(distance, STREAM_END_MATCH)
+    plane.fresh(1, [value for value in ALL_BYTES if value != plane.data[-distance]])
+    plane.fresh(2)
+
+
+def literal_run_block(plane, engine, first):
+    """Append a block whose bytes 200 to 248 find no valid head candidate and whose last 7 bytes are one match."""
+    rng = plane.rng
+    distance = rng.randint(12, 40)
+    run = bytearray(rng.randrange(256) for _ in range(RUN_MATCH - RUN_START))
+
+    def score(candidate):
+        block = bytearray(RUN_START) + candidate
+        for _ in range(bpc.BLOCK_BYTES - RUN_MATCH):
+            block.append(block[-distance])
+        misses, tokens = head_misses(engine, bytes(block), first)
+        last = tokens[-1]
+        value = sum(1 for offset in range(RUN_START, RUN_MATCH) if offset in misses)
+        if last.is_match and last.position == RUN_MATCH:
+            value += 100
+        return value, block
+
+    # Change one byte at a time, keeping every change that loses nothing
+    best, block = score(run)
+    target = RUN_MATCH - RUN_START + 100
+    for _ in range(20000):
+        if best == target:
+            break
+        trial = bytearray(run)
+        trial[rng.randrange(len(trial))] = rng.randrange(256)
+        value, trial_block = score(trial)
+        if value >= best:
+            best, block, run = value, trial_block, trial
+    if best != target:
+        raise RuntimeError("no literal run without head candidates found")
+    for value in block:
+        plane.append(value)
+
+
+def case_stream_end(rng):
+    planes = [Plane(rng) for _ in range(4)]
+    engines = [bpc.Engine() for _ in range(4)]
+    beats = []
+    for layout in (["end"], ["zero"] * 4 + ["run", "run", "end"], ["end"]):
+        start = len(planes[0])
+        for index, kind in enumerate(layout):
+            for plane, engine in zip(planes, engines):
+                if kind == "end":
+                    stream_end_block(plane)
+                elif kind == "zero":
+                    for _ in range(bpc.BLOCK_BYTES):
+                        plane.append(0)
+                else:
+                    literal_run_block(plane, engine, index == 0)
+                engine.search(bytes(plane.data[-bpc.BLOCK_BYTES:]), index == 0)
+        beats += stream(bpc.FP32, planes_to_beats([plane.data[start:] for plane in planes]))
+    return beats, 0x0
+
+
 CASES = [
     ("workload_raw", case_workload_raw),
     ("workload_literal", case_workload_literal),
@@ -386,6 +475,7 @@ CASES = [
     ("directed_r15", case_directed_r15),
     ("one_block", case_one_block),
     ("long_stream", case_long_stream),
+    ("stream_end", case_stream_end),
 ]
 
 
@@ -439,6 +529,25 @@ def check_case(name, frames):
             assert result.mode == 0, result.mode
         for _, _, result in results[20:24]:
             assert result.mode == bpc.RAW_MODE, result.mode
+    if name == "stream_end":
+        assert modes == {bpc.RAW_MODE: len(results)}, modes
+        ends = 0
+        for frame in frames:
+            for result in frame.planes:
+                tokens = result.tokens
+                if frame.last:
+                    assert tokens[-4].is_match and tokens[-4].position == 253 - STREAM_END_MATCH
+                    assert tokens[-4].length == STREAM_END_MATCH
+                    assert all(not token.is_match for token in tokens[-3:])
+                    ends += 1
+        runs = 0
+        for frame in frames[5:7]:
+            for result in frame.planes:
+                literals = {token.position for token in result.tokens if not token.is_match}
+                assert set(range(RUN_START, RUN_MATCH)) <= literals
+                assert result.tokens[-1].is_match and result.tokens[-1].position == RUN_MATCH
+                runs += 1
+        return f"{ends} stream ends after a {STREAM_END_MATCH}-byte match, {runs} plane blocks end on a literal run"
     return ""
 
 

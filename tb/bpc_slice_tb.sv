@@ -16,6 +16,9 @@ module bpc_slice_tb;
   localparam int MAX_FRAME_BEATS = 65;
   localparam int BLOCK_CYCLE_LIMIT = 540;
 
+  // The frames of a stream must leave within four block budgets of its last beat, with no beat after it
+  localparam int STREAM_DRAIN_CYCLES = 4 * BLOCK_CYCLE_LIMIT;
+
   // Case files
   localparam int MAX_INPUT_BEATS = 32768;
   localparam int MAX_OUTPUT_BEATS = 16384;
@@ -765,11 +768,11 @@ module bpc_slice_tb;
 
   // Change inputs on the falling edge only, because Verilator lets a change made
   // just after a rising edge reach the flops at that same edge
-  task automatic send_input(int count);
+  task automatic send_input(int count, int first = 0);
     int gap;
     input_busy = 1'b1;
     input_sent = 0;
-    for (int i = 0; i < count && !input_abort; i++) begin
+    for (int i = first; i < first + count && !input_abort; i++) begin
       @(negedge clk);
       input_random = next_random(input_random);
       if (int'(input_random % 100) < input_gap_percent) begin
@@ -997,6 +1000,28 @@ module bpc_slice_tb;
       fail($sformatf("case %s: %0d frames, %0d blocks and %0d beats left over",
                      case_name, frames_seen - case_frame_base, sent_blocks.size(), frame_beats.size()));
     note($sformatf("case %s: all %0d frames checked", case_name, case_frames));
+  endtask
+
+  // Send a case one stream at a time, each after every frame of the one before has left
+  task automatic run_streams_alone(string name);
+    int first;
+    int frames;
+    load_case(name);
+    configure('0);
+    start_case_frames();
+    first = 0;
+    frames = 0;
+    for (int i = 0; i < case_inputs; i++) begin
+      if (input_memory[i][128] || (i - first) % BLOCK_BEATS == BLOCK_BEATS - 1)
+        frames++;
+      if (input_memory[i][128]) begin
+        send_input(i + 1 - first, first);
+        wait_frames(frames, STREAM_DRAIN_CYCLES);
+        note($sformatf("case %s: %0d frames out with no beat sent after beat %0d", name, frames, i));
+        first = i + 1;
+      end
+    end
+    wait_case_done(STREAM_DRAIN_CYCLES);
   endtask
 
   task automatic run_case(string name, int timeout);
@@ -1380,6 +1405,13 @@ module bpc_slice_tb;
     expect_raw = 1'b1;
     send_input(case_inputs);
     wait_case_done(100000);
+
+    // Send each stream of stream_end alone. Its last token word is written only after its last token, and
+    // its frames must still leave with no later beat behind them.
+    core_reset();
+    ready_mode = READY_HIGH;
+    input_gap_percent = 0;
+    run_streams_alone("stream_end");
   endtask
 
   task automatic run_long_stream();
