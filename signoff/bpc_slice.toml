@@ -132,6 +132,19 @@ command = "make -s check-slvt"
 says = "slvt: FAIL all levels"
 needs = ["build/bpc_engine/detail_place.def", "build/bpc_slice/detail_place.def"]
 
+[[fault]]
+name = "engine_drop_over_share"
+build = "python3 tests/faults/ir_reports.py tests/faults/ir --engine-drop 0.8"
+command = "python3 scripts/ir_split.py --engine tests/faults/ir/bpc_engine --slice tests/faults/ir/bpc_slice"
+says = "ir split: FAIL"
+
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_chain.py build/bpc_engine/final.v"
+command = "sh scripts/scan_shift.sh bpc_engine"
+says = "scan shift FAILED"
+needs = ["build/bpc_engine/final.v"]
+
 # supply bumps
 # Each rail has bumps on a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um.
 # A bump feeds the M9 straps under its 16 um pad at five points each. VDD straps are centred at 9.08 + 10k um
