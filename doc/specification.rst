@@ -520,6 +520,33 @@ Each level has its own sign-off configuration with the modes ``func`` and
 does not: insertion and skew across both levels, flat timing of the slice with
 extracted parasitics, the SLVT share, utilization and channel widths.
 
+Every mutant that the sign-off draw leaves alive is answered below. Three are
+proved equivalent by the miters in ``tests/formal`` (``tests/formal/run.sh``,
+whose planted differences each fail), and the proof of ``need_high`` rests on
+one stated, unproved assumption about the matcher. The other three are open.
+
+=============  ==============================================  ==========================================
+Mutant         Change                                          Answer
+=============  ==============================================  ==========================================
+slice 2        ``need_high`` of the inserter with bit 1 of     equivalent, proof ``need_high``, with
+               ``insert_seq`` stuck at 0                       its assumption
+slice 13       the cost unit copies ``total`` and              equivalent, proof ``candidate``
+               ``candidate`` on every length entry
+slice 95       the core side of the ring handshake repeats     equivalent, proof ``ring_write``
+               the write while acknowledge is set
+slice 19       candidate queue entry 5 is not loaded           open: equivalent by argument only, since
+               during reset                                    the entry is written after the reset
+                                                               before it is used; the invariant proof
+                                                               did not converge
+slice 29       engine 2 accepts link beats while it clears     open: a frame after a core reset leaves
+               its tables                                      one cycle earlier, and the interface
+                                                               specification gives no latency that a
+                                                               check could hold it to
+engine 23      the test enable of the token buffer's slot 1    open: it shows only if a raw word waits
+               clock gate stuck at 1                           in slot 1 while a newer word arrives,
+                                                               which no run reached and no proof settled
+=============  ==============================================  ==========================================
+
 The design review table lists the tests and runs that cover each finding, with
 their status, and the README gives the measured figures with the runs that
 made them.

@@ -1,0 +1,134 @@
+#!/bin/sh
+# Equivalence proofs of surviving mutants
+set -eu
+cd "$(dirname "$0")/../.."
+
+usage() {
+    echo "usage: tests/formal/run.sh [--planted] [need_high] [candidate] [ring_write]"
+    exit 2
+}
+
+# Read the options and the proof names
+task=mutant
+proofs=""
+for argument in "$@"; do
+    case $argument in
+        --planted) task=planted ;;
+        need_high | candidate | ring_write) proofs="$proofs $argument" ;;
+        *) usage ;;
+    esac
+done
+proofs=${proofs:-need_high candidate ring_write}
+limit=${FORMAL_TIMEOUT:-3600}
+
+# Check the tools
+for tool in sby yosys yosys-abc; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "$tool is not installed, no proof was run"
+        exit 1
+    fi
+done
+
+# Copy an RTL file under the module name with _mutant appended and apply one
+# sed edit, which must change exactly one line.
+derive() {
+    source=$1
+    target=$2
+    module=$3
+    edit=$4
+    sed "s/^module $module\b/module ${module}_mutant/" "$source" > "$target.renamed"
+    if [ "$(grep -c "^module ${module}_mutant\b" "$target.renamed")" -ne 1 ]; then
+        echo "module $module not found in $source"
+        return 1
+    fi
+    sed "$edit" "$target.renamed" > "$target"
+    changed=$(diff "$target.renamed" "$target" | grep -c '^>' || true)
+    rm "$target.renamed"
+    if [ "$changed" -ne 1 ]; then
+        echo "the edit of $source changed $changed lines instead of one"
+        return 1
+    fi
+    diff "$source" "$target" | grep '^>' | sed "s|^> *|  $target: |"
+}
+
+# Write the mutant or the planted difference of one proof into its folder
+prepare() {
+    case $1-$task in
+        need_high-mutant)
+            derive rtl/engine/bpc_eng_inserter.sv "$2/bpc_eng_inserter_mutant.sv" bpc_eng_inserter \
+                "s/need_high = insert_seq\[2:0\] > 3'd4;/need_high = {insert_seq[2], 1'b0, insert_seq[0]} > 3'd4;/" || return 1
+            ;;
+        need_high-planted)
+            derive rtl/engine/bpc_eng_inserter.sv "$2/bpc_eng_inserter_mutant.sv" bpc_eng_inserter \
+                "s/need_high = insert_seq\[2:0\] > 3'd4;/need_high = {insert_seq[2:1], 1'b0} > 3'd4;/" || return 1
+            ;;
+        candidate-mutant)
+            derive rtl/engine/bpc_eng_cost.sv "$2/bpc_eng_cost_mutant.sv" bpc_eng_cost \
+                "/if (length_valid && length_end) begin/{N;/total <= cost;/s/ && length_end)/ \&\& 1'b1)/}" || return 1
+            ;;
+        candidate-planted)
+            derive rtl/engine/bpc_eng_cost.sv "$2/bpc_eng_cost_mutant.sv" bpc_eng_cost \
+                "/if (length_valid && length_end) begin/{N;/total <= cost;/s/ && length_end)/ \&\& 1'b0)/}" || return 1
+            ;;
+        ring_write-mutant)
+            derive rtl/common/bpc_ring_handshake.sv "$2/bpc_ring_handshake_mutant.sv" bpc_ring_handshake \
+                "s/write = request_sync & armed & ~acknowledge;/write = request_sync \& armed \& 1'b1;/" || return 1
+            ;;
+        ring_write-planted)
+            derive rtl/common/bpc_ring_handshake.sv "$2/bpc_ring_handshake_mutant.sv" bpc_ring_handshake \
+                "s/write = request_sync & armed & ~acknowledge;/write = request_sync \& armed \& 1'b0;/" || return 1
+            ;;
+    esac
+    case $1 in
+        ring_write)
+            derive rtl/slice/bpc_ring.sv "$2/bpc_ring_mutant.sv" bpc_ring \
+                "s/^\( *\)bpc_ring_handshake u_handshake (/\1bpc_ring_handshake_mutant u_handshake (/" || return 1
+            ;;
+    esac
+}
+
+# Stop a running proof with the script, because timeout starts its own process group
+runner=""
+trap 'if [ -n "$runner" ]; then kill "$runner" 2> /dev/null; fi; exit 130' INT TERM
+
+passed=0
+failed=0
+for proof in $proofs; do
+    work=build/formal/${proof}_$task
+    rm -rf "$work"
+    mkdir -p "$work"
+
+    # Derive the mutant copy
+    echo "$proof: deriving the $task copy in $work"
+    if ! prepare "$proof" "$work"; then
+        echo "FAIL $proof $task: could not derive the $task copy"
+        failed=$((failed + 1))
+        continue
+    fi
+
+    # Run the proof
+    echo "$proof: running sby, log in $work/sby.log"
+    start=$(date +%s)
+    code=0
+    timeout -k 30 "$limit" sby -f -d "$work/sby" "tests/formal/$proof.sby" "$task" > "$work/sby.log" 2>&1 &
+    runner=$!
+    wait "$runner" || code=$?
+    seconds=$(($(date +%s) - start))
+
+    # Accept only a finished proof
+    status=$(cut -d ' ' -f 1 "$work/sby/status" 2>/dev/null || true)
+    if [ "$code" -eq 124 ] || [ "$code" -eq 137 ]; then
+        status=TIMEOUT
+    fi
+    if [ "$code" -eq 0 ] && [ "$status" = PASS ]; then
+        echo "PASS $proof $task ${seconds} s"
+        passed=$((passed + 1))
+    else
+        detail=$(grep -m 1 -o 'failed assertion.*' "$work/sby.log" || true)
+        echo "FAIL $proof $task ${seconds} s: ${status:-ERROR} (sby exit $code) ${detail}"
+        failed=$((failed + 1))
+    fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
