@@ -4,8 +4,9 @@ set -eu
 cd "$(dirname "$0")/.."
 
 design=${DESIGN:-design.json}
-work=build/tb/verilator
-logs=build/tb/logs
+bench_dir=${BENCH_DIR:-build/tb}
+work=$bench_dir/verilator
+logs=$bench_dir/logs
 mkdir -p "$work" "$logs"
 
 # Read the top, the files, the runs and the core clock period from the design description

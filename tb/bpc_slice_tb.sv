@@ -16,8 +16,10 @@ module bpc_slice_tb;
   localparam int MAX_FRAME_BEATS = 65;
   localparam int BLOCK_CYCLE_LIMIT = 540;
 
-  // The frames of a stream must leave within four block budgets of its last beat, with no beat after it
-  localparam int STREAM_DRAIN_CYCLES = 4 * BLOCK_CYCLE_LIMIT;
+  // The frames of a stream must leave within one block budget for each of its blocks and three more, counted
+  // from its last beat with no beat after it. Every block of a stream may still wait in staging at its last beat.
+  localparam int STREAM_DRAIN_BLOCKS = 3;
+  localparam int STREAM_DRAIN_CYCLES = (1 + STREAM_DRAIN_BLOCKS) * BLOCK_CYCLE_LIMIT;
 
   // Case files
   localparam int MAX_INPUT_BEATS = 32768;
@@ -1006,17 +1008,22 @@ module bpc_slice_tb;
   task automatic run_streams_alone(string name);
     int first;
     int frames;
+    int stream_frames;
     load_case(name);
     configure('0);
     start_case_frames();
     first = 0;
     frames = 0;
+    stream_frames = 0;
     for (int i = 0; i < case_inputs; i++) begin
-      if (input_memory[i][128] || (i - first) % BLOCK_BEATS == BLOCK_BEATS - 1)
+      if (input_memory[i][128] || (i - first) % BLOCK_BEATS == BLOCK_BEATS - 1) begin
         frames++;
+        stream_frames++;
+      end
       if (input_memory[i][128]) begin
         send_input(i + 1 - first, first);
-        wait_frames(frames, STREAM_DRAIN_CYCLES);
+        wait_frames(frames, (stream_frames + STREAM_DRAIN_BLOCKS) * BLOCK_CYCLE_LIMIT);
+        stream_frames = 0;
         note($sformatf("case %s: %0d frames out with no beat sent after beat %0d", name, frames, i));
         first = i + 1;
       end

@@ -2,7 +2,7 @@
 package bpc_pkg;
 
   // match compare width, bytes per cycle
-  localparam int COMPARE_BYTES = 8;
+  localparam int COMPARE_BYTES = 16;
 
   // block and plane sizes
   localparam int PLANES = 4;

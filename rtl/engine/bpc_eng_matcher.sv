@@ -29,7 +29,8 @@ module bpc_eng_matcher
 );
 
   localparam int WIDTH = COMPARE_BYTES;
-  localparam logic [5:0] STEP = 6'(COMPARE_BYTES);
+  // A window of WIDTH bytes at any byte of a lookahead word spans this many words
+  localparam int CURRENT_WORDS = (WIDTH + 14) / 8;
   localparam logic [5:0] MAX_LENGTH = 6'd35;
   localparam logic [5:0] MIN_LENGTH = 6'd4;
   localparam logic [7:0] LAST_START = 8'd252;
@@ -204,13 +205,18 @@ module bpc_eng_matcher
   assign {history_row_even, history_row_odd} = bank_rows(request_source);
 
   // Take each candidate word from the lookahead until it has been written to the history
-  logic [2:0]   source_slot;
-  logic [2:0]   current_slot;
-  logic [127:0] current_pair;
+  logic [2:0]                  source_slot;
+  logic [2:0]                  current_slot;
+  logic [64*CURRENT_WORDS-1:0] current_words;
 
   assign source_slot = request_source[5:3];
   assign current_slot = request_current[5:3];
-  assign current_pair = {slot_data[current_slot + 3'd1], slot_data[current_slot]};
+
+  always_comb begin
+    for (int word = 0; word < CURRENT_WORDS; word++) begin
+      current_words[64*word +: 64] = slot_data[current_slot + 3'(word)];
+    end
+  end
 
   // Compare stage registers
   logic        s1_valid;
@@ -227,7 +233,7 @@ module bpc_eng_matcher
   logic        s1_recent_high;
   logic [63:0] s1_recent_low_data;
   logic [63:0] s1_recent_high_data;
-  logic [63:0] s1_current_bytes;
+  logic [8*WIDTH-1:0] s1_current_bytes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,40 +262,47 @@ module bpc_eng_matcher
     {s1_recent_high, s1_recent_low} <= request_recent;
     s1_recent_low_data <= slot_data[source_slot];
     s1_recent_high_data <= slot_data[source_slot + 3'd1];
-    s1_current_bytes <= 64'(current_pair >> {request_current[2:0], 3'd0});
+    s1_current_bytes <= (8*WIDTH)'(current_words >> {request_current[2:0], 3'd0});
   end
 
   // Compare
-  logic [63:0]      stored_low;
-  logic [63:0]      stored_high;
-  logic [63:0]      candidate_bytes;
-  logic [5:0]       span;
-  logic [10:0]      distance;
-  logic [WIDTH-1:0] equal;
-  logic [3:0]       run;
-  logic             more;
+  logic [63:0]        stored_low;
+  logic [63:0]        stored_high;
+  logic [8*WIDTH-1:0] candidate_bytes;
+  logic [4:0]         pair_bytes;
+  logic [4:0]         step;
+  logic [5:0]         span;
+  logic [10:0]        distance;
+  logic [WIDTH-1:0]   equal;
+  logic [4:0]         run;
+  logic               more;
 
   assign stored_low = s1_source[3] ? history_odd : history_even;
   assign stored_high = s1_source[3] ? history_even : history_odd;
-  assign candidate_bytes = 64'({s1_recent_high ? s1_recent_high_data : stored_high,
-                                s1_recent_low ? s1_recent_low_data : stored_low} >> {s1_source[2:0], 3'd0});
+  assign candidate_bytes = (8*WIDTH)'({s1_recent_high ? s1_recent_high_data : stored_high,
+                                       s1_recent_low ? s1_recent_low_data : stored_low} >> {s1_source[2:0], 3'd0});
   assign span = s1_limit - s1_offset;
   assign distance = s1_current - s1_source;
+
+  // Compare only the lanes that the word pair holds, at most 16 less the source's byte in its word.
+  // Below a width of 10 the pair always holds them all.
+  assign pair_bytes = 5'd16 - {2'd0, s1_source[2:0]};
+  assign step = pair_bytes < 5'(WIDTH) ? pair_bytes : 5'(WIDTH);
 
   always_comb begin
     for (int index = 0; index < WIDTH; index++) begin
       equal[index] = candidate_bytes[8*index +: 8] == s1_current_bytes[8*index +: 8]
                      && 6'(index) < span;
     end
-    run = 4'(WIDTH);
+    run = step;
     for (int index = WIDTH - 1; index >= 0; index--) begin
-      if (!equal[index]) begin
-        run = 4'(index);
+      if (!equal[index] && 5'(index) < step) begin
+        run = 5'(index);
       end
     end
   end
 
-  assign more = s1_kind != KIND_LITERAL && run == 4'(WIDTH) && s1_offset + STEP < s1_limit;
+  assign more = s1_kind != KIND_LITERAL && run == step && s1_offset + {1'b0, step} < s1_limit;
 
   // Result stage registers
   logic        s2_clk;
@@ -319,10 +332,10 @@ module bpc_eng_matcher
     s2_start <= s1_offset == 6'd0;
     s2_literal <= s1_current_bytes[7:0];
     s2_more <= more;
-    s2_length <= s1_offset + {2'd0, run};
-    s2_next_source <= s1_source + 11'(COMPARE_BYTES);
-    s2_next_current <= s1_current + 11'(COMPARE_BYTES);
-    s2_next_offset <= s1_offset + STEP;
+    s2_length <= s1_offset + {1'b0, run};
+    s2_next_source <= s1_source + {6'd0, step};
+    s2_next_current <= s1_current + {6'd0, step};
+    s2_next_offset <= s1_offset + {1'b0, step};
   end
 
   // Results gathered for the match position
