@@ -48,6 +48,7 @@ endef
 help:
 	@echo "targets: synth-engine synth-slice equiv-engine check-rtl check-early check-placed check-slvt ci"
 	@echo "layout: engine-floorplan engine-power engine-place engine-abstract"
+	@echo "sign-off: signoff (both levels to GDS, both sign-off runs, flat, scan and reset checks)"
 
 # synthesis
 synth-engine: $(ENGINE_NETLIST)
@@ -102,6 +103,13 @@ check-placed: $(ENGINE_BUILD)/global_place.odb
 # SLVT share of both levels, with the engine counted once for each of its four copies
 check-slvt:
 	@python3 scripts/check_slvt.py $(ENGINE_BUILD)/$(CHECK_STAGE).def:4 $(SLICE_BUILD)/$(CHECK_STAGE).def
+
+# Rebuild both levels, sign each off and run the project checks. The recipe runs under make -n too,
+# where it only lists the steps.
+.PHONY: signoff
+
+signoff:
+	+@THREADS=$(THREADS) scripts/signoff_all.sh $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
 
 # continuous integration
 ci:

@@ -43,7 +43,7 @@ define run_flat
 	exit $$status
 endef
 
-.PHONY: flat-parasitics flat-estimate flat-timing clock-report ir-split flat-checks
+.PHONY: flat-parasitics flat-estimate flat-timing clock-report ir-split flat-checks scan-shift-engine scan-shift-slice reset-check step-paths
 
 # extraction of both finished levels, one sign-off run at a time
 flat-parasitics:
@@ -83,3 +83,27 @@ flat-checks:
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory ir-split || status=1; \
 	exit $$status
+
+# scan shift through every chain of the routed netlists
+SCAN_ENV := ENGINE_NETLIST=$(ENGINE_BUILD)/final.v SLICE_NETLIST=$(SLICE_BUILD)/final.v
+
+scan-shift-engine:
+	@$(SCAN_ENV) sh scripts/scan_shift.sh bpc_engine
+
+scan-shift-slice:
+	@$(SCAN_ENV) sh scripts/scan_shift.sh bpc_slice
+
+# control outputs known after reset, in four states
+reset-check:
+	@sh scripts/check_reset_x.sh
+
+# slack of the compare and hash-chain steps of the engine at the slow corner, placed or routed
+STEP_STAGE ?= final
+
+step-paths: $(ENGINE_BUILD)/$(STEP_STAGE).odb
+	@mkdir -p $(ENGINE_BUILD)/logs
+	@echo "step paths: bpc_engine at $(STEP_STAGE)"
+	@$(ENGINE_ENV) BPC_MODE=func STEP_STAGE=$(STEP_STAGE) $(PNR_BATCH) scripts/step_paths.tcl \
+	  > $(ENGINE_BUILD)/logs/step_paths_$(STEP_STAGE).log 2>&1 || status=1; \
+	  grep '^step:' $(ENGINE_BUILD)/logs/step_paths_$(STEP_STAGE).log || { tail -n 5 $(ENGINE_BUILD)/logs/step_paths_$(STEP_STAGE).log; status=1; }; \
+	  exit $${status:-0}

@@ -1,0 +1,178 @@
+#!/usr/bin/env bash
+# Rebuild and sign-off of every level
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-4}
+out=build/signoff
+logs=$out/logs
+dry_run=0
+[ "${1:-}" = "--dry-run" ] && dry_run=1
+
+declare -A result note seconds made
+steps=()
+if [ $dry_run = 0 ]; then
+    mkdir -p "$logs"
+    rm -f "$logs"/*.log "$out/summary.txt"
+fi
+
+# Format a number of seconds as hours, minutes and seconds
+duration() {
+    printf '%d:%02d:%02d' $(($1 / 3600)) $(($1 % 3600 / 60)) $(($1 % 60))
+}
+
+# Note a step as not run when a step it needs has not given its output
+blocked() {
+    local name=$1 need
+    for need in $2; do
+        if [ "${made[$need]:-0}" != 1 ]; then
+            result[$name]="NOT RUN"
+            note[$name]="needs $need"
+            echo "sign-off: $name not run, it needs $need"
+            return 0
+        fi
+    done
+    return 1
+}
+
+# Give the last line of a log that is not make's own
+last_line() {
+    grep -v -e '^make' -e '^[[:space:]]*$' "$1" | tail -n 1 | cut -c 1-100
+}
+
+# Run a make target after the steps it needs, judged by its exit status: name, needs, command
+step() {
+    local name=$1 needs=$2
+    shift 2
+    steps+=("$name")
+    blocked "$name" "$needs" && return
+    if [ $dry_run = 1 ]; then
+        echo "$name: $*"
+        made[$name]=1
+        return
+    fi
+    echo "sign-off: $name started at $(date +%H:%M:%S)"
+    local start=$SECONDS log=$logs/$name.log
+    if "$@" > "$log" 2>&1; then
+        result[$name]=PASS
+        note[$name]=""
+        made[$name]=1
+    else
+        result[$name]=FAIL
+        note[$name]=$(last_line "$log")
+    fi
+    seconds[$name]=$((SECONDS - start))
+    echo "sign-off: $name ${result[$name]} in $(duration ${seconds[$name]})${note[$name]:+ (${note[$name]})}"
+}
+
+# Run the sign-off command on one level after the steps it needs: name, needs, level.
+# Only exit status 0 with the verdict PASS in the run's report.json passes. A run that wrote its report
+# still lets the flat checks read its netlist and parasitics, even when it failed.
+signoff_step() {
+    local name=$1 needs=$2 level=$3
+    local run=$out/$level
+    steps+=("$name")
+    blocked "$name" "$needs" && return
+    if [ $dry_run = 1 ]; then
+        echo "$name: signoff run signoff/$level.toml --out $run -j $threads"
+        made[$name]=1
+        return
+    fi
+    echo "sign-off: $name started at $(date +%H:%M:%S)"
+    local start=$SECONDS log=$logs/$name.log status=0 verdict
+    rm -f "$run/report.json"
+    signoff run "signoff/$level.toml" --out "$run" -j "$threads" > "$log" 2>&1 || status=$?
+    seconds[$name]=$((SECONDS - start))
+
+    # Read the verdict and the checks that did not pass
+    verdict=$(python3 - "$run/report.json" <<'PY' 2> /dev/null
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+missed = [name for name, check in report["checks"].items() if check["status"] in ("fail", "error")]
+pending = [name for name, check in report["checks"].items() if check["status"] == "open"]
+words = [report["verdict"]]
+if missed:
+    words.append("failed: " + " ".join(missed))
+if pending:
+    words.append("open: " + " ".join(pending))
+if report.get("not_run"):
+    words.append("not run: " + " ".join(report["not_run"]))
+print(", ".join(words))
+PY
+    )
+    if [ -z "$verdict" ]; then
+        result[$name]=FAIL
+        note[$name]="no report, exit status $status: $(last_line "$log")"
+    else
+        made[$name]=1
+        note[$name]="SIGNOFF $verdict"
+        case "$status:$verdict" in
+            "0:PASS") result[$name]=PASS ;;
+            "0:OPEN"*) result[$name]=OPEN ;;
+            *) result[$name]=FAIL ;;
+        esac
+    fi
+    echo "sign-off: $name ${result[$name]} in $(duration ${seconds[$name]}) (${note[$name]})"
+}
+
+# Build the engine to GDS and its views from the routed database, and sign it off
+step engine-synthesis "" make synth-engine THREADS=$threads
+step slice-synthesis "" make synth-slice THREADS=$threads
+step engine-layout "engine-synthesis" make engine-final THREADS=$threads
+step engine-views "engine-layout" make engine-views ENGINE_VIEW_STAGE=final THREADS=$threads
+signoff_step engine-signoff "engine-layout" bpc_engine
+
+# Build the slice to GDS on the routed engine's views, and sign it off
+step slice-layout "slice-synthesis engine-views" make slice-final ENGINE_VIEW_STAGE=final THREADS=$threads
+step slice-views "slice-layout" make slice-views ENGINE_VIEW_STAGE=final THREADS=$threads
+signoff_step slice-signoff "slice-layout" bpc_slice
+
+# Time the slice flat on the netlists and extraction of both sign-off runs
+flat="FLAT_SIGNOFF_DIR=$out FLAT_STAGE=final FLAT_TOP=bpc_slice"
+step flat-timing "engine-signoff slice-signoff" make flat-timing $flat THREADS=$threads
+step clock-tree "engine-signoff slice-signoff" make clock-report $flat THREADS=$threads
+step ir-split "engine-signoff slice-signoff" make ir-split IR_ENGINE_RUN=$out/bpc_engine IR_SLICE_RUN=$out/bpc_slice
+
+# Check the routed databases and netlists, and the reset in four states
+step step-paths "engine-layout" make step-paths STEP_STAGE=final THREADS=$threads
+step slvt-share "engine-layout slice-layout" make check-slvt CHECK_STAGE=final
+# Judge the engine's floorplan on its placed database, because its utilization target is a placement figure
+# and the routed database also counts repair buffers and fill.
+step floorplan-engine "engine-layout" make check-floorplan CHECK_STAGE=detail_place THREADS=$threads
+step floorplan-slice "slice-layout" make check-floorplan-slice CHECK_STAGE=final THREADS=$threads
+step scan-engine "engine-layout" make scan-shift-engine
+step scan-slice "engine-layout slice-layout" make scan-shift-slice
+step reset-x "" make reset-check
+
+[ $dry_run = 1 ] && exit 0
+
+# Write the summary
+failed=0
+not_run=0
+open=0
+{
+    echo "Sign-off on commit $(git rev-parse --short HEAD 2> /dev/null || echo unknown), $(date '+%Y-%m-%d %H:%M'), $threads threads"
+    echo
+    printf '%-18s %-8s %8s  %s\n' step result time note
+    for name in "${steps[@]}"; do
+        time=-
+        [ -n "${seconds[$name]:-}" ] && time=$(duration ${seconds[$name]})
+        printf '%-18s %-8s %8s  %s\n' "$name" "${result[$name]}" "$time" "${note[$name]}"
+        case ${result[$name]} in
+            FAIL) failed=$((failed + 1)) ;;
+            "NOT RUN") not_run=$((not_run + 1)) ;;
+            OPEN) open=$((open + 1)) ;;
+        esac
+    done
+    echo
+    if [ $((failed + not_run + open)) = 0 ]; then
+        echo "sign-off: PASS, all ${#steps[@]} steps passed"
+    else
+        echo "sign-off: FAIL, $failed failed, $open open, $not_run not run of ${#steps[@]} steps; logs in $logs"
+    fi
+} > "$out/summary.txt"
+echo
+cat "$out/summary.txt"
+[ $((failed + not_run + open)) = 0 ]
