@@ -19,7 +19,7 @@ set row_height 0.27
 set site_width 0.054
 set core_margin 0.54
 set core_rows 436
-set core_sites 1581
+set core_sites 1638
 
 # macro spacing
 set macro_halo 2.0
