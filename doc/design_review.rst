@@ -2,9 +2,11 @@ Turbot-BPC design review
 ========================
 
 The design review of the plan reported the faults R1 to R15 below, each with
-a failing case. Cases C1 to C3 came from a second reading of the plan. The plan
-was fixed for every row, and the specification and the interface specification
-describe the fixed design.
+a failing case. Cases C1 to C3 came from a second reading of the plan. When the
+compare width was opened again to its whole range of 4 to 16 bytes, the
+changed plan was reviewed in the same way, which gave R8, revisited and R16
+to R19. The plan was fixed for every row, and the specification and the
+interface specification describe the fixed design.
 
 The last column gives the result of the covering test or run on the current
 design. Bench runs are the slice testbench's (``scripts/run_bench.sh``), and
@@ -90,17 +92,31 @@ sign-off results are those of the whole runs named in the README.
        and w and w+2 share a bank, so each candidate takes two reads and a
        block about 1,024 cycles.
      - serious
-     - The design accepts 4 to 8. If the cell count is off the estimate, the
-       estimate is corrected and no logic is added.
-     - synthesis cell count record at the chosen width
-     - done, 14,302 cells at width 8
+     - First fixed by accepting only 4 to 8. That narrowed the requirements'
+       range, and the row R8, revisited replaces the fix.
+     - see R8, revisited
+     - superseded
+   * - R8, revisited
+     - The cap at 8 narrowed the accepted width range of 4 to 16 and left the
+       engine at 14,302 cells against its 22,000-cell estimate.
+     - serious
+     - A step reads the word that holds its first source byte and the next
+       word, one from each bank, and compares the lanes that the pair holds,
+       9 to 16 above a width of 9. Extension goes on from where the step
+       ended. Every width from 4 to 16 builds, and 16 is set.
+     - every bench run at every width from 4 to 16 with the same expected
+       frames (``scripts/width_sweep.sh bench``), the cell count at every
+       width, and a placed engine at width 16 whose compare and hash-chain
+       steps close in one cycle
+     - passed at every width, 14,943 cells at 16, and at SS in the routed
+       engine the compare step +186.8 ps and the hash-chain step +546.8 ps
    * - R9
      - 92 by 111 um at 54% leaves 2,940 um2 for cells, but scan flops add
        204 um2 and taps about 73 um2, so the engine reads 56.7% once placed.
      - minor
      - The outline is derived from the placed area after scan and taps.
      - floorplan check script on the placed engine
-     - passed, 54.1%
+     - passed, 53.8%
    * - R10
      - The east column of 33.6 + 33.6 + 42.0 = 109.2 um leaves 1.8 um in a
        111 um engine, so halos do not fit.
@@ -145,6 +161,44 @@ sign-off results are those of the whole runs named in the README.
        cannot code never chooses that table.
      - ``+test=directed`` with case ``directed_r15``
      - passed
+   * - R16
+     - At width 4 a 4-byte match needs a second step for each candidate to
+       find the mismatch, so the reason given for the schedule (a match of 9
+       bytes or more leaves the cycles) was wrong, although the claim holds.
+     - minor
+     - The specification states the bound: at most floor(L/4) + 1 steps for
+       each candidate against the 2L cycles of a match of L bytes.
+     - ``+test=workload`` at width 4 and at width 16, match-heavy mix within
+       540 cycles
+     - passed, 320.7 cycles at width 4 and 261.8 at 16
+   * - R17
+     - At width 16 a step whose source starts at byte 7 of a word compares
+       9 bytes, not 16. Read as one row, "the even and odd word that hold s"
+       gives only 1 byte at s = 15.
+     - minor
+     - The step reads the word that holds s and the next word, in different
+       rows when the first is odd, and the memory and unit tables say so.
+     - ``+test=directed`` at width 16 with case ``directed_r6``, which holds
+       12 matches longer than 9 bytes whose source starts at byte 7 of an
+       odd word (``scripts/odd_word_matches.py``)
+     - passed
+   * - R18
+     - The plan named the source-select rule by a review number that it did
+       not define.
+     - minor
+     - The specification states the rule in words (Engine).
+     - none, a wording fix
+     - done
+   * - R19
+     - Every width gives the same tokens and cycles, so cells added by a wider
+       compare change nothing at the ports.
+     - minor
+     - No change. The requirements name the compare width as the parameter
+       that moves size and accept 4 to 16, so the trial synthesis sets it
+       nearest the estimate and no other logic is added. The wider compare
+       shortens extension, which is its function.
+     - trial synthesis record at every width
+     - done, 16 is set
    * - C1
      - With idle defined as staging empty, a host that sets hold while blocks
        wait in staging never sees idle and waits forever. A slice that did go

@@ -167,4 +167,4 @@ While ``scan_en`` is high, every SRAM chip enable and write enable is forced
 off and every clock gate is open. Shift at 100 MHz on both clocks. In mode
 ``shift`` the scan ports are timed with 4.0 ns of external delay. The longest
 chains are the top's, with 2,708 flops, so a load takes about 27.1 us. The
-engine's core chains hold 1,520 flops each.
+engine's core chains hold 1,544 flops each.

@@ -16,16 +16,16 @@ input, staging, dispatch, collection and output logic and the first ring node.
 ============  =========  ==========================  ===========================  ===========
 Level         Instances  Standard cells, planned     Standard cells, synthesized  SRAM macros
 ============  =========  ==========================  ===========================  ===========
-engine        4          22,000 each                 14,302 each                  8 each
+engine        4          22,000 each                 14,943 each                  8 each
 top           1          15,000                      16,985                       2
-slice                    103,000                     74,193                       34
+slice                    103,000                     76,757                       34
 ============  =========  ==========================  ===========================  ===========
 
 The planned counts were estimates made before the first synthesis. At
-``COMPARE_BYTES`` = 8, the largest value allowed, the engine synthesizes to
-14,302 cells, so its estimate is corrected to that figure and no logic is added
-to reach the old one. The figures that rest on the SRAMs' typical-only timing
-views are estimates.
+``COMPARE_BYTES`` = 16, the widest compare allowed, the engine synthesizes to
+14,943 cells, so its estimate is corrected to that figure and no logic is added
+to reach the old one (Trial synthesis and the compare width). The figures that
+rest on the SRAMs' typical-only timing views are estimates.
 
 RTL freeze
 ----------
@@ -129,8 +129,9 @@ hash                   4-byte hash to a 9-bit bucket
 head table             reads the bucket's newest position and writes the current one
 chain walker           reads the chain at a candidate and takes the entry as the
                        next candidate
-matcher                compares ``COMPARE_BYTES`` bytes a cycle, extends matches,
-                       picks the longer of two candidates, the nearer on a tie
+matcher                compares up to ``COMPARE_BYTES`` bytes a step against the
+                       history, extends matches, picks the longer of two
+                       candidates, the nearer on a tie
 token writer           tokens and the block's raw bytes into the token buffer
 cost                   four accumulators, one for each table, and the usable flags
 packer                 codes literals with the chosen table and packs 64-bit words
@@ -138,17 +139,31 @@ link transmitter       8-entry output FIFO, outputs from registers
 ring node              ring-domain registers and the handshake into the core domain
 =====================  ============================================================
 
-``COMPARE_BYTES`` (in ``bpc_pkg``) is the width of the match compare. It is
-planned at 8. One read of the two 8-byte history banks gives 9 unaligned
-bytes, so the design accepts 4 to 8. The width changes the comparator, the
-alignment and the lookahead, and never the two-cycle schedule. The trial
-synthesis sets it to come nearest the 22,000-cell estimate. If the count is
-still off within that range, the estimate is corrected and no logic is added.
+``COMPARE_BYTES`` (in ``bpc_pkg``) is the most bytes that one compare step
+takes. It is set to 16, and every value from 4 to 16 builds and gives the
+same token stream. A step reads the history word that holds its first source
+byte s and the word after it, one from each bank, so the two words lie in
+different rows when the first is odd. The pair holds the 16 - (s mod 8)
+bytes from s on, between 9 and 16. The step compares
+n = min(``COMPARE_BYTES``, 16 - (s mod 8), bytes left to the 35-byte limit,
+bytes left in the block) lanes, and when all n lanes match, the candidate's
+next step starts at s + n. Below a width of 10 the pair always holds every
+lane. The bytes at the match position come from the lookahead register, two
+words of it up to a width of 9 and three words above.
+
+The width never changes the schedule. Each candidate gets one step in the two
+cycles of a position, and a step that still matches advances at least
+min(``COMPARE_BYTES``, 9) bytes. A match of L bytes therefore needs at most
+floor(L/4) + 1 steps for each candidate, against the 2L cycles of its L
+positions. The lookahead depth is set by the 35-byte limit, not by the width.
+The trial synthesis counted the engine at every width from 4 to 16, and 16
+comes nearest the 22,000-cell estimate.
 
 ==================  =======================  =====  ==============================================
 Memory              Macro                    Count  Organization
 ==================  =======================  =====  ==============================================
-history banks       ``fakeregfile_64x64``    2      even and odd 8-byte words of the 1 KB window
+history banks       ``fakeregfile_64x64``    2      even and odd 8-byte words of the 1 KB window,
+                                                    so a word and the next are in different banks
 head table          ``fakeregfile_128x64``   1      512 buckets of 16 bits, four to a word
 chain banks         ``fakeregfile_128x64``   2      1,024 entries of 16 bits, bank by address bit 7
 token buffers       ``fakeregfile_128x64``   2      words 0 to 31 raw bytes, 32 to 95 tokens
@@ -292,16 +307,16 @@ clocks. The slice has 20 chains.
 ==========  ==============  ============  =================================
 Chains      Where           Clock         Flops (estimate)
 ==========  ==============  ============  =================================
-4e to 4e+2  engine e        ``clk``       1,520 each
+4e to 4e+2  engine e        ``clk``       1,544 each
 4e+3        engine e        ``ring_clk``  181, the ring node
 16 to 18    top             ``clk``       2,708, 2,708 and 2,706
 19          top             ``ring_clk``  71, ``u_ring``
 ==========  ==============  ============  =================================
 
-The engine has 4,741 flops, more than the 2,800 that the first area estimate
+The engine has 4,813 flops, more than the 2,800 that the first area estimate
 gave, because the candidate queue and the link FIFOs are registers. Each swap
 to a scan flop costs 0.0729 um2 (SDFHx1 at 0.3645 um2 against 0.2916 um2), or
-346 um2 in the engine. The chains are swapped and stitched in the layout flow
+351 um2 in the engine. The chains are swapped and stitched in the layout flow
 by location, and ``scan_out`` is tied to 0 in the RTL. The flow removes that
 tie and its buffer when it hands ``scan_out`` to the last flop of the chain.
 
@@ -342,20 +357,21 @@ Dimension                          Derivation                               Resu
 engine core height                 east column 109.2 + two gaps of 1.08     117.72 um
                                    + 2.0 halo + 4.36 for the ring ports     (436 rows)
 engine height                      core + two margins of 0.54               118.8 um
-engine width                       1,581 sites of 0.054 + two margins       86.454 um
-engine row                         4 x 86.454 + 3 x 11.988                  381.8 um
+engine width                       1,638 sites of 0.054 + two margins       89.532 um
+engine row                         4 x 89.532 + 3 x 11.988                  394.1 um
 slice width                        7,740 sites of 0.054 + two margins       420.12 um
 top strip height                   256x256 SRAM 84.0 + 3.0 halo each side   90 um
 slice height                       118.8 + 90, rounded up                   210 um
 =================================  =======================================  ==========
 
-The engine width comes from the area. The core is 85.374 by 117.72 um, or
-10,050 um2. The 8 macros take 2,575 um2 (five 128x64 at 280.9, two 64x64 at
-234.1 and one 256x64 at 702.2). The placed cells, with scan flops and taps,
-take 2,862 um2, so cells and macros fill 54.1% of the core. The outline is
-fixed from the placed area after scan and taps, because the netlist area alone
-reads about 3 points low. The slice is wider than the engine row needs, by
-19 um at each end, because the 2:1 outline of the plan is kept.
+The engine width comes from the area. The core is 88.452 by 117.72 um, or
+10,413 um2. The 8 macros take 2,575 um2 (five 128x64 at 280.9, two 64x64 at
+234.1 and one 256x64 at 702.2). The placed cells at width 16, with scan flops,
+take 2,973 um2 and the taps 81 um2, so cells, taps and macros fill 54.1% of
+the core. The outline is fixed from the placed area after scan and taps,
+because the netlist area alone reads about 3 points low. The slice is wider
+than the engine row needs, by 12 um at each end, because the 2:1 outline of
+the plan is kept, and its height is set by the engine and the strip.
 
 Each engine is split along the pin sides. The match unit takes the west half,
 next to the link inputs, and the packer the east half, next to the link

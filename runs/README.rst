@@ -30,6 +30,15 @@ that the flow reports, macros included, or the die where named.
      -
      -
      - 4,932
+   * - ``trial_synthesis`` (widths 4 to 16)
+     - engine
+     - synthesis
+     - +2 (estimate, width 16)
+     -
+     -
+     -
+     -
+     - 5,042
    * - ``engine_memory_clock``
      - engine
      - clock tree
@@ -75,3 +84,12 @@ that the flow reports, macros included, or the die where named.
      - 0
      - 0
      - 88,250 (die)
+   * - ``engine_width16``
+     - engine
+     - whole sign-off, ``record`` failed
+     - +152.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,636 (die)

@@ -10,7 +10,7 @@ bpc_engine,max_delays_ns,11.25
 bpc_engine,period_ns,1.25
 bpc_engine,power_mw,50.4085
 bpc_engine,setup_slack_ns,0.23023
-bpc_engine,synth_cells,14302
+bpc_engine,synth_cells,14935
 bpc_engine,timed_endpoints,25701
 bpc_engine,wire_length_um,123341
 bpc_slice,bench_block_cycles,516
