@@ -61,7 +61,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Fence each engine's link transmitter and receiver into the strip below it
+# Fence the registers on each engine's link ports into the strip below it
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach engine $engines {

@@ -23,7 +23,9 @@ set engine_halo_x 7.0
 set macro_halo 2.0
 set stream_column 8.0
 set link_band 24.0
-set link_patterns {u_dispatch*tx%d* u_collect*rx%d*}
+# Only the registers on each engine's link ports are fenced under it. The 256-bit word registers stay free, so
+# the staging read data and the gathered payloads cross the strip as 64-bit beats, not as whole words.
+set link_patterns {u_dispatch.u_tx%d.in_* u_dispatch.u_tx%d.u_out_gate* u_collect.u_rx%d.out_ready*}
 
 # placement and scan
 set place_density 0.60

@@ -65,20 +65,78 @@ proc clock_port_of {iterm} {
   return ""
 }
 
-# Order flops from the chain's start at the south-west, up the west half and down the east half.
-proc order_by_location {insts} {
-  set points {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    lappend points [list $inst $x $y]
+# Return the sort key of a point on a serpentine over columns of the given width (database units):
+# up the first column, down the next, and so on.
+proc serpentine_key {x y left width} {
+  set column [expr {($x - $left) / $width}]
+  if {$column % 2} {
+    set y [expr {-$y}]
   }
-  set points [lsort -integer -index 1 $points]
-  set half [expr {[llength $points] / 2}]
-  set rising [lsort -integer -index 2 [lrange $points 0 [expr {$half - 1}]]]
-  set falling [lsort -integer -decreasing -index 2 [lrange $points $half end]]
+  return [list $column $y]
+}
+
+# Order flops so that the flops behind one clock net (a clock gate, or the clock itself) stay together.
+# A hop between two clock nets crosses tree leaves of different arrival and needs hold buffers in shift mode,
+# and a hop across a wide band adds long wire, so the groups follow a serpentine over 20 um columns by their
+# centres and the flops of a group a serpentine over 3 um columns.
+proc order_by_location {insts} {
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set group_width [expr {20 * $unit}]
+  set flop_width [expr {3 * $unit}]
+
+  # Group the flops by clock net
+  set groups [dict create]
+  set left ""
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    lassign [$inst getLocation] x y
+    dict lappend groups $key [list $inst $x $y]
+    if {$left eq "" || $x < $left} {
+      set left $x
+    }
+  }
+
+  # Order the groups by their centres
+  set centres {}
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach point $members {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set count [llength $members]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    lappend centres [list $key {*}[serpentine_key $centre_x $centre_y $left $group_width]]
+  }
+  set centres [lsort -integer -index 1 [lsort -integer -index 2 $centres]]
+
+  # Order the flops of each group, starting at the end nearer the last flop
   set ordered {}
-  foreach point [concat $rising $falling] {
-    lappend ordered [lindex $point 0]
+  set last ""
+  foreach centre $centres {
+    set members [dict get $groups [lindex $centre 0]]
+    set group_left [lindex [lsort -integer -index 1 $members] 0 1]
+    set keyed {}
+    foreach point $members {
+      lassign $point inst x y
+      lappend keyed [list $inst $x $y {*}[serpentine_key $x $y $group_left $flop_width]]
+    }
+    set keyed [lsort -integer -index 3 [lsort -integer -index 4 $keyed]]
+    if {$last ne ""} {
+      lassign $last last_x last_y
+      lassign [lindex $keyed 0] - first_x first_y
+      lassign [lindex $keyed end] - end_x end_y
+      if {abs($end_x - $last_x) + abs($end_y - $last_y) < abs($first_x - $last_x) + abs($first_y - $last_y)} {
+        set keyed [lreverse $keyed]
+      }
+    }
+    foreach point $keyed {
+      lappend ordered [lindex $point 0]
+    }
+    set last [lrange [lindex $keyed end] 1 2]
   }
   return $ordered
 }

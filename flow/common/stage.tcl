@@ -15,6 +15,9 @@ proc load_stage {stage {corners SS}} {
   read_timing_views $corners $::macro_libs
   read_db $::build_dir/$stage.odb
   set_dont_use $::barred_cells
+
+  # Free the delay cells for hold repair, which the platform's pattern for weak cells also bars
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   read_sdc $::sdc_file
   set_wire_values
   puts "loaded $::build_dir/$stage.odb"
