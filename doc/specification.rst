@@ -30,20 +30,38 @@ rest on the SRAMs' typical-only timing views are estimates.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit f5d6894, the last change under ``rtl/``. The
-bench's nine runs, the four-state reset check and coverage pass on it at both
-levels, and both levels route to GDS from it. The outlines below are fixed
-from the placed areas of that RTL.
+The RTL was first frozen at commit f5d6894 with a compare width of 8. Opening
+the width to its whole range of 4 to 16 reopened it, because the wider compare
+moves the engine outline (Design review, R8, revisited). The RTL is frozen
+again at the commit that adds this paragraph, which the README names together
+with the sign-off run made on it. These changes came between the two freezes.
+
+=========  ==========================================  =====================================
+Commit     Change                                      Reason
+=========  ==========================================  =====================================
+2ab0d78    compare width 4 to 16, set to 16; the       R8, revisited; the bound failed at
+           bench's stream-end bound scaled with the    width 4 for an 8-block stream
+           stream's blocks
+e5b89b5    engine core widened to 1,638 sites          placed engine at 56.0% against the
+                                                       54% target
+feae7c8    link fence on the port registers only,      35,991 routed top cells against
+           scan order by clock net, delay cells for    16,985 synthesized (Slice top cells
+           hold repair                                 by cause)
+=========  ==========================================  =====================================
+
+The outlines below are fixed from the placed areas at width 16.
 
 ========  =================  ===================  ============
 Level     Outline            Die area             Core area
 ========  =================  ===================  ============
-engine    86.454 x 118.8 um  10,271 um2           10,050 um2
+engine    89.532 x 118.8 um  10,636 um2           10,413 um2
 slice     420.12 x 210.06 um 88,250 um2           86,894 um2
 ========  =================  ===================  ============
 
 A change to the RTL after the freeze is an ECO, made as a patch with its own
-sign-off configuration, so that the frozen design can still be rebuilt.
+sign-off configuration, so that the frozen design can still be rebuilt. Any
+other change after the freeze needs a reason from a report, a review or a
+failing test.
 
 What you see at the ports and registers, including the frame format and the
 exact compression rule, is given in the interface specification (Turbot-BPC
@@ -205,11 +223,12 @@ four ring regions of 64 words.
 
 The dispatch path from a staging read to the farthest engine's input register
 takes 4 cycles. The read address leaves a register at edge 0, the SRAM data is
-captured beside the SRAM at edge 2, the link transmitter under the target
-engine captures it at edge 3, and the engine's input register captures it at
-edge 4. The scheduler issues a read for engine p only when that engine's
-transmitter has room for the 4 beats of the word, counting the reads in
-flight. A credit returns when a beat is accepted at the engine boundary.
+captured beside the SRAM at edge 2, the output register of the link
+transmitter, under the target engine, captures its first beat at edge 3, and
+the engine's input register captures that beat at edge 4. The scheduler issues
+a read for engine p only when that engine's transmitter has room for the 4
+beats of the word, counting the reads in flight. A credit returns when a beat
+is accepted at the engine boundary.
 
 Register ring
 -------------
@@ -335,8 +354,12 @@ RTL freeze from the engine area.
 The four engines stand in a row along the north edge, all in R0, with plain
 12 um channels between them. The top logic fills a strip 90 um high along the
 south edge. The staging SRAM stands at the strip's west end beside the input
-pins, and the output SRAM at its east end beside the output pins. Each
-engine's link transmitter and receiver sit in the strip directly under it.
+pins, and the output SRAM at its east end beside the output pins. The
+registers on each engine's link ports (the transmitter's output register and
+its clock gate, and the receiver's ready) sit in the strip directly under it.
+The rest of each transmitter and receiver is placed freely, so the 256-bit
+held words stay near the staging SRAM and the gathers near the output SRAM,
+and only 64-bit beats cross the strip (Slice top cells by cause).
 The clock enters at the southwest corner, where the chip's clock spine ends.
 
 ======================  ===========================================================
