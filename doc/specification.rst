@@ -559,10 +559,16 @@ Each level has its own sign-off configuration with the modes ``func`` and
 does not: insertion and skew across both levels, flat timing of the slice with
 extracted parasitics, the SLVT share, utilization and channel widths.
 
-Every mutant that the sign-off draw leaves alive is answered below. Three are
-proved equivalent by the miters in ``tests/formal`` (``tests/formal/run.sh``,
-whose planted differences each fail), and the proof of ``need_high`` rests on
-one stated, unproved assumption about the matcher. The other three are open.
+Every mutant that the sign-off draw leaves alive is answered below. The draw
+with ``COMPARE_BYTES`` at 16 leaves the same six survivors, with the same
+numbers and changes, as the draw before it. Five are proved equivalent by the
+proofs in ``tests/formal`` (``tests/formal/run.sh``, whose planted differences
+each fail). The proof of ``need_high`` rests on one stated, unproved assumption
+about the matcher. The proof of engine 23 assumes two rules on how the match
+side paces its tokens against retired words, and the proof ``retire_pace``
+proves both on the unchanged match side. That proof relies on a compare step
+of at least 9 bytes, so it holds at widths of 9 to 16 and was not run below. The bench could not have killed these
+five, because none of them changes an output. One survivor is open.
 
 =============  ==============================================  ==========================================
 Mutant         Change                                          Answer
@@ -573,17 +579,17 @@ slice 13       the cost unit copies ``total`` and              equivalent, proof
                ``candidate`` on every length entry
 slice 95       the core side of the ring handshake repeats     equivalent, proof ``ring_write``
                the write while acknowledge is set
-slice 19       candidate queue entry 5 is not loaded           open: equivalent by argument only, since
-               during reset                                    the entry is written after the reset
-                                                               before it is used; the invariant proof
-                                                               did not converge
+slice 19       candidate queue entry 5 is not loaded           equivalent, proof ``queue_entry``, since
+               during reset                                    the matcher loads no request from entry
+                                                               5 before position 5 has written it
+engine 23      the test enable of the token buffer's slot 1    equivalent, proof ``slot_gate`` under two
+               clock gate stuck at 1                           pacing rules that ``retire_pace`` proves,
+                                                               since slot 1 never waits while a newer
+                                                               raw word or a new target arrives
 slice 29       engine 2 accepts link beats while it clears     open: a frame after a core reset leaves
                its tables                                      one cycle earlier, and the interface
                                                                specification gives no latency that a
                                                                check could hold it to
-engine 23      the test enable of the token buffer's slot 1    open: it shows only if a raw word waits
-               clock gate stuck at 1                           in slot 1 while a newer word arrives,
-                                                               which no run reached and no proof settled
 =============  ==============================================  ==========================================
 
 The design review table lists the tests and runs that cover each finding, with

@@ -4,7 +4,7 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 usage() {
-    echo "usage: tests/formal/run.sh [--planted] [need_high] [candidate] [ring_write]"
+    echo "usage: tests/formal/run.sh [--planted] [need_high] [candidate] [ring_write] [queue_entry] [slot_gate] [retire_pace]"
     exit 2
 }
 
@@ -14,12 +14,14 @@ proofs=""
 for argument in "$@"; do
     case $argument in
         --planted) task=planted ;;
-        need_high | candidate | ring_write) proofs="$proofs $argument" ;;
+        need_high | candidate | ring_write | queue_entry | slot_gate | retire_pace) proofs="$proofs $argument" ;;
         *) usage ;;
     esac
 done
-proofs=${proofs:-need_high candidate ring_write}
+proofs=${proofs:-need_high candidate ring_write queue_entry slot_gate retire_pace}
 limit=${FORMAL_TIMEOUT:-3600}
+FORMAL_DIR=${FORMAL_DIR:-build/formal}
+export FORMAL_DIR
 
 # Check the tools
 for tool in sby yosys yosys-abc; do
@@ -44,6 +46,21 @@ derive() {
     sed "$edit" "$target.renamed" > "$target"
     changed=$(diff "$target.renamed" "$target" | grep -c '^>' || true)
     rm "$target.renamed"
+    if [ "$changed" -ne 1 ]; then
+        echo "the edit of $source changed $changed lines instead of one"
+        return 1
+    fi
+    diff "$source" "$target" | grep '^>' | sed "s|^> *|  $target: |"
+}
+
+# Copy an RTL file under its own module name and apply one sed edit, which
+# must change exactly one line
+plant() {
+    source=$1
+    target=$2
+    edit=$3
+    sed "$edit" "$source" > "$target"
+    changed=$(diff "$source" "$target" | grep -c '^>' || true)
     if [ "$changed" -ne 1 ]; then
         echo "the edit of $source changed $changed lines instead of one"
         return 1
@@ -78,6 +95,29 @@ prepare() {
             derive rtl/common/bpc_ring_handshake.sv "$2/bpc_ring_handshake_mutant.sv" bpc_ring_handshake \
                 "s/write = request_sync & armed & ~acknowledge;/write = request_sync \& armed \& 1'b0;/" || return 1
             ;;
+        queue_entry-mutant)
+            derive rtl/engine/bpc_eng_cand_queue.sv "$2/bpc_eng_cand_queue_mutant.sv" bpc_eng_cand_queue \
+                "s/(write \&\& write_index == 4'(index)) || !rst_n),/(write \&\& write_index == 4'(index)) || (!rst_n \&\& index != 5)),/" || return 1
+            ;;
+        queue_entry-planted)
+            derive rtl/engine/bpc_eng_cand_queue.sv "$2/bpc_eng_cand_queue_mutant.sv" bpc_eng_cand_queue \
+                "s/(write \&\& write_index == 4'(index)) || !rst_n),/(write \&\& write_index == 4'(index) \&\& index != 5) || !rst_n),/" || return 1
+            ;;
+        slot_gate-mutant)
+            derive rtl/engine/bpc_eng_token_buffer.sv "$2/bpc_eng_token_buffer_mutant.sv" bpc_eng_token_buffer \
+                "/\.enable  (slot_insert\[slot\]),/{n;s/\.scan_en (scan_en),/.scan_en (scan_en || slot == 1),/}" || return 1
+            ;;
+        slot_gate-planted)
+            derive rtl/engine/bpc_eng_token_buffer.sv "$2/bpc_eng_token_buffer_mutant.sv" bpc_eng_token_buffer \
+                "s/\.enable  (slot_insert\[slot\]),/.enable  (slot_insert[slot] \&\& slot != 1),/" || return 1
+            ;;
+        retire_pace-mutant)
+            echo "  no copy: the proof runs on the unchanged match side"
+            ;;
+        retire_pace-planted)
+            plant rtl/engine/bpc_eng_token_writer.sv "$2/bpc_eng_token_writer.sv" \
+                "s/assign retire = !match_lead\[7\] \&\& match_lead != 8'd0 \&\& !insert_lead\[7\];/assign retire = !match_lead[7] \&\& 1'b1 \&\& !insert_lead[7];/" || return 1
+            ;;
     esac
     case $1 in
         ring_write)
@@ -94,7 +134,7 @@ trap 'if [ -n "$runner" ]; then kill "$runner" 2> /dev/null; fi; exit 130' INT T
 passed=0
 failed=0
 for proof in $proofs; do
-    work=build/formal/${proof}_$task
+    work=$FORMAL_DIR/${proof}_$task
     rm -rf "$work"
     mkdir -p "$work"
 
