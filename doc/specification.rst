@@ -51,12 +51,12 @@ feae7c8    link fence on the port registers only,      35,991 routed top cells a
 
 The outlines below are fixed from the placed areas at width 16.
 
-========  =================  ===================  ============
-Level     Outline            Die area             Core area
-========  =================  ===================  ============
-engine    89.532 x 118.8 um  10,636 um2           10,413 um2
-slice     420.12 x 210.06 um 88,250 um2           86,894 um2
-========  =================  ===================  ============
+========  ==================  ===================  ============
+Level     Outline             Die area             Core area
+========  ==================  ===================  ============
+engine    89.532 x 118.8 um   10,636 um2           10,413 um2
+slice     420.12 x 210.06 um  88,250 um2           86,894 um2
+========  ==================  ===================  ============
 
 A change to the RTL after the freeze is an ECO, made as a patch with its own
 sign-off configuration, so that the frozen design can still be rebuilt. Any

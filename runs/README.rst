@@ -93,3 +93,30 @@ that the flow reports, macros included, or the die where named.
      - 0
      - 0
      - 10,636 (die)
+   * - ``slice_top_cells``
+     - slice
+     - global route, link fence (experiments to the same stage)
+     - +82.1
+     - 0
+     - +9.5
+     - 0.6%
+     -
+     - not recorded
+   * - ``make_signoff``
+     - engine
+     - whole sign-off from a clean checkout
+     - +175.6
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 10,636 (die)
+   * - ``make_signoff``
+     - slice
+     - whole sign-off from a clean checkout
+     - +187.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 88,250 (die)

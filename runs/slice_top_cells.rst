@@ -308,14 +308,79 @@ The fenced layout passes the floorplan check at global route (69 link cells
 below each engine, channels and pin sides unchanged), and its SLVT share at
 the top falls from 3.7% to 1.7%.
 
+Routed result
+-------------
+
+The fence, the scan order and the delay cells went into the flow, with the
+crosstalk repair left on, and the slice was routed on the width-16 engine.
+The layout is the one that ``make signoff`` built on commit 8f190c2, and its
+cells were counted in the same way.
+
+.. list-table:: Top cells after detailed routing
+   :header-rows: 1
+
+   * - Cause
+     - Commit 875ebc9
+     - Commit 8f190c2
+   * - synthesized cells
+     - 16,922
+     - 16,956
+   * - slew, load and length repair
+     - 11,259
+     - 4,443
+   * - setup repair
+     - 3,249
+     - 2,292
+   * - hold buffers
+     - 3,700
+     - 1,699
+   * - clock tree
+     - 496
+     - 488
+   * - port buffers, ``scan_en`` included
+     - 324
+     - 324
+   * - tie cells
+     - 41
+     - 41
+   * - total
+     - 35,991
+     - 26,243
+
+.. list-table:: Slice figures before and after, whole sign-off runs and flat checks
+   :header-rows: 1
+
+   * - Figure
+     - Commit 875ebc9
+     - Commit 8f190c2
+   * - top cell area (um2)
+     - 5,541
+     - 4,693
+   * - wire length (mm)
+     - 631.6
+     - 316.9
+   * - setup slack, SS
+     - +97.3 ps
+     - +187.6 ps
+   * - hold slack, FF
+     - +8.5 ps
+     - +11.1 ps
+   * - insertion, flat
+     - 482.2 ps
+     - 446.8 ps
+   * - skew, flat
+     - 57.4 ps
+     - 46.3 ps
+
+The remaining repair cells of this layout were counted by cause only, not
+net by net as for commit 875ebc9.
+
 Not checked
 -----------
 
-Detailed routing, fill, flat timing on extracted wires and a sign-off run were
-not run on the fenced layout, so its router violations and routed figures are
-unknown until the next full run. The insertion and skew above rest on
+The experiments stopped at global route, and only the combination that was
+taken into the flow was routed and signed off. The insertion and skew above rest on
 global-route estimates for the top and on the engine's own extraction, and
-are estimates. The scan order, the crosstalk setting and the delay cells were
-tried only on this slice, not on the engine, and their chains were not
-simulated. The SRAM write-data hold (577 to 1,214 buffers in the runs above)
+are estimates. The scan order and the delay cells also changed the engine,
+whose chains were then simulated and which passed its own whole sign-off run. The SRAM write-data hold (577 to 1,214 buffers in the runs above)
 remains, and no change to the SRAM clock arrival was tried.

@@ -10,23 +10,23 @@ and port buffers counted. The last column is the mean time between frame
 starts of the match-heavy workload mix, from the bench at the same width
 (``scripts/width_sweep.sh bench``).
 
-================  ======  =========  ==========  ===============  ===========
+=================  ======  =========  ==========  ===============  ===========
 ``COMPARE_BYTES``  Cells   Registers  Area (um2)  Estimated slack  Match-heavy
-================  ======  =========  ==========  ===============  ===========
-4                 13,347  4,675      4,828       +6 ps            320.7
-5                 13,581  4,692      4,855       +15 ps           298.2
-6                 13,757  4,707      4,876       +3 ps            283.8
-7                 13,916  4,723      4,900       +15 ps           274.9
-8                 14,310  4,741      4,932       +3 ps            270.8
-9                 14,403  4,757      4,953       +0 ps            266.1
-10                14,894  4,763      4,981       +2 ps            265.2
-11                14,516  4,771      4,978       +5 ps            264.7
-12                14,515  4,779      4,988       +4 ps            263.3
-13                14,660  4,787      5,002       +4 ps            262.7
-14                14,743  4,795      5,015       +1 ps            262.4
-15                14,843  4,803      5,029       +8 ps            262.6
-16                14,943  4,813      5,042       +2 ps            261.8
-================  ======  =========  ==========  ===============  ===========
+=================  ======  =========  ==========  ===============  ===========
+4                  13,347  4,675      4,828       +6 ps            320.7
+5                  13,581  4,692      4,855       +15 ps           298.2
+6                  13,757  4,707      4,876       +3 ps            283.8
+7                  13,916  4,723      4,900       +15 ps           274.9
+8                  14,310  4,741      4,932       +3 ps            270.8
+9                  14,403  4,757      4,953       +0 ps            266.1
+10                 14,894  4,763      4,981       +2 ps            265.2
+11                 14,516  4,771      4,978       +5 ps            264.7
+12                 14,515  4,779      4,988       +4 ps            263.3
+13                 14,660  4,787      5,002       +4 ps            262.7
+14                 14,743  4,795      5,015       +1 ps            262.4
+15                 14,843  4,803      5,029       +8 ps            262.6
+16                 14,943  4,813      5,042       +2 ps            261.8
+=================  ======  =========  ==========  ===============  ===========
 
 Widths 4 to 8 give the same counts as before the compare was opened to 16,
 because the word pair then always holds every lane and the new step length
