@@ -28,7 +28,8 @@ static IR drop, VDD     0.44%                           2.18% top, 2.62% in all
 The flat clock tree reads 446.8 ps of insertion and 46.3 ps of skew, the
 compare step closes with 187.1 ps to spare and the hash-chain step with
 537.3 ps, the SLVT share is 0.9%, the placed engine fills 53.8% of its core,
-the channels are 11.988 um, and all 24 scan chains shift. The summary that the
+the channels are 11.988 um, and every scan chain shifts (20 in the slice
+netlist and 4 in the engine netlist). The summary that the
 run printed is in ``runs/signoff_reports.rst``.
 
 Classes found at width 16
