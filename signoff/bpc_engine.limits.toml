@@ -42,3 +42,8 @@ uncertainty_ns = [0.010, 0.040]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.040]
+
+# the outline fixed at the RTL freeze, 89.532 x 118.8 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10637

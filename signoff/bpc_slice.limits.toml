@@ -66,3 +66,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_block_cycles"
 max = 540
+
+# the 2:1 outline fixed at the RTL freeze, 420.12 x 210.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 88251
