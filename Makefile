@@ -9,6 +9,7 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
