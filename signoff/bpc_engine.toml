@@ -11,6 +11,23 @@ synth = "build/bpc_engine/synth.v"
 def = "$layout"
 gds = "build/bpc_engine/final.gds"
 
+# committed text views, equal to the ones this run's layout gave
+[[rebuilt]]
+committed = "views/bpc_engine/*.lef"
+built = "build/bpc_engine/bpc_engine.lef"
+
+[[rebuilt]]
+committed = "views/bpc_engine/*.lib"
+built = "build/bpc_engine/bpc_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/bpc_engine/*.sdc"
+built = "build/bpc_engine/bpc_engine_*.sdc"
+
+[[rebuilt]]
+committed = "views/bpc_engine/*_pins.csv"
+built = "build/bpc_engine/bpc_engine_pins.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bpc_engine.sdc"]

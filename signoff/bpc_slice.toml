@@ -11,6 +11,23 @@ synth = "build/bpc_slice/synth.v"
 def = "$layout"
 gds = "build/bpc_slice/final.gds"
 
+# committed text views, equal to the ones this run's layout gave
+[[rebuilt]]
+committed = "views/bpc_slice/*.lef"
+built = "build/bpc_slice/bpc_slice.lef"
+
+[[rebuilt]]
+committed = "views/bpc_slice/*.lib"
+built = "build/bpc_slice/bpc_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/bpc_slice/*.sdc"
+built = "build/bpc_slice/bpc_slice_*.sdc"
+
+[[rebuilt]]
+committed = "views/bpc_slice/*_pins.csv"
+built = "build/bpc_slice/bpc_slice_pins.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bpc_slice.sdc"]
