@@ -146,6 +146,9 @@ step scan-engine "engine-layout" make scan-shift-engine
 step scan-slice "engine-layout slice-layout" make scan-shift-slice
 step reset-x "" make reset-check
 
+# Package the signed layouts and their views for chip integration
+step handoff "engine-signoff slice-signoff" make handoff
+
 [ $dry_run = 1 ] && exit 0
 
 # Write the summary
@@ -167,6 +170,7 @@ open=0
         esac
     done
     echo
+    [ "${result[handoff]:-}" = PASS ] && echo "hand-off: build/handoff, files and verdicts in build/handoff/MANIFEST.txt"
     if [ $((failed + not_run + open)) = 0 ]; then
         echo "sign-off: PASS, all ${#steps[@]} steps passed"
     else
