@@ -1,44 +1,106 @@
 Turbot-BPC integration notes
 ============================
 
-The Turbot-BPC slice (``bpc_slice``) is a hard macro of about 420 by 210 um in
-ASAP7. It contains four placed copies of the plane engine and the top logic,
-and it takes one core clock at 800 MHz and one ring clock at 100 MHz. You
-place 16 slices in the accelerator. Each slice needs a core clock and reset, a
-ring clock and reset, its two streams, a place on the register ring and its
-scan chains.
+The Turbot-BPC slice (``bpc_slice``) is a hard macro of 420.12 by 210.06 um
+in ASAP7. It contains four placed copies of the plane engine
+(``u_engine0`` to ``u_engine3``) along its north edge and the top logic in a
+strip along its south edge, with the staging SRAM at the west end of the strip
+and the output SRAM at its east end. It takes one core clock at 800 MHz and
+one ring clock at 100 MHz. You place 16 slices in the accelerator. Each slice
+needs a core clock and reset, a ring clock and reset, its two streams, a
+place on a register ring, its scan chains and its supply.
 
 The port list, the frame format and the register map are given in the
 interface specification (Turbot-BPC interface). These notes cover what you
-need around them to integrate the slice.
+need around them to integrate the slice. Every figure below comes from the
+``make signoff`` run on commit 8f190c2, in which both levels gave SIGNOFF
+PASS, unless its row names another run. The SRAMs have typical-only timing
+views and estimated power, so every figure through an SRAM and every power
+figure is an estimate.
 
-Hand-off views
---------------
+Placing the slices
+------------------
 
-The Makefile builds every view from a clean checkout with ``make slice-views``
-(the engine's with ``make engine-views``), into ``build/bpc_slice`` and
-``build/bpc_engine``.
+Place every slice in R0. The clock pin is then at the southwest corner, where
+the chip's clock spine ends, the input stream faces west, the output stream
+east, and the ring, reset, scan and clock pins lie on the south edge. The
+slice was signed off in this orientation, and its power analysis assumes the
+bump pattern of the section Power below, which a mirrored slice would not
+meet.
 
-=========  ==============================================  ==========================
-View       Content                                         File
-=========  ==============================================  ==========================
-GDS        slice layout with the four engines merged in    ``final.gds``
-LEF        slice abstract, pins and blockages              ``bpc_slice.lef``
-Liberty    slice timing at SS, TT and FF                   ``bpc_slice_ss.lib`` and
-                                                           the others
-netlist    routed Verilog netlist with scan stitched       ``final.v``
-SPEF       extracted parasitics of the slice's top level   ``bpc_slice.spef``
-SDC        slice constraints for modes func and shift      ``bpc_slice_func.sdc``,
-                                                           ``bpc_slice_shift.sdc``
-=========  ==============================================  ==========================
+=====================  ===============  ========  ============================
+Pins                   Edge             Layer     Place (um from the origin)
+=====================  ===============  ========  ============================
+``s_axis_*``           west             M4        y = 2.172 to 82.332
+``m_axis_*``           east             M4        y = 2.172 to 64.572
+``clk``                south            M5        x = 1.980
+``rst_n``              south            M5        x = 2.508
+``ring_*``             south            M5        x = 4.572 to 13.692
+``scan_*``             south            M5        x = 14.172 to 405.372
+=====================  ===============  ========  ============================
 
-The engines stay blocks in the slice's netlist and SPEF, so a flat analysis
-reads the engine's ``final.v`` and ``bpc_engine.spef`` for each of the four
-copies. The SRAMs have typical views only, so every timing figure that includes
-them is an estimate. The README gives the signed-off status of each level.
+The pins stand at least 0.48 um (ten M4 or M5 tracks) apart. The position of
+every pin is in the pin assignment (``bpc_slice_pins.csv``).
 
-Clocks and resets
------------------
+Nothing of yours may route over the slice. Its signals use M1 to M7, its
+supply straps M8 and M9, and its abstract blocks every layer from M1 to M9
+over the whole outline, so your wires reach the pins through the channels
+between slices. Keep your standard cells 2 um from the outline, as the slice
+keeps its own from its SRAMs, and leave rows in a channel at least 14 um long
+or block them, because shorter rows beside a macro get no tap cells.
+
+A slice pitch that is a multiple of 50 um in both directions keeps every slice
+at the same offset from the bump grid, so the drop figures below hold for all
+16. A pitch of 450 by 250 um leaves channels of 29.88 um between columns and
+39.94 um between rows. A 29.88 um channel has 622 M5 tracks, which is room
+for the 263 stream wires of the two slices beside it at every other track.
+Four rows of four slices at that pitch take 1,770.12 by 960.06 um.
+
+Power
+-----
+
+The slice's supply pins are its M9 straps, which run over the whole height
+of the outline and end at its north and south edges.
+
+=====  ========  ==========  ======  ===========================  ==============
+Net    Layer     Direction   Width   Centres (um from origin)     Straps
+=====  ========  ==========  ======  ===========================  ==============
+VDD    M9        vertical    1.6 um  x = 9.08 + 10k               41 (k = 0..40)
+VSS    M9        vertical    1.6 um  x = 4.08 + 10k               42 (k = 0..41)
+=====  ========  ==========  ======  ===========================  ==============
+
+Below them the slice has M8 straps of 1.6 um on a 10 um pitch, M7 straps of
+0.544 um on a 5.4 um pitch that cross every engine's M6 supply pins, M5 and M6
+straps in the top strip, and M1 and M2 rails under the rows. You feed the
+slice from bumps above its M9 straps, and your own M9 straps can join them at
+the north and south edges when they continue the same x positions.
+
+The static drop limit of 3% of 0.63 V per rail is shared between the levels,
+0.5% inside the engines and 2.5% in the top, because the drops add. The
+slice's share was measured with ideal sources at its bumps. Each rail's bumps
+are on a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 50 + 50j) um from the slice's origin, and each bump feeds the M9
+straps under its 16 um pad at five points 4 um apart on each strap. The
+slice's 3% assumes the full supply at every bump, so any drop above the bumps,
+in the bumps themselves and in the package, must come out of your own budget.
+
+==========================  =======  =======  =======  =====================
+Figure                      VDD      VSS      Limit    Source
+==========================  =======  =======  =======  =====================
+drop inside the engine      0.44%    0.43%    0.5%     ``make ir-split``
+drop in the top             2.18%    1.81%    2.5%     ``make ir-split``
+total                       2.62%    2.24%    3.0%     ``make ir-split``
+==========================  =======  =======  =======  =====================
+
+The worst VDD drop lies inside ``u_engine0`` and the worst VSS drop inside
+``u_engine3``. The drops were computed at the power of the bench's workload,
+219.2 mW for the slice at TT, of which each engine takes 50.6 mW. These power
+figures rest on the estimated SRAM power, so they are estimates. If your bumps
+fall elsewhere relative to the slice, run the slice's IR analysis again with
+your bump points.
+
+Clocks
+------
 
 ==============  ==========================  =========================================
 Port            Place                       Requirement
@@ -46,49 +108,137 @@ Port            Place                       Requirement
 ``clk``         south edge, southwest       1.25 ns in func, 10 ns shift clock in
                 corner                      shift
 ``ring_clk``    south edge, beside clk      10 ns, asynchronous to ``clk``
-``rst_n``       south edge                  low for at least 4 ``clk`` cycles
+==============  ==========================  =========================================
+
+In mode ``shift`` your test controller drives the 100 MHz shift clock into
+``clk``, so the slice has no clock multiplexer. The slice's tree runs from the
+``clk`` pin to every flop and macro clock pin of both levels. Its insertion is
+capped at 600 ps and its skew at 100 ps. The flat analysis below drives the
+pin from a BUFx4, as the slice's constraints do.
+
+====================================================  ==========  ==========
+``clk``, mode func, from the ``clk`` pin              SS          FF
+====================================================  ==========  ==========
+earliest sink (a top flop)                            400.5 ps    242.4 ps
+latest sink, the insertion delay (an engine flop)     446.8 ps    275.0 ps
+skew over both levels                                 46.3 ps     32.6 ps
+engine clock pins, all four                           234.0 to    143.9 to
+                                                      241.3 ps    150.4 ps
+mean arrival at the 276 port registers                389.6 ps    236.7 ps
+====================================================  ==========  ==========
+
+The SS rows are from ``make clock-report`` in the sign-off run. The FF rows
+are from the same report script run at FF on that run's netlists and
+extraction. The mean arrival at the port registers is the slice sign-off's
+``clocks`` check (291.4 ps at TT). The ``ring_clk`` port registers (19 of
+them) have a mean arrival of 354.9 ps at SS, 268.2 ps at TT and 218.8 ps at
+FF.
+
+The slice's port budgets count from that mean arrival, not from the clock
+pin. An input delay of 560 ps therefore means that the data must be at the
+pin 560 ps after the clock edge reaches the slice's port registers. To use
+the budgets as they stand, balance your registers that drive or capture a
+slice port so that their clock arrives together with the slice's port
+registers, that is 389.6 ps after the edge at the slice's ``clk`` pin at SS
+and 236.7 ps at FF. A register of yours that is clocked d ps later than that
+loses d ps of its setup budget, and one clocked d ps earlier must add at least
+d ps of delay at FF to keep hold. The timing views give the tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, from an
+ideal edge at the pin: 338.9 to 395.7 ps at SS and 209.2 to 247.1 ps at FF.
+
+The 16 slices need not be balanced against each other for the streams, which
+each go to your own logic. The ring is the exception, as its section below
+shows.
+
+Resets
+------
+
+==============  ==========================  =========================================
+Port            Place                       Requirement
+==============  ==========================  =========================================
+``rst_n``       south edge, beside clk      low for at least 4 ``clk`` cycles
 ``ring_rst_n``  south edge                  low for at least 4 ``ring_clk`` cycles
 ==============  ==========================  =========================================
 
-The clock pin is at the southwest corner, where the chip's clock spine ends.
-The slice's tree takes at most 600 ps from the ``clk`` pin to every flop and
-macro clock pin, with at most 100 ps of skew across both levels. You balance
-your own tree against the insertion delay given in the slice's timing view.
-In mode ``shift`` your test controller drives the 100 MHz shift clock into
-``clk``, so the slice has no clock multiplexer.
-
 Both resets are active low and may be asserted and released at any time,
-because the slice synchronizes each in its own domain. While either reset is
-in force, no port of its domain accepts a transfer. The cycles in which a
-transfer can still be lost are given in the interface specification, section
-Clocks and resets. You can reset either domain alone. A core reset keeps the
-code tables but sets ``TABLE_ENABLE`` to 0, so you must enable the tables
-again before blocks are coded.
+because the slice synchronizes each in its own domain with two flops. Each is
+timed only to its synchronizer, within one period of its own clock, and has no
+hold check, so you can drive it from any register. While either
+reset is in force, no port of its domain accepts a transfer. The cycles in
+which a transfer can still be lost are given in the interface specification,
+section Clocks and resets. You can reset either domain alone. A core reset
+keeps the code tables but sets ``TABLE_ENABLE`` to 0, so you must enable the
+tables again before blocks are coded.
 
 Port timing
 -----------
 
-The slice is timed against these external delays, measured from the mean
-clock arrival at the slice's port registers. You must meet them outside the
-slice at the slow corner (SS, 0.63 V, 100 C).
+Every port is driven from a register or drives only a register. The external
+delays below are those of ``constraints/bpc_slice.sdc``, measured from the
+mean clock arrival at the slice's port registers of the named clock. The
+minimum is 0 for every port, so your data must not change before that
+arrival, with 10 ps of hold uncertainty that the slice already counts. You
+must meet the maximum at SS (0.63 V, 100 C) and the minimum at FF.
 
-=====================================  =========  ==============  ============
-Ports                                  Direction  External delay  Inside slice
-=====================================  =========  ==============  ============
-``s_axis_tdata``, ``tvalid``,          in         560 ps          650 ps
+=====================================  ====  =========  =====  ==============  ============
+Ports                                  Dir   Clock      Mode   External delay  Inside slice
+=====================================  ====  =========  =====  ==============  ============
+``s_axis_tdata``, ``tvalid``,          in    clk        both   560 ps          650 ps
 ``tlast``, ``tuser``
-``s_axis_tready``                      out        620 ps          590 ps
-``m_axis_tdata``, ``tvalid``,          out        620 ps          590 ps
+``s_axis_tready``                      out   clk        both   620 ps          590 ps
+``m_axis_tdata``, ``tvalid``,          out   clk        both   620 ps          590 ps
 ``tlast``
-``m_axis_tready``                      in         620 ps          590 ps
-``ring_in_valid``, ``ring_in_data``    in         4.0 ns          5.96 ns
-``ring_out_valid``, ``ring_out_data``  out        4.0 ns          5.96 ns
-=====================================  =========  ==============  ============
+``m_axis_tready``                      in    clk        both   620 ps          590 ps
+``ring_in_valid``, ``ring_in_data``    in    ring_clk   both   4.0 ns          5.96 ns
+``ring_out_valid``, ``ring_out_data``  out   ring_clk   both   4.0 ns          5.96 ns
+``scan_in``, ``scan_out``              both  chain's    func   100 ps          1.11 ns
+``scan_in``, ``scan_out``              both  chain's    shift  4.0 ns          5.96 ns
+``scan_en``                            in    both       shift  4.0 ns          5.96 ns
+=====================================  ====  =========  =====  ==============  ============
 
-Every port is driven from a register or drives only a register. The hold
-uncertainty is 10 ps and hold is checked at the fast corner as well. The
-``s_axis`` ports are on the west edge, the ``m_axis`` ports on the east edge,
-and the ring ports on the south edge beside the clock.
+In mode func ``scan_en`` is held at 0 and the scan ports are static, so they
+take only 100 ps outside the slice. Chains 3, 7, 11, 15 and 19 belong to
+``ring_clk`` and the others to ``clk``.
+
+Register ring
+-------------
+
+Inside a slice the ring runs from ``ring_in`` through ``u_ring``, the four
+engines and ``u_ring`` again to ``ring_out``, so a slice holds five ring
+nodes and delays every byte by 11 ``ring_clk`` cycles. The packet format and
+the rules of each node are given in the interface specification, section
+Register ring. Two of those rules decide how you connect the rings of 16
+slices:
+
+* The ``hop`` field has four bits, and every node on a slice's first pass
+  decrements it modulo 16. A packet that is not a broadcast is taken by each
+  node that sees ``hop`` 0, so on a chain of more than 15 nodes it is taken
+  again 16 nodes after its target.
+* Each slice's ``u_ring`` marks every write that it does not take itself
+  (``broadcast`` set or ``hop`` not 0) as refused while its own slice is not
+  idle. On a chain it cannot tell a write to its own engines from a write to
+  a later slice, so a busy slice refuses writes to every slice behind it.
+
+Give each slice a ring of its own from the host, with its ``ring_out``
+returning to the host, so that every packet reaches exactly the nodes of one
+slice and a busy slice never blocks another. If you chain slices, a chain may
+hold at most three slices (15 nodes). Node n of the k-th slice on the chain
+(k = 0, 1, 2, and n = 0 for ``u_ring`` or e + 1 for engine e) then has the
+address 5k + n, a broadcast is taken by the engines
+of every slice on the chain, and an engine write reaches its slice only when
+every slice ahead of it on the chain is idle. Set ``CONTROL.hold`` in the
+slices from the first on the chain to the last, waiting for ``STATUS.idle``
+in each before you write to the next, because that write passes the slices
+ahead of it.
+
+The ring ports of two chained slices meet pin to pin. Over every pin and
+table entry of the slice's FF timing view, ``ring_out`` changes at the
+earliest 289.8 ps after the ``ring_clk`` edge at the sending slice's pin, and
+``ring_in`` must hold its data up to 179.0 ps after the edge at the receiving
+slice's pin, both with the insertion inside the slice. Chained slices
+therefore keep hold while the receiving slice's ``ring_clk`` arrives at most
+about 110 ps after the sender's, less the wire between them. Setup has nearly
+the whole 10 ns period to spare.
 
 Loading the code tables
 -----------------------
@@ -96,7 +246,7 @@ Loading the code tables
 The ring has no back-pressure, so a node either completes a request or drops
 it and sets its sticky ``ERROR`` bit. Tables and engine configuration may
 change only while the slice is idle, and ``u_ring`` marks any engine write as
-refused while it is not. To load the tables, follow these steps.
+refused while it is not. To load the tables of one slice, follow these steps.
 
 #. Write 1 to ``CONTROL`` in ``u_ring``.
 #. Read ``STATUS`` until ``idle`` is 1. Dispatch stops after the same block in
@@ -109,8 +259,9 @@ refused while it is not. To load the tables, follow these steps.
 #. Write ``TABLE_ENABLE`` in every engine, with one broadcast register write.
 #. Read ``ERROR`` in ``u_ring`` and in each engine. A set bit means that a
    write was dropped. Clear it by writing 1 and repeat the load.
-#. Write 0 to ``CONTROL``. Hold stays in force for 16 ``ring_clk`` cycles
-   after the last engine write, and dispatch then resumes.
+#. Write 0 to ``CONTROL``. Hold stays in force for 32 ``ring_clk`` cycles
+   after the last engine write packet leaves ``u_ring``, and dispatch then
+   resumes.
 
 The first frame after the load is coded entirely with the new tables. Leave at
 least 8 ``ring_clk`` cycles between packets, so that each write has crossed
@@ -128,32 +279,27 @@ read ``ERROR`` in engine e              0x4n    0x02      1 byte
 ======================================  ======  ========  =======
 
 In the last row, n is e + 1. A read returns the value in byte 2 of the packet
-as it leaves ``ring_out``, 6 ``ring_clk`` cycles after it entered.
+as it leaves ``ring_out``, 11 ``ring_clk`` cycles after it entered.
 
 The slice does not check that a table is a prefix code. You must load tables in
 which every code can be told apart when its bits are read from bit 0 on.
 
-Power
------
-
-The slice's supply pins are its M9 straps, VDD and VSS, over the whole
-outline. M8 and M9 carry power only, and M7 joins the top grid to every
-engine's M6 straps. The bumps of each rail must lie on a 50 um pitch, and each
-bump feeds the slice as a 16 um pad-wide group of points on the M9 straps.
-
-The static IR drop inside the slice is at most 3% of 0.63 V per rail, 0.5% in
-the engines and 2.5% at the top. Your own drop above the bumps comes on top of
-it. The macro power estimates are 65.6 mW for the 34 SRAMs of one slice. The
-power of the standard cells follows from the workload run's activity and is
-not yet known.
-
 Scan
 ----
 
-The slice has 20 scan chains. Chains 4e to 4e+3 run through engine e (e = 0 to
-3), chains 16 to 18 through the top's core flops and chain 19 through its
-ring flops. Chains 3, 7, 11, 15 and 19 shift on ``ring_clk`` and all others
-on ``clk``, so no chain crosses clocks.
+The slice has 20 scan chains, and no chain crosses clocks. The lengths below
+were traced through the routed netlists by the shift simulation of the
+sign-off run (``make scan-shift-slice``), which shifted every chain of both
+levels and passed.
+
+=======================  =================  ============  ==================
+Chains                   Through            Clock         Flops
+=======================  =================  ============  ==================
+4e, 4e+1, 4e+2           engine e (0 to 3)  ``clk``       1,544 each
+4e+3                     engine e           ``ring_clk``  181 each
+16, 17, 18               top                ``clk``       2,708, 2,708, 2,706
+19                       top, ``u_ring``    ``ring_clk``  71
+=======================  =================  ============  ==================
 
 ========================  ====================================================
 Signal                    Use
@@ -164,7 +310,53 @@ Signal                    Use
 ========================  ====================================================
 
 While ``scan_en`` is high, every SRAM chip enable and write enable is forced
-off and every clock gate is open. Shift at 100 MHz on both clocks. In mode
-``shift`` the scan ports are timed with 4.0 ns of external delay. The longest
-chains are the top's, with 2,708 flops, so a load takes about 27.1 us. The
-engine's core chains hold 1,544 flops each.
+off and every clock gate is open. Shift at 100 MHz on both clocks. The longest
+chains have 2,708 flops, so one load takes 27.1 us. The 16 slices have 320
+chains between them, which your test controller can join or compress as it
+needs.
+
+Hand-off package
+----------------
+
+``make handoff`` builds one folder, ``build/handoff``, from the signed layouts
+of both levels. It rebuilds nothing. It fails, naming the file, when a view or
+a sign-off report is missing, and when the GDS or DEF differs from the one that
+the level's sign-off report judged. ``make signoff`` runs it as its last step.
+
+=======================  ====================================================
+File (in ``bpc_slice/``  Content
+and ``bpc_engine/``)
+=======================  ====================================================
+``LEVEL.gds``            merged GDS
+``LEVEL.lef``            abstract
+``LEVEL_ss.lib``,        timing view at SS, TT and FF
+``_tt``, ``_ff``
+``LEVEL.v``              routed netlist, without fillers
+``LEVEL.spef``           extracted parasitics of the routed layout
+``LEVEL_func.sdc``,      constraints of each mode as the timer resolves them
+``LEVEL_shift.sdc``      on the routed layout
+``LEVEL_floorplan.def``  outline, rows, tracks, macros and pins of the final
+                         DEF, without cells and wiring
+``LEVEL_pins.csv``       pin assignment: port, direction, layer, edge and pin
+                         centre in um
+``context_budgets.txt``  engine only: the table of ``make check-context``
+=======================  ====================================================
+
+For the engine, ``bpc_engine_func.sdc`` is its budget, and
+``context_budgets.txt`` compares it with each of the four places in the
+slice. The run on commit 8f190c2 came before that check, so a package can be
+built only from a later ``make signoff``. The engines stay blocks in the slice's netlist and
+SPEF, so a flat analysis reads the engine's netlist and SPEF for each of the
+four copies.
+
+``MANIFEST.txt`` (and the same in ``MANIFEST.json``) tells you which run the
+views come from. It lists every file with its size and SHA-256, the commit of
+the checkout that built the package and whether its tree was clean, the first
+line of the ``make signoff`` summary, and each level's sign-off verdict and
+run date. The sign-off report holds no date, so the date is the time at which
+the run wrote its report (for the run on commit 8f190c2, 2026-12-22 23:45 UTC
+for the engine and 2026-12-23 00:44 UTC for the slice).
+
+The small text views, both abstracts, the six timing views, the four SDC files
+and both pin assignments, are also committed in ``views/``, and each level's
+sign-off fails when they differ from the views of the layout that it judges.
