@@ -20,5 +20,6 @@ foreach mode {func shift} {
   set ::BPC_MODE $mode
   read_sdc $sdc_file
   write_sdc $build_dir/${design}_$mode.sdc
+  mark_view $build_dir/${design}_$mode.sdc "constraints of mode $mode"
   puts "wrote $build_dir/${design}_$mode.sdc"
 }

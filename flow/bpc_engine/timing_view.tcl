@@ -21,6 +21,7 @@ if {$stage in {detail_route fill final}} {
 # Write one corner per session, so that no other corner's delays leak into the view
 set view $build_dir/${design}_[string tolower $corner].lib
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $view
+mark_view $view "timing view at $corner"
 puts "wrote $view"
 
 # Report the clock arrivals inside the engine at this corner

@@ -8,4 +8,5 @@ load_stage $::env(VIEW_STAGE)
 
 # Block every layer that the slice uses, leaving its pins open
 write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+mark_view $build_dir/$design.lef "abstract"
 puts "wrote $build_dir/$design.lef"

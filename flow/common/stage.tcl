@@ -158,3 +158,25 @@ proc repair_routed_in_modes {drc_report} {
   set ::BPC_MODE func
   read_sdc $::sdc_file
 }
+
+# Replace the writer's own first line of a view with the project's, so that a committed copy names the flow step
+# that made it. The tool and its version stand in tools/README.rst.
+proc mark_view {path step} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set newline [string first "\n" $text]
+  set first [string range $text 0 [expr {$newline - 1}]]
+  if {![string match *generated-by:* $first]} {
+    error "mark_view: $path does not begin with a generated-by line"
+  }
+  set line "generated-by: Turbot-BPC layout flow, $step of $::design"
+  if {[string match /\** $first]} {
+    set line "/* $line */"
+  } else {
+    set line "# $line"
+  }
+  set file [open $path w]
+  puts -nonewline $file "$line[string range $text $newline end]"
+  close $file
+}

@@ -1,4 +1,4 @@
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
+# generated-by: Turbot-BPC layout flow, abstract of bpc_engine
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
