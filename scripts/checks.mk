@@ -70,6 +70,50 @@ flat-timing: $(FLAT_INPUTS)
 clock-report: $(FLAT_INPUTS)
 	$(call run_flat,scripts/clock_tree_report.tcl,clock_tree,func,SS)
 
+# engine budgets in all four placed contexts, setup at SS and hold at FF
+# Each mode and corner writes its part of the table, and the parts are joined under one header at the end.
+CONTEXT_DIR := $(FLAT_BUILD)/context
+CONTEXT_MODES ?= $(FLAT_MODES)
+CONTEXT_CORNERS ?= $(FLAT_CORNERS)
+
+.PHONY: check-context
+check-context: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BUILD)/logs $(CONTEXT_DIR)
+	@rm -f $(CONTEXT_DIR)/*.part $(CONTEXT_DIR)/budgets.txt
+	@status=0; failed=""; \
+	for mode in $(CONTEXT_MODES); do for corner in $(CONTEXT_CORNERS); do \
+	  log=$(FLAT_BUILD)/logs/context_$${mode}_$${corner}.log; \
+	  echo "context: $$mode $$corner"; \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner CONTEXT_DIR=$(CONTEXT_DIR) $(PNR_BATCH) scripts/context_budgets.tcl \
+	    > $$log 2>&1 || { status=1; failed="$$failed $$mode-$$corner"; }; \
+	  grep -E '^(flat|context):' $$log || { tail -n 5 $$log; status=1; failed="$$failed $$mode-$$corner"; }; \
+	done; done; \
+	for mode in $(CONTEXT_MODES); do for corner in $(CONTEXT_CORNERS); do \
+	  for kind in budgets clocks; do \
+	    test -s $(CONTEXT_DIR)/$${kind}_$${mode}_$${corner}.part || { status=1; failed="$$failed $$mode-$$corner-$$kind-missing"; }; \
+	  done; \
+	done; done; \
+	{ echo "Engine budgets in context, written by scripts/context_budgets.tcl (make check-context) on $(FLAT_SLICE_NETLIST)"; \
+	  echo "Figures in ps, each from its copy's mean register clock arrival in the same extraction and corner."; \
+	  echo "setup at SS: input arrival - mean <= budget; output period + mean - setup uncertainty - required <= budget"; \
+	  echo "hold at FF: input arrival - mean >= budget; output mean + hold uncertainty - hold requirement >= budget"; \
+	  echo "clocks: mean and reference pin midway between early and late, clock pin late"; \
+	  echo; \
+	  for kind in budgets clocks; do \
+	    first=1; \
+	    for mode in $(CONTEXT_MODES); do for corner in $(CONTEXT_CORNERS); do \
+	      part=$(CONTEXT_DIR)/$${kind}_$${mode}_$${corner}.part; \
+	      test -f $$part || continue; \
+	      if [ $$first = 1 ]; then head -n 1 $$part; first=0; fi; \
+	      tail -n +2 $$part; \
+	    done; done; \
+	    echo; \
+	  done; } > $(CONTEXT_DIR)/budgets.txt; \
+	echo "context: table in $(CONTEXT_DIR)/budgets.txt"; \
+	if [ $$status = 0 ]; then echo "context: PASS, every engine copy within its budgets"; \
+	else echo "context: FAIL, over budget or not measured in$$failed"; fi; \
+	exit $$status
+
 # static drop of each rail, split between the levels, from whole sign-off runs
 IR_ENGINE_RUN ?= build/signoff/bpc_engine
 IR_SLICE_RUN ?= build/signoff/bpc_slice
