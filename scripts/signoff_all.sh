@@ -132,6 +132,7 @@ signoff_step slice-signoff "slice-layout" bpc_slice
 # Time the slice flat on the netlists and extraction of both sign-off runs
 flat="FLAT_SIGNOFF_DIR=$out FLAT_STAGE=final FLAT_TOP=bpc_slice"
 step flat-timing "engine-signoff slice-signoff" make flat-timing $flat THREADS=$threads
+step engine-contexts "engine-signoff slice-signoff" make check-context $flat THREADS=$threads
 step clock-tree "engine-signoff slice-signoff" make clock-report $flat THREADS=$threads
 step ir-split "engine-signoff slice-signoff" make ir-split IR_ENGINE_RUN=$out/bpc_engine IR_SLICE_RUN=$out/bpc_slice
 
