@@ -511,6 +511,61 @@ chain step runs macro to macro inside one cycle, so the chain banks face each
 other across the chain walker and the history and head macros face the match
 unit.
 
+The engine is closed once, to the port budgets in its own constraints, and the
+same netlist stands in four places, so each placed copy holds only where the
+top keeps its side of every budget. ``make check-context`` measures this on the
+flat slice, read from both levels' routed netlists and extractions, in both
+modes. For each copy and port group it takes the latest arrival at every engine
+input pin and the required time at every engine output pin at SS, and the
+earliest arrival and the hold requirement at FF. Each time counts from that
+copy's mean register clock arrival in the same extraction and corner, which is
+the reference that the engine's constraints take: the mean over the copy's
+rising-edge registers of the clock, without SRAMs and clock gates, each
+midway between its early and late arrival. The times are read at the engine's
+port buffers, which stand at the pins, so the top's wire up to a pin counts in
+the top's share.
+
+=============  ===============================================  ====================
+Check          Figure                                           Passes when
+=============  ===============================================  ====================
+setup, input   arrival - mean                                   at most the budget
+setup, output  period + mean - setup uncertainty - required     at most the budget
+hold, input    earliest arrival - mean                          at least the minimum
+hold, output   mean + hold uncertainty - hold requirement       at least the minimum
+=============  ===============================================  ====================
+
+The budgets and minimums are read from the engine's constraints for each mode.
+A hold figure below its minimum of 0 is a miss even where flat hold passes,
+because an engine that later meets only its own minimum would then fail in
+that place. The check also gives each copy's reference pin (the register
+nearest the mean), the arrival at each engine clock pin and the spread over
+the four copies. It writes one table for all modes and corners to
+``build/sta/context/budgets.txt``, which goes into the hand-off.
+
+These are the worst figures over the four copies in ``func`` in the release
+sign-off run (commit 8f190c2). In ``shift`` the hold figures are the same and
+every setup figure is within its wider budget.
+
+==================  =====================  ======  ==========
+Group               Setup at SS            Budget  Hold at FF
+==================  =====================  ======  ==========
+link inputs         534.7 ps               625     27.4 ps
+link outputs        761.1 ps, over budget  625     43.1 ps
+ring inputs         868.9 ps               6,000   29.7 ps
+ring outputs        778.9 ps               6,000   32.6 ps
+scan inputs         228.1 ps               625     7.6 ps
+scan outputs        479.7 ps               625     101.7 ps
+ring scan inputs    4,111.5 ps             6,000   14.4 ps
+ring scan outputs   4,309.9 ps             6,000   100.9 ps
+==================  =====================  ======  ==========
+
+The link outputs miss in all four copies, worst at ``u_engine0/out_data[53]``,
+because the top uses ``in_ready`` and ``out_valid`` in logic before its first
+register and routes the ``u_engine0`` beats across the strip. The run record Engine budgets in context
+gives the paths and the proposed fix. The four clock pins arrive within
+7.3 ps of each other at SS, and each copy's mean lies within 0.1 ps of the
+register that the engine's own sign-off took as its reference.
+
 The SLVT share is held to at most 28% of cells. Synthesis maps to LVT and RVT
 only, and repair may add SLVT while a project script counts the share.
 
