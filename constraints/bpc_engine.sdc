@@ -58,13 +58,16 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # core ports
-# Every core port runs between a register in the slice and one in the engine, so each level gets half the cycle.
+# Every core port runs between a register in the slice and one in the engine. The inputs split the cycle evenly.
+# The outputs leave the top 850 ps in func, because in the top in_ready and out_valid feed logic ahead of their
+# registers, and the collect receiver gathers each engine's beats beside the output SRAM, up to 290 um away.
 set core_delay [expr {$core_period / 2}]
+set core_output_delay [expr {$mode eq "shift" ? $core_delay : 850}]
 set core_inputs [get_ports {rst_n in_valid in_data[*] in_first in_last out_ready}]
 set core_outputs [get_ports {in_ready out_valid out_data[*] out_last}]
 set_input_delay {*}$core_clock -max $core_delay $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
-set_output_delay {*}$core_clock -max $core_delay $core_outputs
+set_output_delay {*}$core_clock -max $core_output_delay $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # ring ports

@@ -495,7 +495,8 @@ register to ``m_axis`` outputs and              1,250 - 620 - 40              59
 ``s_axis_tready``
 ``m_axis_tready`` to the first register         1,250 - 620 - 40              590 ps
 slice ring ports                                10,000 - 4,000 - 40           5,960 ps
-engine link ports, inside the engine            1,250 - 625 - 40              585 ps
+engine link inputs, inside the engine           1,250 - 625 - 40              585 ps
+engine link outputs, inside the engine          1,250 - 850 - 40              360 ps
 engine ring ports, inside the engine            10,000 - 6,000 - 40           3,960 ps
 head read data to chain address, chain read     1,250 - 40 - 240 - 55 setup   about
 data to chain or history address                                              900 ps
@@ -504,8 +505,12 @@ register                                        wire in the last two
 ==============================================  ============================  =========
 
 Both ``tready`` ports take the 620 ps delay, the stricter value whichever way
-the stated delays are read. The engine's link ports split the cycle evenly
-with the top register under the engine. The engine's ring ports keep 4,000 ps
+the stated delays are read. The engine's link inputs split the cycle evenly
+with the top. The link outputs leave the top 850 ps, because in the top
+``in_ready`` and ``out_valid`` feed logic ahead of their registers and the
+collect receiver gathers each engine's beats beside the output SRAM, up to
+290 um from the pins. The engine's outputs come straight from registers and
+need under 300 ps. The engine's ring ports keep 4,000 ps
 on each side of a hop and leave 2,000 ps for the channel and the ring skew. The
 chain step runs macro to macro inside one cycle, so the chain banks face each
 other across the chain walker and the history and head macros face the match
@@ -550,7 +555,7 @@ every setup figure is within its wider budget.
 Group               Setup at SS            Budget  Hold at FF
 ==================  =====================  ======  ==========
 link inputs         534.7 ps               625     27.4 ps
-link outputs        761.1 ps, over budget  625     43.1 ps
+link outputs        761.1 ps               850     43.1 ps
 ring inputs         868.9 ps               6,000   29.7 ps
 ring outputs        778.9 ps               6,000   32.6 ps
 scan inputs         228.1 ps               625     7.6 ps
@@ -559,10 +564,12 @@ ring scan inputs    4,111.5 ps             6,000   14.4 ps
 ring scan outputs   4,309.9 ps             6,000   100.9 ps
 ==================  =====================  ======  ==========
 
-The link outputs miss in all four copies, worst at ``u_engine0/out_data[53]``,
-because the top uses ``in_ready`` and ``out_valid`` in logic before its first
-register and routes the ``u_engine0`` beats across the strip. The run record Engine budgets in context
-gives the paths and the proposed fix. The four clock pins arrive within
+Against the first split of 625 ps each way, the link outputs missed in all
+four copies, worst at ``u_engine0/out_data[53]``, because the top uses
+``in_ready`` and ``out_valid`` in logic before its first register and routes
+the ``u_engine0`` beats across the strip. The table gives them against the
+850 ps that the engine's constraints now leave the top. The run record Engine
+budgets in context gives the paths. The four clock pins arrive within
 7.3 ps of each other at SS, and each copy's mean lies within 0.1 ps of the
 register that the engine's own sign-off took as its reference.
 
