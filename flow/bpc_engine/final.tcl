@@ -2,6 +2,7 @@
 
 source flow/common/platform.tcl
 source flow/common/stage.tcl
+source flow/common/spares.tcl
 source flow/bpc_engine/setup.tcl
 
 set ::clock_tree_built 1
@@ -17,3 +18,6 @@ foreach net {VDD VSS} {
 save_stage final
 write_verilog -remove_cells $filler_cells $build_dir/final.v
 puts "wrote $build_dir/final.v"
+
+# Count the spare cells apart from the function cells
+write_spare_report final $build_dir/spares.txt

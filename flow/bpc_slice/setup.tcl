@@ -33,6 +33,23 @@ set port_buffer BUFx4_ASAP7_75t_L
 set scan_chains {{clk 3 16} {ring_clk 1 19}}
 set sync_first_stage *sync.capture*
 
+# spare cells, about 1% of the routed cells, in groups of one mix of RVT cells
+# The kit has no mux cell, so AO22x1 with the group's inverter on its select forms the 2:1 mux.
+set spare_groups 17
+set spare_mix {
+  nand2 NAND2xp5 nor2 NOR2xp33 aoi21 AOI21xp5 oai21 OAI21xp5 inv1 INVx1 inv2 INVx2
+  buf2 BUFx2 buf4 BUFx4 buf6 BUFx6f delay1 HB1xp67 delay2 HB2xp67 mux AO22x1
+  flop1 SDFHx1 flop2 SDFHx1
+}
+set spare_tie TIELOx1
+set spare_tie_fanout 16
+set spare_flavor R
+# Every flop of these units must lie within the reach of a group. Sites are chosen within a shorter cover,
+# so that legalization and repair leave the reach met.
+set spare_units {u_dispatch.* u_collect.* u_output.*}
+set spare_reach 30.0
+set spare_cover 25.0
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
