@@ -39,26 +39,46 @@ proc um {value} {
   return [expr {double($value) / $::unit}]
 }
 
-# Sort the instances into macros and cells
+# Sort the instances into macros, function cells, spare cells, and taps and fill
 set macros {}
 set cells {}
+set function_cells 0
+set spare_cells {}
+set physical_cells 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend macros $inst
+    continue
+  }
+  lappend cells $inst
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_cells $inst
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    incr physical_cells
   } else {
-    lappend cells $inst
+    incr function_cells
   }
 }
 
-# Check utilization: cells, taps and macros over the core
+# Check utilization: cells, taps and macros over the core, without fill
 set used 0.0
+set spare_area 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set used [expr {$used + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $used / $core_area}]
-puts [format "check: utilization %.1f%% of a %.1f x %.1f um core" $utilization [um [$core dx]] [um [$core dy]]]
+puts [format "check: utilization %.1f%% of a %.1f x %.1f um core, %.2f%% of it in spare cells" \
+  $utilization [um [$core dx]] [um [$core dy]] [expr {100.0 * $spare_area / $core_area}]]
 if {[info exists utilization_target]} {
   if {abs($utilization - $utilization_target) > $utilization_tolerance} {
     fail [format "utilization %.1f%% is off the %.0f%% target by more than %.1f points" \
@@ -93,7 +113,8 @@ foreach inst $cells {
     }
   }
 }
-puts "check: [llength $cells] cells, $intruders in macro keep-outs"
+puts "check: $function_cells function cells, [llength $spare_cells] spare cells, $physical_cells taps and fill,\
+  $intruders in macro keep-outs"
 
 # Find the edge that a port's pin lies on.
 proc pin_edge {port} {
@@ -271,6 +292,209 @@ set missed [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$missed} {
   fail "$missed scan flops are on no chain"
 }
+
+# Return the driver of a net, or an empty string.
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Check the spare groups: the count and mix of each level, inputs tied through the group's ties, outputs open,
+# flops clocked in their domain, scanned and on a chain
+set groups [dict create]
+foreach inst $spare_cells {
+  if {![regexp {^spare_g([0-9]+)_(.+)$} [$inst getName] -> number kind]} {
+    fail "spare cell [$inst getName] is not named spare_gNN_<kind>"
+    continue
+  }
+  dict set groups $number $kind $inst
+}
+if {[dict size $groups] != $spare_groups} {
+  fail "[dict size $groups] spare groups, not $spare_groups"
+}
+set chain_clocks [lmap chain $scan_chains {lindex $chain 0}]
+set domains [dict create]
+set centres {}
+dict for {number members} $groups {
+  set group spare_g$number
+
+  # Compare the group's cells with the mix
+  foreach {kind master} $spare_mix {
+    if {![dict exists $members $kind]} {
+      fail "$group has no $kind"
+    } elseif {[[[dict get $members $kind] getMaster] getName] ne "${master}_ASAP7_75t_$spare_flavor"} {
+      fail "${group}_$kind is [[[dict get $members $kind] getMaster] getName], not ${master}_ASAP7_75t_$spare_flavor"
+    }
+  }
+  set ties [dict filter $members key tie*]
+  if {![dict size $ties]} {
+    fail "$group has no tie cell"
+  }
+  dict for {kind inst} $members {
+    if {[dict exists $spare_mix $kind] || [dict exists $ties $kind]} {
+      continue
+    }
+    fail "$group holds [$inst getName], which is not in the mix"
+  }
+
+  # Check the connections of each cell
+  set sum_x 0
+  set sum_y 0
+  dict for {kind inst} $members {
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set master [[$inst getMaster] getName]
+    set flop [string match SDFH* $master]
+    if {[dict exists $ties $kind]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {![string match ${group}_tie_lo* [$output getName]] || ![$output isDoNotTouch] || ![$inst isDoNotTouch]} {
+        fail "tie [$inst getName] does not drive a dont_touch net ${group}_tie_lo*, or is not dont_touch itself"
+      } elseif {[llength [$output getITerms]] - 1 > $spare_tie_fanout} {
+        fail "tie [$inst getName] drives [expr {[llength [$output getITerms]] - 1}] pins, over $spare_tie_fanout"
+      }
+      continue
+    }
+    if {!$flop && ![$inst isDoNotTouch]} {
+      fail "spare [$inst getName] is not dont_touch"
+    }
+    if {$flop && [$inst isDoNotTouch]} {
+      fail "spare flop [$inst getName] is dont_touch, which keeps it off the clock tree"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$flop && $pin in {CLK SE SI QN}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL"} {
+          fail "spare output [$inst getName]/$pin is on net [$net getName], not open"
+        }
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "" || ![dict exists $ties [string range [$driver getName] [string length ${group}_] end]]} {
+        fail "spare input [$inst getName]/$pin is not tied by a tie cell of $group"
+      }
+    }
+
+    # Check that a flop is clocked in a chain's domain, enabled by scan_en and on a chain
+    if {$flop} {
+      set clock [clock_of [$inst findITerm CLK]]
+      if {$clock ni $chain_clocks} {
+        fail "spare flop [$inst getName] is clocked by '$clock', not by a clock of the chains"
+      }
+      dict incr domains $clock
+      if {[clock_of [$inst findITerm SE]] ne "scan_en"} {
+        fail "spare flop [$inst getName] has its scan enable off scan_en"
+      }
+      if {![dict exists $scan_flops [$inst getName]] || ![dict get $scan_flops [$inst getName]]} {
+        fail "spare flop [$inst getName] is on no chain"
+      }
+    }
+  }
+  set count [dict size $members]
+  lappend centres [list $group [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set flops_by_clock [lmap {clock count} $domains {string cat $count " on " $clock}]
+puts "check: [dict size $groups] spare groups, [llength $spare_cells] spare cells, flops [join $flops_by_clock {, }]"
+
+# Return the distance in microns from a point to the nearest spare group centre (Manhattan) and that group.
+proc nearest_spare_group {x y} {
+  set best ""
+  set nearest ""
+  foreach centre $::centres {
+    lassign $centre group group_x group_y
+    set distance [um [expr {abs($group_x - $x) + abs($group_y - $y)}]]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set best $group
+    }
+  }
+  return [list $nearest $best]
+}
+
+# Check that every flop and every register group of the named units lies within reach of a spare group
+set unit_flops 0
+set register_groups [dict create]
+set worst_flop 0.0
+set far_flops 0
+foreach inst $cells {
+  set name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* $name]} {
+    continue
+  }
+  set matched 0
+  foreach pattern $spare_units {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  incr unit_flops
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  regsub {\$_.*$} $name {} register
+  regsub {\\?\[[0-9]+\\?\]$} $register {} register
+  dict lappend register_groups $register [list $x $y]
+  lassign [nearest_spare_group $x $y] distance group
+  set worst_flop [expr {max($worst_flop, $distance)}]
+  if {$distance > $spare_reach} {
+    if {$far_flops < 5} {
+      fail [format "flop %s is %.1f um from the nearest spare group %s, over %.0f um" $name $distance $group $spare_reach]
+    }
+    incr far_flops
+  }
+}
+if {!$unit_flops} {
+  fail "no flop matches [join $spare_units {, }]"
+}
+if {$far_flops} {
+  fail "$far_flops flops of [join $spare_units {, }] are out of reach of the spare groups"
+}
+set worst_register 0.0
+set worst_name ""
+set far_registers 0
+dict for {register points} $register_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set count [llength $points]
+  lassign [nearest_spare_group [expr {$sum_x / $count}] [expr {$sum_y / $count}]] distance group
+  if {$distance > $worst_register} {
+    set worst_register $distance
+    set worst_name $register
+  }
+  if {$distance > $spare_reach} {
+    if {$far_registers < 5} {
+      fail [format "register group %s is %.1f um from the nearest spare group %s, over %.0f um" \
+        $register $distance $group $spare_reach]
+    }
+    incr far_registers
+  }
+}
+if {$far_registers} {
+  fail "$far_registers register groups of [join $spare_units {, }] are out of reach of the spare groups"
+}
+puts [format "check: %d register groups (%d flops) of %s, farthest group %.1f um (%s), farthest flop %.1f um, reach %.0f um" \
+  [dict size $register_groups] $unit_flops [join $spare_units {, }] $worst_register $worst_name $worst_flop $spare_reach]
 
 # Return a macro's box in microns as left, bottom, right and top.
 proc macro_box {name} {

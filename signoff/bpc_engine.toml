@@ -110,6 +110,13 @@ command = "make -s -o build/bpc_engine/detail_place.odb check-floorplan"
 says = "is R0, not MY"
 needs = ["build/bpc_engine/detail_place.odb"]
 
+[[fault]]
+name = "spares_in_one_corner"
+build = "tests/faults/move_spares.sh"
+command = "make -s -o build/bpc_engine/detail_place.odb check-floorplan"
+says = "out of reach of the spare groups"
+needs = ["build/bpc_engine/detail_place.odb"]
+
 # link framing
 [[allow]]
 what = "unread_input"
