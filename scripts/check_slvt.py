@@ -8,8 +8,8 @@ LIMIT_PERCENT = 28.0
 
 
 def count_cells(def_path):
-    """Count the placed standard cells of a DEF by threshold flavor, taps and fill left out."""
-    counts = {"R": 0, "L": 0, "SL": 0}
+    """Count the placed function cells of a DEF by threshold flavor, and the spare cells apart. Taps and fill are neither."""
+    counts = {"R": 0, "L": 0, "SL": 0, "spare": 0}
     in_components = False
     with open(def_path) as stream:
         for line in stream:
@@ -20,21 +20,21 @@ def count_cells(def_path):
                 break
             if not in_components:
                 continue
-            match = re.match(r"\s*-\s+\S+\s+(\S+)", line)
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
             if not match:
                 continue
-            master = match.group(1)
+            name, master = match.groups()
             flavor = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
             if not flavor or master.startswith(("TAPCELL", "FILLER", "DECAP")):
                 continue
-            counts[flavor.group(1)] += 1
+            counts["spare" if name.startswith("spare_") else flavor.group(1)] += 1
     return counts
 
 
 def main():
     # each argument is a DEF, with ':N' for a level placed N times
     failed = False
-    total_counts = {"R": 0, "L": 0, "SL": 0}
+    total_counts = {"R": 0, "L": 0, "SL": 0, "spare": 0}
     for argument in sys.argv[1:]:
         def_path, _, copies = argument.partition(":")
         counts = count_cells(def_path)
@@ -47,12 +47,14 @@ def main():
 
 
 def report(name, counts):
-    """Print the share of one set of counts and return whether it is within the limit."""
-    total = sum(counts.values())
+    """Print the share of one set of counts and return whether it is within the limit.
+    The share is of the function cells, without the spare cells, which are all RVT."""
+    total = counts["R"] + counts["L"] + counts["SL"]
     share = 100.0 * counts["SL"] / total if total else 0.0
     passed = share <= LIMIT_PERCENT
-    print(f"slvt: {'PASS' if passed else 'FAIL'} {name}: {counts['SL']} of {total} cells SLVT"
-          f" ({share:.1f}%, limit {LIMIT_PERCENT:.0f}%), {counts['L']} LVT, {counts['R']} RVT")
+    print(f"slvt: {'PASS' if passed else 'FAIL'} {name}: {counts['SL']} of {total} function cells SLVT"
+          f" ({share:.1f}%, limit {LIMIT_PERCENT:.0f}%), {counts['L']} LVT, {counts['R']} RVT,"
+          f" and {counts['spare']} spare cells")
     return passed
 
 

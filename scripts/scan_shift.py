@@ -9,6 +9,7 @@ import sys
 BUFFER_PATTERN = re.compile(r"^(BUF|HB\d)")
 INVERTER_PATTERN = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP_PATTERN = re.compile(r"^SDF")
+SPARE_PATTERN = re.compile(r"^spare_g\d+_")
 
 
 class Module:
@@ -165,13 +166,14 @@ def next_stops(module, loads, net, chains, blocks):
 
 
 def trace(module, chains, blocks):
-    """Trace every chain of a module and return its length and inversions, or the fault that stops it."""
+    """Trace every chain of a module and return its length, inversions, the fault that stops it and its spare flops."""
     loads = build_loads(module)
     results = []
     for chain in range(chains):
         net = f"scan_in[{chain}]"
         length = 0
         inversions = 0
+        spares = 0
         fault = None
         previous = "scan_in"
         visited = set()
@@ -190,6 +192,8 @@ def trace(module, chains, blocks):
                 name, pins = stop[1], stop[2]
                 length += 1
                 inversions += 1
+                if SPARE_PATTERN.match(name):
+                    spares += 1
                 net = pins.get("QN")
             else:
                 name, master, pin, pins = stop[1], stop[2], stop[3], stop[4]
@@ -200,14 +204,22 @@ def trace(module, chains, blocks):
                     break
                 length += inner[0]
                 inversions += inner[1]
+                spares += inner[3]
                 net = pins.get(f"scan_out[{index}]")
             if name in visited or net is None:
                 fault = f"loops or ends at {name}"
                 break
             visited.add(name)
             previous = name
-        results.append((length, inversions, fault))
+        results.append((length, inversions, fault, spares))
     return results
+
+
+def describe(module, index, result):
+    """Return the trace line of one chain."""
+    length, inversions, fault, spares = result
+    line = f"trace: {module} chain {index}: {length} flops ({length - spares} function, {spares} spare), {inversions} inversions"
+    return line + (f", {fault}" if fault else "")
 
 
 def main():
@@ -226,21 +238,24 @@ def main():
     for block in arguments.block:
         name, chains = block.split(":")
         blocks[name] = trace(modules[name], int(chains), {})
-        for index, (length, inversions, fault) in enumerate(blocks[name]):
-            print(f"trace: {name} chain {index}: {length} flops, {inversions} inversions" + (f", {fault}" if fault else ""))
+        for index, result in enumerate(blocks[name]):
+            print(describe(name, index, result))
     results = trace(modules[arguments.top], arguments.chains, blocks)
 
     # Hand each chain's length and polarity to the testbench
     plusargs = []
-    for index, (length, inversions, fault) in enumerate(results):
-        print(f"trace: {arguments.top} chain {index}: {length} flops, {inversions} inversions" + (f", {fault}" if fault else ""))
+    for index, result in enumerate(results):
+        length, inversions, fault, _ = result
+        print(describe(arguments.top, index, result))
         plusargs.append(f"+length{index}={length if not fault else 0}")
         plusargs.append(f"+invert{index}={inversions % 2}")
-    longest = max(length for length, _, _ in results)
+    longest = max(result[0] for result in results)
     plusargs.append(f"+cycles={longest + 200}")
     with open(arguments.plusargs, "w") as stream:
         stream.write("\n".join(plusargs) + "\n")
-    sys.exit(1 if any(fault for _, _, fault in results) else 0)
+    spares = sum(result[3] for result in results)
+    print(f"trace: {arguments.top}: {sum(result[0] for result in results)} flops on {len(results)} chains, {spares} of them spare")
+    sys.exit(1 if any(result[2] for result in results) else 0)
 
 
 if __name__ == "__main__":

@@ -56,7 +56,9 @@ fi
 # Trace the chains through the netlists, for each one's length and polarity
 echo "scan: tracing $level in $netlists"
 traced=0
-python3 scripts/scan_shift.py --top "$level" $trace_options --plusargs "$work/plusargs" $netlists || traced=$?
+python3 scripts/scan_shift.py --top "$level" $trace_options --plusargs "$work/plusargs" $netlists > "$work/trace.txt" || traced=$?
+cat "$work/trace.txt"
+spares=$(sed -n 's/^trace: .*, \([0-9]*\) of them spare$/\1/p' "$work/trace.txt")
 
 # List the cells, the macro and clock gate models, the netlists and the testbench
 list=$work/files.f
@@ -102,4 +104,4 @@ if [ "$status" -ne 0 ] || [ "$traced" -ne 0 ] || ! grep -q '^BENCH PASS$' "$work
     echo "scan shift FAILED for $level, log in $work/run.log"
     exit 1
 fi
-echo "scan shift passed for $level"
+echo "scan shift passed for $level, ${spares:-no} spare flops among the shifted ones"
