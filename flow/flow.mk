@@ -263,3 +263,20 @@ doc/images/bpc_slice.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
 	@echo "picture: $@"
 	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.25 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_LEFS="$(SLICE_LEFS)" \
 	  openroad -exit -no_init flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(SLICE_BUILD)/logs/picture.log; false)
+
+# Pictures of the routed levels with the spare groups marked
+.PHONY: spare-images
+
+spare-images: doc/images/bpc_engine_spares.png doc/images/bpc_slice_spares.png
+
+doc/images/bpc_engine_spares.png: $(ENGINE_BUILD)/final.odb flow/common/picture.tcl
+	@echo "picture: $@"
+	@$(PICTURE_ENV) PICTURE_SPARES=1 PICTURE_RESOLUTION=0.1 PICTURE=$@ PICTURE_DEF=$(ENGINE_BUILD)/final.def \
+	  PICTURE_LEFS="$(ENGINE_LEFS)" openroad -gui -exit -no_init flow/common/picture.tcl \
+	  > $(ENGINE_BUILD)/logs/picture_spares.log 2>&1 || (tail -n 20 $(ENGINE_BUILD)/logs/picture_spares.log; false)
+
+doc/images/bpc_slice_spares.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
+	@echo "picture: $@"
+	@$(PICTURE_ENV) PICTURE_SPARES=1 PICTURE_RESOLUTION=0.25 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/final.def \
+	  PICTURE_LEFS="$(SLICE_LEFS)" openroad -gui -exit -no_init flow/common/picture.tcl \
+	  > $(SLICE_BUILD)/logs/picture_spares.log 2>&1 || (tail -n 20 $(SLICE_BUILD)/logs/picture_spares.log; false)
