@@ -172,6 +172,7 @@ proc greedy_cover {candidates points cover pitch chosen limit} {
   }
 
   # Take the best site until every point is covered
+  set first [llength $chosen]
   while {$left > 0 && [llength $chosen] < $limit} {
     set best -1
     set best_gain 0
@@ -196,6 +197,28 @@ proc greedy_cover {candidates points cover pitch chosen limit} {
       }
     }
     lappend chosen $best
+  }
+
+  # Drop a new site whose points the other sites reach too, the latest first
+  foreach site [lreverse [lrange $chosen $first end]] {
+    set others [lsearch -all -inline -not -exact $chosen $site]
+    set needed 0
+    foreach member [dict get $reach $site] {
+      set elsewhere 0
+      foreach other [lindex $sites_of $member] {
+        if {$other != $site && $other in $others} {
+          set elsewhere 1
+          break
+        }
+      }
+      if {!$elsewhere} {
+        set needed 1
+        break
+      }
+    }
+    if {!$needed} {
+      set chosen $others
+    }
   }
   return [list $chosen $left]
 }
