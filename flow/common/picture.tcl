@@ -19,6 +19,9 @@ if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
   if {![dict size $groups]} {
     error "picture: no spare cells in $::env(PICTURE_DEF)"
   }
+  # Name each group beside it, on the side away from the nearer die edge, and below a name that is already there
+  set die_width [expr {double([[[ord::get_db_block] getDieArea] xMax]) / $unit}]
+  set labels {}
   dict for {group points} $groups {
     set sum_x 0.0
     set sum_y 0.0
@@ -29,7 +32,21 @@ if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
     set count [llength $points]
     set x [expr {$sum_x / $count / $unit}]
     set y [expr {$sum_y / $count / $unit}]
-    gui::add_label [expr {$x + 2.5}] $y $group "left center" yellow 14
+    if {$x > $die_width / 2} {
+      set label_x [expr {$x - 2.5}]
+      set anchor "right center"
+    } else {
+      set label_x [expr {$x + 2.5}]
+      set anchor "left center"
+    }
+    foreach label $labels {
+      lassign $label other_x other_y
+      if {abs($other_x - $label_x) < 10 && abs($other_y - $y) < 3} {
+        set y [expr {$other_y - 4}]
+      }
+    }
+    lappend labels [list $label_x $y]
+    gui::add_label $label_x $y $group $anchor yellow 14
   }
   puts "picture: [dict size $groups] spare groups marked"
 }
