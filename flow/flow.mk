@@ -1,14 +1,23 @@
 # Layout stages
 
+# The ECO procedures are read by the ECO stages alone, so a change to them reruns no earlier stage.
+ECO_PROCS := flow/common/eco.tcl
+
 ENGINE_BUILD := build/bpc_engine
 ENGINE_NETLIST ?= $(ENGINE_BUILD)/synth.v
 ENGINE_SDC := constraints/bpc_engine.sdc
-ENGINE_SETUP := flow/bpc_engine/setup.tcl $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl
+ENGINE_SETUP := flow/bpc_engine/setup.tcl $(filter-out $(ECO_PROCS),$(wildcard flow/common/*.tcl)) tools/layout_hooks.tcl
 ENGINE_ENV := BUILD_DIR=$(ENGINE_BUILD) NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC)
 
 # Rewrite a stage's stamp from the content of its inputs, so that a stage reruns only when they change
 define stage_stamp
 	$(call refresh_stamp,$(filter-out FORCE,$^),$(PNR_VERSION))
+endef
+
+# Rewrite an ECO stage's stamp from its inputs, the change list among them, and its mode
+define eco_stamp
+	@case "$(1)" in metal | all) ;; *) echo "ECO mode must be metal or all, not '$(1)'"; exit 1 ;; esac
+	$(call refresh_stamp,$(filter-out FORCE,$^),$(PNR_VERSION) ECO mode $(1))
 endef
 
 # Run one stage script, keep its log and show the end of it on a failure
@@ -35,8 +44,9 @@ define merge_gds
 	  > $(1)/logs/merge_gds.log 2>&1 || (tail -n 20 $(1)/logs/merge_gds.log; false)
 endef
 
-.PHONY: engine-floorplan engine-power engine-place engine-cts engine-groute engine-route engine-fill engine-final engine-views engine-abstract
-.PHONY: slice-floorplan slice-power slice-place slice-cts slice-groute slice-route slice-fill slice-final slice-views
+.PHONY: engine-floorplan engine-power engine-place engine-cts engine-groute engine-route engine-eco engine-fill engine-final
+.PHONY: engine-views engine-abstract
+.PHONY: slice-floorplan slice-power slice-place slice-cts slice-groute slice-route slice-eco slice-fill slice-final slice-views
 .PHONY: check-floorplan check-floorplan-slice images
 
 engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
@@ -45,6 +55,7 @@ engine-place: $(ENGINE_BUILD)/detail_place.odb
 engine-cts: $(ENGINE_BUILD)/clock_tree.odb
 engine-groute: $(ENGINE_BUILD)/global_route.odb
 engine-route: $(ENGINE_BUILD)/detail_route.odb
+engine-eco: $(ENGINE_BUILD)/eco.odb
 engine-fill: $(ENGINE_BUILD)/fill.odb
 engine-final: $(ENGINE_BUILD)/final.gds
 engine-abstract: $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib $(ENGINE_BUILD)/bpc_engine_ff.lib
@@ -92,7 +103,19 @@ $(ENGINE_BUILD)/detail_route.stamp: flow/bpc_engine/detail_route.tcl $(ENGINE_BU
 $(ENGINE_BUILD)/detail_route.odb: $(ENGINE_BUILD)/detail_route.stamp
 	$(call run_stage,flow/bpc_engine/detail_route.tcl,$(ENGINE_BUILD)/logs/detail_route.log,$(ENGINE_ENV))
 
-$(ENGINE_BUILD)/fill.stamp: flow/bpc_engine/fill.tcl $(ENGINE_BUILD)/detail_route.odb $(ENGINE_SETUP) FORCE
+# ECO change list, none by default, and its mode, metal or all
+ENGINE_ECO_CHANGES ?=
+ENGINE_ECO_MODE ?= all
+
+$(ENGINE_BUILD)/eco.stamp: flow/bpc_engine/eco.tcl $(ECO_PROCS) $(ENGINE_BUILD)/detail_route.odb $(ENGINE_SETUP) \
+    $(ENGINE_ECO_CHANGES) FORCE
+	$(call eco_stamp,$(ENGINE_ECO_MODE))
+
+$(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/eco.stamp
+	$(call run_stage,flow/bpc_engine/eco.tcl,$(ENGINE_BUILD)/logs/eco.log,$(ENGINE_ENV) \
+	  ECO_MODE=$(ENGINE_ECO_MODE) ECO_CHANGES=$(ENGINE_ECO_CHANGES))
+
+$(ENGINE_BUILD)/fill.stamp: flow/bpc_engine/fill.tcl $(ENGINE_BUILD)/eco.odb $(ENGINE_SETUP) FORCE
 	$(stage_stamp)
 
 $(ENGINE_BUILD)/fill.odb: $(ENGINE_BUILD)/fill.stamp
@@ -138,7 +161,7 @@ $(ENGINE_BUILD)/bpc_engine.spef: $(ENGINE_BUILD)/export.stamp
 SLICE_BUILD := build/bpc_slice
 SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
 SLICE_SDC := constraints/bpc_slice.sdc
-SLICE_SETUP := flow/bpc_slice/setup.tcl $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl
+SLICE_SETUP := flow/bpc_slice/setup.tcl $(filter-out $(ECO_PROCS),$(wildcard flow/common/*.tcl)) tools/layout_hooks.tcl
 SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) ENGINE_DIR=$(ENGINE_BUILD)
 
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
@@ -147,6 +170,7 @@ slice-place: $(SLICE_BUILD)/detail_place.odb
 slice-cts: $(SLICE_BUILD)/clock_tree.odb
 slice-groute: $(SLICE_BUILD)/global_route.odb
 slice-route: $(SLICE_BUILD)/detail_route.odb
+slice-eco: $(SLICE_BUILD)/eco.odb
 slice-fill: $(SLICE_BUILD)/fill.odb
 slice-final: $(SLICE_BUILD)/final.gds
 slice-views: slice-final $(SLICE_BUILD)/bpc_slice.lef $(foreach corner,ss ff tt,$(SLICE_BUILD)/bpc_slice_$(corner).lib) \
@@ -195,7 +219,18 @@ $(SLICE_BUILD)/detail_route.stamp: flow/bpc_slice/detail_route.tcl $(SLICE_BUILD
 $(SLICE_BUILD)/detail_route.odb: $(SLICE_BUILD)/detail_route.stamp
 	$(call run_stage,flow/bpc_slice/detail_route.tcl,$(SLICE_BUILD)/logs/detail_route.log,$(SLICE_ENV))
 
-$(SLICE_BUILD)/fill.stamp: flow/bpc_slice/fill.tcl $(SLICE_BUILD)/detail_route.odb $(SLICE_SETUP) FORCE
+SLICE_ECO_CHANGES ?=
+SLICE_ECO_MODE ?= all
+
+$(SLICE_BUILD)/eco.stamp: flow/bpc_slice/eco.tcl $(ECO_PROCS) $(SLICE_BUILD)/detail_route.odb $(SLICE_SETUP) \
+    $(SLICE_ECO_CHANGES) FORCE
+	$(call eco_stamp,$(SLICE_ECO_MODE))
+
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.stamp
+	$(call run_stage,flow/bpc_slice/eco.tcl,$(SLICE_BUILD)/logs/eco.log,$(SLICE_ENV) \
+	  ECO_MODE=$(SLICE_ECO_MODE) ECO_CHANGES=$(SLICE_ECO_CHANGES))
+
+$(SLICE_BUILD)/fill.stamp: flow/bpc_slice/fill.tcl $(SLICE_BUILD)/eco.odb $(SLICE_SETUP) FORCE
 	$(stage_stamp)
 
 $(SLICE_BUILD)/fill.odb: $(SLICE_BUILD)/fill.stamp

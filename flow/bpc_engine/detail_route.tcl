@@ -14,11 +14,6 @@ set drc_report $build_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_iterations
 route_violations_again $drc_report
 
-# Repair on the extracted routes, because the estimates of global routing left the memory inputs short of hold
-# and the long scan enable nets slow
-repair_routed_in_modes $drc_report
-route_violations_again $drc_report
-
 save_stage detail_route
 
 # Time on the extracted wires of this session only

@@ -5,7 +5,7 @@ source flow/common/stage.tcl
 source flow/bpc_engine/setup.tcl
 
 set ::clock_tree_built 1
-load_stage detail_route
+load_stage eco
 
 # Fill the gaps in the rows and join the fillers to the supplies
 filler_placement $filler_cells
