@@ -22,3 +22,8 @@ proc repair_extracted_routes {drc_report hold_only} {
   }
   repair_routed_timing {*}$options
 }
+
+# Route in detail with antenna violations cured by metal alone, so that the router adds no cell
+proc route_metal_only {args} {
+  detailed_route -bridge_antennas {*}$args
+}
