@@ -372,12 +372,14 @@ proc eco_place {} {
   check_placement -verbose
 }
 
-# Run the detailed router. A pin without an access point (DRT-1231) can stop it on nets that were not touched,
-# so the nets that the message names are routed again too, or every net when it names none.
+# Run the detailed router, with antennas cured by metal alone in metal mode. A pin without an access point
+# (DRT-1231) can stop it on nets that were not touched, so the nets that the message names are routed again too,
+# or every net when it names none.
 proc eco_detailed_route {options} {
   set block [ord::get_db_block]
+  set router [expr {$::eco_mode eq "metal" ? "route_metal_only" : "detailed_route"}]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route {*}$options} message]} {
+    if {![catch {$router {*}$options} message]} {
       return
     }
     if {![string match *DRT-1231* $message]} {
@@ -407,7 +409,7 @@ proc eco_detailed_route {options} {
   eco_stop "the router stopped three times on pins without access"
 }
 
-# Route the nets at the router's violations again, as route_violations_again does, with the metal-mode options.
+# Route the nets at the router's violations again, as route_violations_again does, with the metal-mode router.
 proc eco_route_violations_again {report options} {
   for {set round 1} {$round <= 5} {incr round} {
     set nets [nets_at_violations $report]
@@ -423,7 +425,7 @@ proc eco_route_violations_again {report options} {
 }
 
 # Apply the change list and route the nets that it touched.
-# In metal mode the router may cure antennas by metal only, and the cells must be exactly those of the start.
+# In metal mode the route must end clean, and the cells must be exactly those of the start.
 proc eco_apply_changes {drc_report} {
   set block [ord::get_db_block]
   if {$::eco_changes eq ""} {
@@ -459,7 +461,6 @@ proc eco_apply_changes {drc_report} {
     route_violations_again $drc_report
     return
   }
-  lappend options -bridge_antennas
   eco_detailed_route $options
   eco_route_violations_again $drc_report $options
   if {[file size $drc_report]} {
