@@ -298,3 +298,16 @@ doc/images/bpc_slice.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
 	@echo "picture: $@"
 	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.25 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_LEFS="$(SLICE_LEFS)" \
 	  openroad -exit -no_init flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(SLICE_BUILD)/logs/picture.log; false)
+
+# Copy of the project and its builds in which to run an ECO, so that the release layouts stay in build/ as the
+# start of the frozen check. Stamps name the files by their paths, so the copy keeps the same ones.
+ECO_COPY ?= build/eco_test
+
+.PHONY: eco-copy
+
+eco-copy:
+	@echo "ECO copy: $(ECO_COPY)"
+	@rm -rf $(ECO_COPY)
+	@mkdir -p $(ECO_COPY)/build
+	@git ls-files -z --cached --others --exclude-standard | rsync -a --from0 --files-from=- ./ $(ECO_COPY)/
+	@cp -a $(ENGINE_BUILD) $(SLICE_BUILD) $(ECO_COPY)/build/
