@@ -514,6 +514,89 @@ unit.
 The SLVT share is held to at most 28% of cells. Synthesis maps to LVT and RVT
 only, and repair may add SLVT while a project script counts the share.
 
+ECO stage
+---------
+
+Each level's flow has an ECO stage between detailed routing and fill
+(``make engine-eco``, ``make slice-eco``). It reads the routed database, applies
+a change list in one of two modes, routes the nets that the list touched, and
+times both modes at SS and FF on the extracted routes. Fill and the final
+views take the stage's database. The release flow runs it in ``all`` mode with
+no change list, where it holds the closing repair on the extracted routes (the
+memory inputs' hold and the long scan enable nets). On the same inputs that
+repair gives the same database again.
+
+======================  =======  ===================================
+Variable                Default  Meaning
+======================  =======  ===================================
+``ENGINE_ECO_MODE``     all      ``metal`` or ``all``
+``ENGINE_ECO_CHANGES``  none     change list of the engine, Tcl
+``SLICE_ECO_MODE``      all      ``metal`` or ``all``
+``SLICE_ECO_CHANGES``   none     change list of the slice, Tcl
+======================  =======  ===================================
+
+The stage's stamp holds the change list's content and the mode, so make reruns
+the stage, fill and the final views when either changes. You keep the release
+layouts in ``build/`` and run an ECO in a copy of the project and its builds,
+which ``make eco-copy`` writes to ``build/eco_test``. Inside that copy, for
+example::
+
+    make engine-final ENGINE_ECO_MODE=metal ENGINE_ECO_CHANGES=tests/cases/eco_engine_metal.tcl
+
+A change list calls the procedures below, and names pins as ``INSTANCE/PIN``.
+Spares are the instances named ``spare_gNN_KIND`` (``spare_g03_buf4``, for
+example). A spare is free while its inputs are on its group's tie nets and its
+outputs are open.
+
+=========================================  ==============================================================
+Procedure                                  Change
+=========================================  ==============================================================
+``eco_resize INSTANCE TARGET``             gives the cell the master ``TARGET`` (``all`` mode only), or
+                                           moves its function onto the free spare ``TARGET`` of the same
+                                           function, where the old cell keeps its place with its inputs
+                                           tied and its output open
+``eco_insert_buffer NET LOADS TARGET``     drives the pins ``LOADS`` from ``NET`` through a new net
+                                           ``eco_net_N`` and a new buffer of the master ``TARGET`` (``all``
+                                           mode only) or the free spare buffer or delay cell ``TARGET``
+``eco_connect_spare SPARE {PIN NET ...}``  connects pins of a spare to nets, and makes a net that does
+                                           not exist. Each pin must be free
+``eco_move_pin PIN NET``                   moves a pin onto another net
+=========================================  ==============================================================
+
+In ``metal`` mode the stage first repeats the release's closing repair, which
+rebuilds the release database, and then applies the change list to it. No cell
+moves or changes its master, so a resize or an insertion must name a spare,
+and only spares take new function. The old wires of the touched nets are
+removed, the nets are routed in an incremental session, antennas are cured
+with metal alone, and nothing is repaired. The stage prints ``eco: STOP`` with
+the reason and exits with an error, before anything is saved, when:
+
+- a procedure is asked for a new master or a new cell, names a spare that is
+  in use, or moves a function onto a cell of another function;
+- a touched net is left with no driver or with several;
+- the route is left with violations, an antenna violation remains, or the
+  cell count has changed;
+- a setup or hold slack is negative, or a slew, capacitance or fanout limit
+  is broken, in ``func`` or ``shift`` at SS or FF.
+
+The last case is a change that needs a repair, which only the base layers
+could give. You then choose other spares, such as a delay cell next to the
+endpoint, or make the change in ``all`` mode.
+
+In ``all`` mode the change list comes first. New and resized cells are
+legalized among the locked cells of the release, the touched nets and those of
+moved cells are routed, and the closing repair then runs on the whole design.
+The stage prints any violation that the repair leaves and saves its database.
+
+A metal change to the engine is signed off with
+``signoff/bpc_engine_eco.toml``. It includes the engine's locked limits, judges
+the layout in the copy, and has a ``[frozen]`` table whose start is the
+release layout in ``build/`` and whose base layers must be kept, so the
+``frozen`` check shows that every cell and filler is that of the release. Its
+``files.synth`` is the release's synthesized netlist, so the equivalence check
+fails exactly where the change list changed the logic, and its ``points.txt``
+lists those points.
+
 Verification and sign-off
 -------------------------
 
