@@ -109,8 +109,11 @@ check-slvt:
 # where it only lists the steps.
 .PHONY: signoff
 
+# The sign-off runs take the release bars unless SIGNOFF_FLAGS says otherwise, e.g. --record.
+SIGNOFF_FLAGS ?= --release
+
 signoff:
-	+@THREADS=$(THREADS) scripts/signoff_all.sh $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
+	+@THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
 
 # continuous integration
 ci:

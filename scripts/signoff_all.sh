@@ -4,6 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
+# The release bars by default. A run that writes runs/signoff.csv anew takes SIGNOFF_FLAGS=--record, because a
+# release compares its figures with that record and can't write it.
+read -r -a flags <<< "${SIGNOFF_FLAGS---release}"
 out=build/signoff
 logs=$out/logs
 dry_run=0
@@ -74,14 +77,14 @@ signoff_step() {
     steps+=("$name")
     blocked "$name" "$needs" && return
     if [ $dry_run = 1 ]; then
-        echo "$name: signoff run signoff/$level.toml --out $run -j $threads"
+        echo "$name: signoff run signoff/$level.toml ${flags[*]} --out $run -j $threads"
         made[$name]=1
         return
     fi
     echo "sign-off: $name started at $(date +%H:%M:%S)"
     local start=$SECONDS log=$logs/$name.log status=0 verdict
     rm -f "$run/report.json"
-    signoff run "signoff/$level.toml" --out "$run" -j "$threads" > "$log" 2>&1 || status=$?
+    signoff run "signoff/$level.toml" "${flags[@]}" --out "$run" -j "$threads" > "$log" 2>&1 || status=$?
     seconds[$name]=$((SECONDS - start))
 
     # Read the verdict and the checks that did not pass
@@ -157,7 +160,7 @@ failed=0
 not_run=0
 open=0
 {
-    echo "Sign-off on commit $(git rev-parse --short HEAD 2> /dev/null || echo unknown), $(date '+%Y-%m-%d %H:%M'), $threads threads"
+    echo "Sign-off on commit $(git rev-parse --short HEAD 2> /dev/null || echo unknown), $(date '+%Y-%m-%d %H:%M'), $threads threads, sign-off flags: ${flags[*]:-none}"
     echo
     printf '%-18s %-8s %8s  %s\n' step result time note
     for name in "${steps[@]}"; do
