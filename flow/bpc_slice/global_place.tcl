@@ -20,6 +20,7 @@ stitch_scan_chains $scan_chains $sync_first_stage
 # Buffer every port. The functional constraints hold scan_en at 0, and buffer_ports passes over such an input.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+hold_port_buffers
 
 # Repair slew, capacitance and fanout on the placed wires
 estimate_parasitics -placement

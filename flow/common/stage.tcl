@@ -41,6 +41,24 @@ proc master_size {master} {
   return [list [expr {double([$cell getWidth]) / $unit}] [expr {double([$cell getHeight]) / $unit}]]
 }
 
+# Hold the net between each port and its buffer, so that later repairs may resize a port buffer but never
+# replace or remove it. Setup repair once removed the buffer of an input, which left the port on logic.
+proc hold_port_buffers {} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "port buffers held on $held nets"
+}
+
 # Report slack, limits, area and the clock arrivals of a stage, over every corner loaded.
 proc report_stage_timing {} {
   report_design_area
