@@ -15,7 +15,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.4 0 44.424 0.084 ;
+        RECT  43.92 0 43.944 0.084 ;
     END
   END clk
   PIN in_data[0]
@@ -567,7 +567,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.32 0 82.344 0.084 ;
+        RECT  81.84 0 81.864 0.084 ;
     END
   END out_data[0]
   PIN out_data[10]
@@ -575,7 +575,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  77.52 0 77.544 0.084 ;
+        RECT  77.04 0 77.064 0.084 ;
     END
   END out_data[10]
   PIN out_data[11]
@@ -583,7 +583,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  77.04 0 77.064 0.084 ;
+        RECT  76.56 0 76.584 0.084 ;
     END
   END out_data[11]
   PIN out_data[12]
@@ -591,7 +591,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  76.56 0 76.584 0.084 ;
+        RECT  76.08 0 76.104 0.084 ;
     END
   END out_data[12]
   PIN out_data[13]
@@ -599,7 +599,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  76.08 0 76.104 0.084 ;
+        RECT  75.6 0 75.624 0.084 ;
     END
   END out_data[13]
   PIN out_data[14]
@@ -607,7 +607,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  75.6 0 75.624 0.084 ;
+        RECT  75.12 0 75.144 0.084 ;
     END
   END out_data[14]
   PIN out_data[15]
@@ -615,7 +615,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  75.12 0 75.144 0.084 ;
+        RECT  74.64 0 74.664 0.084 ;
     END
   END out_data[15]
   PIN out_data[16]
@@ -623,7 +623,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.64 0 74.664 0.084 ;
+        RECT  74.16 0 74.184 0.084 ;
     END
   END out_data[16]
   PIN out_data[17]
@@ -631,7 +631,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.16 0 74.184 0.084 ;
+        RECT  73.68 0 73.704 0.084 ;
     END
   END out_data[17]
   PIN out_data[18]
@@ -639,7 +639,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.68 0 73.704 0.084 ;
+        RECT  73.2 0 73.224 0.084 ;
     END
   END out_data[18]
   PIN out_data[19]
@@ -647,7 +647,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.2 0 73.224 0.084 ;
+        RECT  72.72 0 72.744 0.084 ;
     END
   END out_data[19]
   PIN out_data[1]
@@ -655,7 +655,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.84 0 81.864 0.084 ;
+        RECT  81.36 0 81.384 0.084 ;
     END
   END out_data[1]
   PIN out_data[20]
@@ -663,7 +663,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72.72 0 72.744 0.084 ;
+        RECT  72.24 0 72.264 0.084 ;
     END
   END out_data[20]
   PIN out_data[21]
@@ -671,7 +671,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72.24 0 72.264 0.084 ;
+        RECT  71.76 0 71.784 0.084 ;
     END
   END out_data[21]
   PIN out_data[22]
@@ -679,7 +679,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  71.76 0 71.784 0.084 ;
+        RECT  71.28 0 71.304 0.084 ;
     END
   END out_data[22]
   PIN out_data[23]
@@ -687,7 +687,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  71.28 0 71.304 0.084 ;
+        RECT  70.8 0 70.824 0.084 ;
     END
   END out_data[23]
   PIN out_data[24]
@@ -695,7 +695,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  70.8 0 70.824 0.084 ;
+        RECT  70.32 0 70.344 0.084 ;
     END
   END out_data[24]
   PIN out_data[25]
@@ -703,7 +703,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  70.32 0 70.344 0.084 ;
+        RECT  69.84 0 69.864 0.084 ;
     END
   END out_data[25]
   PIN out_data[26]
@@ -711,7 +711,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.84 0 69.864 0.084 ;
+        RECT  69.36 0 69.384 0.084 ;
     END
   END out_data[26]
   PIN out_data[27]
@@ -719,7 +719,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.36 0 69.384 0.084 ;
+        RECT  68.88 0 68.904 0.084 ;
     END
   END out_data[27]
   PIN out_data[28]
@@ -727,7 +727,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.88 0 68.904 0.084 ;
+        RECT  68.4 0 68.424 0.084 ;
     END
   END out_data[28]
   PIN out_data[29]
@@ -735,7 +735,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.4 0 68.424 0.084 ;
+        RECT  67.92 0 67.944 0.084 ;
     END
   END out_data[29]
   PIN out_data[2]
@@ -743,7 +743,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.36 0 81.384 0.084 ;
+        RECT  80.88 0 80.904 0.084 ;
     END
   END out_data[2]
   PIN out_data[30]
@@ -751,7 +751,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.92 0 67.944 0.084 ;
+        RECT  67.44 0 67.464 0.084 ;
     END
   END out_data[30]
   PIN out_data[31]
@@ -759,7 +759,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.44 0 67.464 0.084 ;
+        RECT  66.96 0 66.984 0.084 ;
     END
   END out_data[31]
   PIN out_data[32]
@@ -767,7 +767,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.96 0 66.984 0.084 ;
+        RECT  66.48 0 66.504 0.084 ;
     END
   END out_data[32]
   PIN out_data[33]
@@ -775,7 +775,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.48 0 66.504 0.084 ;
+        RECT  66 0 66.024 0.084 ;
     END
   END out_data[33]
   PIN out_data[34]
@@ -783,7 +783,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66 0 66.024 0.084 ;
+        RECT  65.52 0 65.544 0.084 ;
     END
   END out_data[34]
   PIN out_data[35]
@@ -791,7 +791,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.52 0 65.544 0.084 ;
+        RECT  65.04 0 65.064 0.084 ;
     END
   END out_data[35]
   PIN out_data[36]
@@ -799,7 +799,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.04 0 65.064 0.084 ;
+        RECT  64.56 0 64.584 0.084 ;
     END
   END out_data[36]
   PIN out_data[37]
@@ -807,7 +807,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.56 0 64.584 0.084 ;
+        RECT  64.08 0 64.104 0.084 ;
     END
   END out_data[37]
   PIN out_data[38]
@@ -815,7 +815,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.08 0 64.104 0.084 ;
+        RECT  63.6 0 63.624 0.084 ;
     END
   END out_data[38]
   PIN out_data[39]
@@ -823,7 +823,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.6 0 63.624 0.084 ;
+        RECT  63.12 0 63.144 0.084 ;
     END
   END out_data[39]
   PIN out_data[3]
@@ -831,7 +831,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.88 0 80.904 0.084 ;
+        RECT  80.4 0 80.424 0.084 ;
     END
   END out_data[3]
   PIN out_data[40]
@@ -839,7 +839,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.12 0 63.144 0.084 ;
+        RECT  62.64 0 62.664 0.084 ;
     END
   END out_data[40]
   PIN out_data[41]
@@ -847,7 +847,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.64 0 62.664 0.084 ;
+        RECT  62.16 0 62.184 0.084 ;
     END
   END out_data[41]
   PIN out_data[42]
@@ -855,7 +855,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.16 0 62.184 0.084 ;
+        RECT  61.68 0 61.704 0.084 ;
     END
   END out_data[42]
   PIN out_data[43]
@@ -863,7 +863,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.68 0 61.704 0.084 ;
+        RECT  61.2 0 61.224 0.084 ;
     END
   END out_data[43]
   PIN out_data[44]
@@ -871,7 +871,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.2 0 61.224 0.084 ;
+        RECT  60.72 0 60.744 0.084 ;
     END
   END out_data[44]
   PIN out_data[45]
@@ -879,7 +879,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.72 0 60.744 0.084 ;
+        RECT  60.24 0 60.264 0.084 ;
     END
   END out_data[45]
   PIN out_data[46]
@@ -887,7 +887,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.24 0 60.264 0.084 ;
+        RECT  59.76 0 59.784 0.084 ;
     END
   END out_data[46]
   PIN out_data[47]
@@ -895,7 +895,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.76 0 59.784 0.084 ;
+        RECT  59.28 0 59.304 0.084 ;
     END
   END out_data[47]
   PIN out_data[48]
@@ -903,7 +903,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.28 0 59.304 0.084 ;
+        RECT  58.8 0 58.824 0.084 ;
     END
   END out_data[48]
   PIN out_data[49]
@@ -911,7 +911,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.8 0 58.824 0.084 ;
+        RECT  58.32 0 58.344 0.084 ;
     END
   END out_data[49]
   PIN out_data[4]
@@ -919,7 +919,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.4 0 80.424 0.084 ;
+        RECT  79.92 0 79.944 0.084 ;
     END
   END out_data[4]
   PIN out_data[50]
@@ -927,7 +927,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.32 0 58.344 0.084 ;
+        RECT  57.84 0 57.864 0.084 ;
     END
   END out_data[50]
   PIN out_data[51]
@@ -935,7 +935,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.84 0 57.864 0.084 ;
+        RECT  57.36 0 57.384 0.084 ;
     END
   END out_data[51]
   PIN out_data[52]
@@ -943,7 +943,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.36 0 57.384 0.084 ;
+        RECT  56.88 0 56.904 0.084 ;
     END
   END out_data[52]
   PIN out_data[53]
@@ -951,7 +951,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.88 0 56.904 0.084 ;
+        RECT  56.4 0 56.424 0.084 ;
     END
   END out_data[53]
   PIN out_data[54]
@@ -959,7 +959,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.4 0 56.424 0.084 ;
+        RECT  55.92 0 55.944 0.084 ;
     END
   END out_data[54]
   PIN out_data[55]
@@ -967,7 +967,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.92 0 55.944 0.084 ;
+        RECT  55.44 0 55.464 0.084 ;
     END
   END out_data[55]
   PIN out_data[56]
@@ -975,7 +975,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.44 0 55.464 0.084 ;
+        RECT  54.96 0 54.984 0.084 ;
     END
   END out_data[56]
   PIN out_data[57]
@@ -983,7 +983,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.96 0 54.984 0.084 ;
+        RECT  54.48 0 54.504 0.084 ;
     END
   END out_data[57]
   PIN out_data[58]
@@ -991,7 +991,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.48 0 54.504 0.084 ;
+        RECT  54 0 54.024 0.084 ;
     END
   END out_data[58]
   PIN out_data[59]
@@ -999,7 +999,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54 0 54.024 0.084 ;
+        RECT  53.52 0 53.544 0.084 ;
     END
   END out_data[59]
   PIN out_data[5]
@@ -1007,7 +1007,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.92 0 79.944 0.084 ;
+        RECT  79.44 0 79.464 0.084 ;
     END
   END out_data[5]
   PIN out_data[60]
@@ -1015,7 +1015,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.52 0 53.544 0.084 ;
+        RECT  53.04 0 53.064 0.084 ;
     END
   END out_data[60]
   PIN out_data[61]
@@ -1023,7 +1023,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.04 0 53.064 0.084 ;
+        RECT  52.56 0 52.584 0.084 ;
     END
   END out_data[61]
   PIN out_data[62]
@@ -1031,7 +1031,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.56 0 52.584 0.084 ;
+        RECT  52.08 0 52.104 0.084 ;
     END
   END out_data[62]
   PIN out_data[63]
@@ -1039,7 +1039,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.08 0 52.104 0.084 ;
+        RECT  51.6 0 51.624 0.084 ;
     END
   END out_data[63]
   PIN out_data[6]
@@ -1047,7 +1047,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.44 0 79.464 0.084 ;
+        RECT  78.96 0 78.984 0.084 ;
     END
   END out_data[6]
   PIN out_data[7]
@@ -1055,7 +1055,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  78.96 0 78.984 0.084 ;
+        RECT  78.48 0 78.504 0.084 ;
     END
   END out_data[7]
   PIN out_data[8]
@@ -1063,7 +1063,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  78.48 0 78.504 0.084 ;
+        RECT  78 0 78.024 0.084 ;
     END
   END out_data[8]
   PIN out_data[9]
@@ -1071,7 +1071,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  78 0 78.024 0.084 ;
+        RECT  77.52 0 77.544 0.084 ;
     END
   END out_data[9]
   PIN out_last
@@ -1079,7 +1079,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.8 0 82.824 0.084 ;
+        RECT  82.32 0 82.344 0.084 ;
     END
   END out_last
   PIN out_ready
@@ -1087,7 +1087,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.6 0 51.624 0.084 ;
+        RECT  82.8 0 82.824 0.084 ;
     END
   END out_ready
   PIN out_valid
@@ -1263,7 +1263,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.72 0 48.744 0.084 ;
+        RECT  47.28 0 47.304 0.084 ;
     END
   END rst_n
   PIN scan_en
@@ -1271,7 +1271,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.04 0 41.064 0.084 ;
+        RECT  42 0 42.024 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1279,7 +1279,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  42.96 0 42.984 0.084 ;
+        RECT  41.04 0 41.064 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1295,7 +1295,7 @@ MACRO bpc_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  42 0 42.024 0.084 ;
+        RECT  42.96 0 42.984 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
