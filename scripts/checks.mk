@@ -73,6 +73,7 @@ clock-report: $(FLAT_INPUTS)
 # engine budgets in all four placed contexts, setup at SS and hold at FF
 # Each mode and corner writes its part of the table, and the parts are joined under one header at the end.
 CONTEXT_DIR := $(FLAT_BUILD)/context
+CONTEXT_ENGINE_SDC ?= constraints/bpc_engine.sdc
 CONTEXT_MODES ?= $(FLAT_MODES)
 CONTEXT_CORNERS ?= $(FLAT_CORNERS)
 
@@ -84,7 +85,8 @@ check-context: $(FLAT_INPUTS)
 	for mode in $(CONTEXT_MODES); do for corner in $(CONTEXT_CORNERS); do \
 	  log=$(FLAT_BUILD)/logs/context_$${mode}_$${corner}.log; \
 	  echo "context: $$mode $$corner"; \
-	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner CONTEXT_DIR=$(CONTEXT_DIR) $(PNR_BATCH) scripts/context_budgets.tcl \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner CONTEXT_DIR=$(CONTEXT_DIR) CONTEXT_ENGINE_SDC=$(CONTEXT_ENGINE_SDC) \
+	    $(PNR_BATCH) scripts/context_budgets.tcl \
 	    > $$log 2>&1 || { status=1; failed="$$failed $$mode-$$corner"; }; \
 	  grep -E '^(flat|context):' $$log || { tail -n 5 $$log; status=1; failed="$$failed $$mode-$$corner"; }; \
 	done; done; \

@@ -6,7 +6,7 @@ if {$top ne "bpc_slice"} {
   give_up "the engine contexts exist only in bpc_slice, not in $top"
 }
 set check [expr {$corner eq "SS" ? "setup" : "hold"}]
-set engine_sdc constraints/bpc_engine.sdc
+set engine_sdc $::env(CONTEXT_ENGINE_SDC)
 set context_dir $::env(CONTEXT_DIR)
 file mkdir $context_dir
 

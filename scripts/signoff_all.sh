@@ -136,6 +136,7 @@ signoff_step slice-signoff "slice-layout" bpc_slice
 flat="FLAT_SIGNOFF_DIR=$out FLAT_STAGE=final FLAT_TOP=bpc_slice"
 step flat-timing "engine-signoff slice-signoff" make flat-timing $flat THREADS=$threads
 step engine-contexts "engine-signoff slice-signoff" make check-context $flat THREADS=$threads
+step context-fault "engine-signoff slice-signoff" env FLAT_SIGNOFF_DIR=$out THREADS=$threads sh scripts/context_fault.sh
 step clock-tree "engine-signoff slice-signoff" make clock-report $flat THREADS=$threads
 step ir-split "engine-signoff slice-signoff" make ir-split IR_ENGINE_RUN=$out/bpc_engine IR_SLICE_RUN=$out/bpc_slice
 

@@ -162,13 +162,6 @@ command = "sh scripts/scan_shift.sh bpc_engine"
 says = "scan shift FAILED"
 needs = ["build/bpc_engine/final.v"]
 
-[[fault]]
-name = "raised_link_hold_minimum"
-build = 'sed -i "s|-min 0 \$core_inputs|-min 40 \$core_inputs|" constraints/bpc_engine.sdc'
-command = "make -s check-context FLAT_SIGNOFF_DIR=build/signoff CONTEXT_MODES=func CONTEXT_CORNERS=FF THREADS=4"
-says = "context: FAIL"
-needs = ["build/signoff/bpc_engine/layout/final.v", "build/signoff/bpc_engine/parasitics/FF.spef", "build/signoff/bpc_slice/layout/final.v", "build/signoff/bpc_slice/parasitics/FF.spef"]
-
 # supply bumps
 # Each rail has bumps on a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um.
 # A bump feeds the M9 straps under its 16 um pad at five points each. VDD straps are centred at 9.08 + 10k um
