@@ -5,8 +5,11 @@ The design review of the plan reported the faults R1 to R15 below, each with
 a failing case. Cases C1 to C3 came from a second reading of the plan. When the
 compare width was opened again to its whole range of 4 to 16 bytes, the
 changed plan was reviewed in the same way, which gave R8, revisited and R16
-to R19. The plan was fixed for every row, and the specification and the
-interface specification describe the fixed design.
+to R19. The plan's additions for release 1.0 (spare cells, the ECO stage,
+the engine budgets in context, the dispatch latency and the hand-off) were
+reviewed against the requirements and the plan alone, which gave R20 to R23.
+The plan was fixed for every row, and the specification and the interface
+specification describe the fixed design.
 
 The last column gives the result of the covering test or run on the current
 design. Bench runs are the slice testbench's (``scripts/run_bench.sh``), and
@@ -199,6 +202,60 @@ sign-off results are those of the whole runs named in the README.
        shortens extension, which is its function.
      - trial synthesis record at every width
      - done, 16 is set
+   * - R20
+     - An assertion that every word's first beat is in the engine's input
+       register at the fourth edge after its read fires in the workload
+       run, because an engine takes a beat about every 16 cycles and its
+       16-beat FIFO fills during the first block, and again on a read cleared
+       by a core reset in mid-traffic.
+     - serious
+     - The bench asserts the stages: the word in its transmitter at edge 3,
+       a beat offered with ``in_ready`` high in the input register at the
+       next edge, edge 4 only from an empty transmitter with ``in_ready``
+       high, all off during either reset (Verification and sign-off).
+     - the dispatch checks in every RTL bench run, and the fault
+       ``dispatch_extra_stage`` (``runs/dispatch_latency.rst``)
+     - @R20@
+   * - R21
+     - The context check measured the top's side from the engine's mean
+       register clock arrival without tying it to the reference of the
+       engine's SDC, so a context could pass while up to one internal
+       insertion delay later than the engine was closed to.
+     - serious
+     - Every figure is measured from the reference pin that the engine's SDC
+       names, in that copy, in the same extraction and corner, and a hold
+       figure below the minimum of 0 is a miss even where flat hold passes.
+       The check found the link outputs' top share at 699 to 761 ps against
+       625 ps in every copy, so the engine's link outputs now leave the top
+       850 ps and the engine 360 ps, and the engine is closed to that budget
+       (Timing budgets).
+     - ``make check-context`` in ``make signoff``, and the fault
+       ``raised_link_hold_minimum`` (``runs/engine_contexts.rst``)
+     - @R21@
+   * - R22
+     - An ECO stage that always repairs after routing adds hold buffers to
+       the base layers after a metal-only change, which fails the ``frozen``
+       check, and a rewired flop 3 um from its new driver sits within a few
+       picoseconds of hold at FF.
+     - serious
+     - In ``metal`` mode the stage only times, stops on any violation, and
+       takes a resize or an insertion only onto a spare. The spare mix holds
+       buffers of three sizes and two delay cells (ECO stage, Spare cells).
+     - metal-mode change list on a copy with the ``frozen`` and equivalence
+       checks, and a hold-breaking change list that must stop the stage
+       (``runs/eco_stage.rst``)
+     - @R22@
+   * - R23
+     - Spare flops with every input tied and outputs open have no clock and
+       lie on no chain, which breaks full scan.
+     - serious
+     - Spare flops are clocked from the nearest leaf of their domain's tree
+       and stitched into that domain's chain with only D tied. Only the
+       combinational spares keep inputs tied and outputs open (Spare cells).
+     - the scan shift through every chain of both routed netlists, with the
+       spare flops counted in the traced lengths, and the floorplan check's
+       spare items
+     - @R23@
    * - C1
      - With idle defined as staging empty, a host that sets hold while blocks
        wait in staging never sees idle and waits forever. A slice that did go

@@ -425,6 +425,69 @@ The output SRAM stays in R0 with its pins facing west toward ``u_collect`` and
 
 Engines route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare cells in its base layers, so that a metal-only ECO
+(section ECO stage) can change logic. They are added after global placement,
+before the scan chains are stitched, and are counted apart from the function's
+cells in every cell figure of this document and the README.
+
+=================  ===========  ===========  =============================================
+Level              Groups       Spare cells  Share of the level's cells
+=================  ===========  ===========  =============================================
+engine (each)      11           176          1.0% of 17,369 function cells
+slice top          17           272          1.1% of 24,925 function cells
+=================  ===========  ===========  =============================================
+
+Every group has the same mix of RVT cells: ``NAND2xp5``, ``NOR2xp33``,
+``AOI21xp5``, ``OAI21xp5``, ``INVx1``, ``INVx2``, buffers of three sizes
+(``BUFx2``, ``BUFx4``, ``BUFx6f``), two delay cells (``HB1xp67``,
+``HB2xp67``), an ``AO22x1`` and two scan flops (``SDFHx1``), with two
+``TIELOx1`` cells that tie the group's inputs at most 16 pins each. The kit
+has no 2:1 mux cell, so the ``AO22x1`` with the group's ``INVx1`` on its
+select forms one. The buffers and delay cells are there for metal-only hold
+and slew fixes, because such a change can only use what is already placed.
+
+The positions follow a rule evaluated on the placed database, not fixed
+coordinates. Every cell is legalized in a trial, and the legal positions give
+the candidate sites: squares of the placed logic on rows, at least three cells
+deep and two microns clear of every macro halo. A greedy cover then picks sites
+until every register of the named units lies within 25 um of one (engine: the
+matcher, the inserter and the packer; slice: dispatch, collect and output). The
+remaining groups go to the largest logic areas that are still uncovered. The
+check allows 30 um, so that legalization and later repair may move a cell
+and keep the rule. In the engine 6 groups cover the named units and 5 cover
+the rest of the logic.
+
+The combinational spares have their inputs on the group's tie nets and their
+outputs open, and they are ``dont_touch``, so that repair neither uses nor
+removes them. Each spare flop takes its clock from the clock net that most of
+the function's flops within 30 um use (``clk`` in every engine group), joins
+the clock tree at the nearest leaf when the tree is built, and is stitched into
+that clock's scan chain with only its D tied. The flops are not ``dont_touch``,
+because the tree builder would then leave them unclocked.
+
+The floorplan check (``make check-floorplan``, ``make
+check-floorplan-slice``) reads the placed database and fails when a group's
+count or mix differs, when a register of a named unit is more than 30 um from
+every group, when a spare input is not on its group's tie net, when a
+combinational output is connected, or when a spare flop is unclocked, off
+``scan_en`` or on no chain. The scan-shift check counts the spare flops in
+the traced chain lengths, and the SLVT share counts the spare cells apart.
+
+.. image:: images/bpc_engine_spares.png
+   :width: 360
+
+The engine with its 11 spare groups marked, from ``make spare-images`` on the
+release run's layout (Release 1.0 in the README).
+
+.. image:: images/bpc_slice_spares.png
+   :width: 600
+
+The slice with its 17 spare groups marked, from the same run. The groups
+follow the top's logic under the engine row and beside the two SRAMs.
+
 Clock tree
 ----------
 
