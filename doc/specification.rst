@@ -761,6 +761,36 @@ Test               Content
 A short four-state simulation checks that no control output is unknown after
 reset, and a shift simulation flushes every scan chain.
 
+The dispatch stages are asserted in the RTL, so that every RTL bench run
+checks them for all four engines. The four cycles are a property of the
+register stages, not a fixed arrival, because an engine takes a beat only
+about every 16 cycles and its input FIFO is often full.
+
+=========================  ==========================================================
+Module                     Assertion
+=========================  ==========================================================
+``bpc_dispatch``           a read taken in cycle 0 returns its word and tag from
+                           staging in cycle 2
+``bpc_dispatch``           a read taken in cycle 0 with no other beat of its engine
+                           outstanding offers its first beat in cycle 3
+``bpc_dispatch_tx``        a word offered to the transmitter is held, with its
+                           index and first flag, at the next edge
+``bpc_eng_link_rx``        a beat taken with ``in_ready`` high is in the input FIFO
+                           at the next edge
+=========================  ==========================================================
+
+Together they place every word read in its transmitter at the third edge
+after its read address leaves its register, and a word read into an empty
+transmitter in the engine's input register at the fourth edge when
+``in_ready`` is high. Each assertion is off while its own core reset is
+asserted and for the cycles after it that its past values reach back into.
+The ring reset reaches none of these registers. The testbench cannot name
+signals inside the design, so the assertions stand in the RTL, where
+synthesis ignores them (the netlists are the same with and without them), and
+gate-level runs go without them. The fault ``dispatch_extra_stage`` (one more
+register between the staging data and the transmitters) fails every bench
+run.
+
 Each level has its own sign-off configuration with the modes ``func`` and
 ``shift``. The engine is tested where it stands, by the slice testbench at
 ``dut.u_engine0``. The project's own scripts measure what the sign-off command

@@ -169,6 +169,10 @@ command = "make -s check-context FLAT_SIGNOFF_DIR=build/signoff CONTEXT_MODES=fu
 says = "context: FAIL"
 needs = ["build/signoff/bpc_engine/layout/final.v", "build/signoff/bpc_engine/parasitics/FF.spef", "build/signoff/bpc_slice/layout/final.v", "build/signoff/bpc_slice/parasitics/FF.spef"]
 
+[[fault]]
+patch = "tests/faults/dispatch_extra_stage.patch"
+fails = "bench"
+
 # supply bumps
 # Each rail has bumps on a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um.
 # A bump feeds the M9 straps under its 16 um pad at five points each. VDD straps are centred at 9.08 + 10k um

@@ -66,4 +66,9 @@ module bpc_eng_link_rx (
   assign word_valid = count != 5'd0;
   assign {word_first, word_data} = entry[read_pointer];
 
+  // Check that a beat taken with in_ready high is stored at the next edge
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && $past(in_valid && in_ready)
+    |-> write_pointer == $past(write_pointer) + 4'd1 && entry[$past(write_pointer)] == $past({in_first, in_data}));
+
 endmodule

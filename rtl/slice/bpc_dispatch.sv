@@ -264,4 +264,18 @@ module bpc_dispatch (
     .in_ready   (in_ready[3])
   );
 
+  // Check the link stages of each engine. A read taken in cycle 0 returns its word in cycle 2, and a read into an
+  // empty transmitter, with no other beat of that engine outstanding, offers its first beat in cycle 3.
+  for (genvar engine = 0; engine < 4; engine++) begin : g_stage_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n, 2) && $past(rst_n, 1)
+        && $past(read_valid && read_taken && read_address[4:3] == 2'(engine), 2)
+      |-> data_valid && data_tag == $past(read_tag, 2));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1)
+        && $past(read_valid && read_taken && read_address[4:3] == 2'(engine) && credits[engine] == 3'd1, 3)
+      |-> in_valid[engine] && in_data[engine] == $past(data[63:0], 1) && in_first[engine] == $past(data_tag[5], 1));
+  end
+
 endmodule

@@ -101,4 +101,10 @@ module bpc_dispatch_tx (
     end
   end
 
+  // Check that an offered word is held at the next edge
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && $past(word_valid)
+    |-> held_data == $past(word_data) && held_index == $past(word_index) && held_first == $past(word_first)
+        && held_count >= 3'd3);
+
 endmodule
