@@ -476,6 +476,11 @@ combinational output is connected, or when a spare flop is unclocked, off
 ``scan_en`` or on no chain. The scan-shift check counts the spare flops in
 the traced chain lengths, and the SLVT share counts the spare cells apart.
 
+The sign-off structure check finds nothing on the spares (no unread input, no
+constant output and no undriven net), so the sign-off configurations list
+none of them. An ``[[allow]]`` entry that matches no finding fails that
+check, and the floorplan check above is the list of spares with their reason.
+
 .. image:: images/bpc_engine_spares.png
    :width: 360
 
