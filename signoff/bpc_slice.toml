@@ -162,6 +162,10 @@ command = "sh scripts/scan_shift.sh bpc_engine"
 says = "scan shift FAILED"
 needs = ["build/bpc_engine/final.v"]
 
+[[fault]]
+patch = "tests/faults/dispatch_extra_stage.patch"
+fails = "bench"
+
 # supply bumps
 # Each rail has bumps on a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um.
 # A bump feeds the M9 straps under its 16 um pad at five points each. VDD straps are centred at 9.08 + 10k um
