@@ -215,7 +215,7 @@ sign-off results are those of the whole runs named in the README.
        high, all off during either reset (Verification and sign-off).
      - the dispatch checks in every RTL bench run, and the fault
        ``dispatch_extra_stage`` (``runs/dispatch_latency.rst``)
-     - @R20@
+     - passed in all nine runs; the planted extra stage fails every run, and each other assertion was seen to fail once
    * - R21
      - The context check measured the top's side from the engine's mean
        register clock arrival without tying it to the reference of the
@@ -229,9 +229,10 @@ sign-off results are those of the whole runs named in the README.
        625 ps in every copy, so the engine's link outputs now leave the top
        850 ps and the engine 360 ps, and the engine is closed to that budget
        (Timing budgets).
-     - ``make check-context`` in ``make signoff``, and the fault
-       ``raised_link_hold_minimum`` (``runs/engine_contexts.rst``)
-     - @R21@
+     - ``make check-context`` in ``make signoff``, and its step
+       ``context-fault``, which raises the link inputs' hold minimum to
+       40 ps in a copy of the engine's SDC (``runs/engine_contexts.rst``)
+     - passed, least margin 109.1 ps (setup) and 2.0 ps (hold); the raised minimum fails it in every ``make signoff``
    * - R22
      - An ECO stage that always repairs after routing adds hold buffers to
        the base layers after a metal-only change, which fails the ``frozen``
@@ -244,7 +245,7 @@ sign-off results are those of the whole runs named in the README.
      - metal-mode change list on a copy with the ``frozen`` and equivalence
        checks, and a hold-breaking change list that must stop the stage
        (``runs/eco_stage.rst``)
-     - @R22@
+     - metal change routed clean and met timing, ``frozen`` passed with no cell changed, equivalence failed at ``out_last`` alone; the hold change stopped the stage at -10.4 ps
    * - R23
      - Spare flops with every input tied and outputs open have no clock and
        lie on no chain, which breaks full scan.
@@ -255,7 +256,7 @@ sign-off results are those of the whole runs named in the README.
      - the scan shift through every chain of both routed netlists, with the
        spare flops counted in the traced lengths, and the floorplan check's
        spare items
-     - @R23@
+     - passed, 22 spare flops in the engine's chains and 122 in the slice's
    * - C1
      - With idle defined as staging empty, a host that sets hold while blocks
        wait in staging never sees idle and waits forever. A slice that did go

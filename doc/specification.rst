@@ -616,30 +616,32 @@ the four copies. It writes one table for all modes and corners to
 ``build/sta/context/budgets.txt``, which goes into the hand-off.
 
 These are the worst figures over the four copies in ``func`` in the release
-sign-off run (commit 8f190c2). In ``shift`` the hold figures are the same and
-every setup figure is within its wider budget.
+1.0 layouts (README, Release 1.0). In ``shift`` the hold figures are the same
+and every setup figure is within its wider budget.
 
 ==================  =====================  ======  ==========
 Group               Setup at SS            Budget  Hold at FF
 ==================  =====================  ======  ==========
-link inputs         534.7 ps               625     27.4 ps
-link outputs        761.1 ps               850     43.1 ps
-ring inputs         868.9 ps               6,000   29.7 ps
-ring outputs        778.9 ps               6,000   32.6 ps
-scan inputs         228.1 ps               625     7.6 ps
-scan outputs        479.7 ps               625     101.7 ps
-ring scan inputs    4,111.5 ps             6,000   14.4 ps
-ring scan outputs   4,309.9 ps             6,000   100.9 ps
+link inputs         493.1 ps               625     21.2 ps
+link outputs        740.9 ps               850     2.0 ps
+ring inputs         695.1 ps               6,000   31.8 ps
+ring outputs        1,043.7 ps             6,000   38.7 ps
+scan inputs         226.2 ps               625     6.2 ps
+scan outputs        467.0 ps               625     90.2 ps
+ring scan inputs    4,136.9 ps             6,000   18.0 ps
+ring scan outputs   4,357.1 ps             6,000   96.4 ps
 ==================  =====================  ======  ==========
 
 Against the first split of 625 ps each way, the link outputs missed in all
-four copies, worst at ``u_engine0/out_data[53]``, because the top uses
-``in_ready`` and ``out_valid`` in logic before its first register and routes
-the ``u_engine0`` beats across the strip. The table gives them against the
-850 ps that the engine's constraints now leave the top. The run record Engine
-budgets in context gives the paths. The four clock pins arrive within
-7.3 ps of each other at SS, and each copy's mean lies within 0.1 ps of the
-register that the engine's own sign-off took as its reference.
+four copies of the second RTL freeze's layout (699 to 761 ps), because the top
+uses ``in_ready`` and ``out_valid`` in logic before its first register and
+routes the ``u_engine0`` beats across the strip. The engine's constraints now
+leave the top 850 ps of those paths, and the engine was closed again to the
+360 ps that remain. The run record Engine budgets in context gives the paths.
+The four clock pins arrive within 9.7 ps of each other at SS and 8.4 ps at
+FF. ``make signoff`` also raises the link inputs' hold minimum to 40 ps in a
+copy of the engine's constraints and requires the check to fail on it
+(``scripts/context_fault.sh``).
 
 The SLVT share is held to at most 28% of cells. Synthesis maps to LVT and RVT
 only, and repair may add SLVT while a project script counts the share.

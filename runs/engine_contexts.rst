@@ -156,23 +156,70 @@ stub in its extraction), so the top's wire counts as the top's.
 Fault
 -----
 
-The sign-off configuration of the slice plants ``raised_link_hold_minimum``,
-which raises the engine's hold minimum on the link inputs from 0 to 40 ps in
-a copy of the project and runs the check in ``func`` at FF. It was run with
-``signoff run signoff/bpc_slice.toml --only faults`` on this worktree. The clean
-copy passed and the planted one failed::
+The check was first planted as a fault of the slice's sign-off configuration
+(``raised_link_hold_minimum``), which raises the engine's hold minimum on the
+link inputs from 0 to 40 ps in a copy of the project and runs the check in
+``func`` at FF. Run alone (``signoff run signoff/bpc_slice.toml --only
+faults``) the clean copy passed and the planted one failed::
 
    context: func FF u_engine3 link inputs hold 27.4 ps at u_engine3/in_first, budget 40, margin -12.6, over budget
    context: func FF over budget in 4 of 32 groups: u_engine0 link inputs, u_engine1 link inputs, u_engine2 link inputs, u_engine3 link inputs
    context: FAIL, over budget or not measured in func-FF
 
-and the faults check reported ``raised_link_hold_minimum``: "the command exited
-with 2 and printed 'context: FAIL'". Flat hold still passes there, so the
-fault shows the case that flat timing cannot. The same run also reported
-``slvt_heavy_engine`` and ``cut_scan_chain`` as errors, only because this
-worktree held none of the layout builds that those two faults need. A budget
-cut on the setup side was not used, because the release data already fails
-at ``func`` SS, where a clean copy must pass.
+In the whole run that recorded ``runs/signoff.csv`` the same fault was an
+error, because the copy in which a fault runs holds none of the sign-off
+runs' netlists and extractions, and the slice's own extraction is made by the
+very run that plants the fault::
+
+   raised_link_hold_minimum: the command fails without the fault:
+     flat: FAIL, ENGINE_NETLIST names build/signoff/bpc_engine/layout/final.v, which does not exist
+
+The fault is now a step of ``make signoff`` (``context-fault``, in
+``scripts/context_fault.sh``). After both sign-off runs it raises the same
+minimum in a copy of the engine's SDC under ``build/sta/fault``, runs the
+check on the run's own extraction with that copy, and passes only when the
+check fails on the link inputs with every figure measured. The budgets that
+the hand-off uses stay in ``build/sta/context``. On the recording run's data::
+
+   context fault: link input hold minimum raised from 0 to 40 ps in build/sta/fault/bpc_engine.sdc
+   context: func FF over budget in 4 of 32 groups: u_engine0 link inputs, u_engine1 link inputs, u_engine2 link inputs, u_engine3 link inputs
+   context: FAIL, over budget or not measured in func-FF
+   context fault: PASS, the check fails on the raised minimum
+
+With a minimum of 1 ps (``CONTEXT_FAULT_MINIMUM=1``), which every context
+meets, the step itself failed, as it must::
+
+   context: func FF within budget in all 32 groups
+   context fault: FAIL, the check did not fail on the raised minimum (log in build/sta/fault/check.log)
+
+Flat hold still passes with the raised minimum, so the step shows the case
+that flat timing cannot. No budget cut on the setup side is planted.
+
+On the release layouts
+----------------------
+
+The run that recorded ``runs/signoff.csv`` (``make signoff
+SIGNOFF_FLAGS=--record`` on commit dc25df7) has the spare cells and the
+engine's link outputs at 850 ps, and the check passed in every mode and
+corner::
+
+   context: PASS, every engine copy within its budgets
+
+=================================  ==========  ==============================
+Least margin                       Figure      Pin
+=================================  ==========  ==============================
+setup at SS, link outputs          109.1 ps    ``u_engine2/in_ready``
+setup at SS, link inputs           131.9 ps    ``u_engine3/rst_n``
+hold at FF, link outputs           2.0 ps      ``u_engine3/out_data[53]``
+hold at FF, scan inputs            6.2 ps      ``u_engine1/scan_in[0]``
+clock pin spread, ``clk``          9.7 ps SS, 8.4 ps FF
+clock pin spread, ``ring_clk``     9.4 ps SS, 9.0 ps FF
+=================================  ==========  ==============================
+
+The link outputs' top share is now 694.6 to 740.9 ps of 850 ps at SS. The
+hold margin of 2.0 ps is the least in the table, on the path from engine 3's
+output register to the collect unit's gather register, which the flat timing
+reads as 29.9 ps of hold slack across the boundary.
 
 Not checked
 -----------
@@ -181,4 +228,4 @@ Not checked
 lists it as not judged in every copy. The required times come from the timer
 with the credit for the clock path shared by launch and capture, as flat timing
 gives them, and at SS that credit was 18 to 24 ps on the paths read above. The
-check was not run on a layout with the proposed budget.
+check's figures above for the release layouts come from the 850 ps budget.
