@@ -13,8 +13,14 @@ place on a register ring, its scan chains and its supply.
 The port list, the frame format and the register map are given in the
 interface specification (Turbot-BPC interface). These notes cover what you
 need around them to integrate the slice. Every figure below comes from the
-``make signoff`` run on commit 8f190c2, in which both levels gave SIGNOFF
-PASS, unless its row names another run. The SRAMs have typical-only timing
+release 1.0 candidate run (``make signoff`` with the run record written, on
+commit dc25df7; the release run on commit 6db008e builds the same layouts),
+unless its text names another run. In that run the engine gave SIGNOFF PASS.
+The slice gave SIGNOFF FAIL on one item of its ``faults`` check, the raised
+link input hold minimum, because the sign-off plants each fault in a copy of
+the checkout that holds no sign-off extraction, and the check failed there
+before the fault was planted. Every other check of the slice that applies and
+every other step of ``make signoff`` passed. The SRAMs have typical-only timing
 views and estimated power, so every figure through an SRAM and every power
 figure is an estimate.
 
@@ -31,7 +37,7 @@ meet.
 =====================  ===============  ========  ============================
 Pins                   Edge             Layer     Place (um from the origin)
 =====================  ===============  ========  ============================
-``s_axis_*``           west             M4        y = 2.172 to 82.332
+``s_axis_*``           west             M4        y = 2.172 to 82.812
 ``m_axis_*``           east             M4        y = 2.172 to 64.572
 ``clk``                south            M5        x = 1.980
 ``rst_n``              south            M5        x = 2.508
@@ -87,14 +93,14 @@ in the bumps themselves and in the package, must come out of your own budget.
 ==========================  =======  =======  =======  =====================
 Figure                      VDD      VSS      Limit    Source
 ==========================  =======  =======  =======  =====================
-drop inside the engine      0.44%    0.43%    0.5%     ``make ir-split``
+drop inside the engine      0.44%    0.42%    0.5%     ``make ir-split``
 drop in the top             2.18%    1.81%    2.5%     ``make ir-split``
 total                       2.62%    2.24%    3.0%     ``make ir-split``
 ==========================  =======  =======  =======  =====================
 
 The worst VDD drop lies inside ``u_engine0`` and the worst VSS drop inside
 ``u_engine3``. The drops were computed at the power of the bench's workload,
-219.2 mW for the slice at TT, of which each engine takes 50.6 mW. These power
+219.3 mW for the slice at TT, of which each engine takes 50.6 mW. These power
 figures rest on the estimated SRAM power, so they are estimates. If your bumps
 fall elsewhere relative to the slice, run the slice's IR analysis again with
 your bump points.
@@ -119,32 +125,35 @@ pin from a BUFx4, as the slice's constraints do.
 ====================================================  ==========  ==========
 ``clk``, mode func, from the ``clk`` pin              SS          FF
 ====================================================  ==========  ==========
-earliest sink (a top flop)                            400.5 ps    242.4 ps
-latest sink, the insertion delay (an engine flop)     446.8 ps    275.0 ps
-skew over both levels                                 46.3 ps     32.6 ps
-engine clock pins, all four                           234.0 to    143.9 to
-                                                      241.3 ps    150.4 ps
-mean arrival at the 276 port registers                389.6 ps    236.7 ps
+earliest sink (a top flop)                            412.4 ps    252.3 ps
+latest sink, the insertion delay (an engine flop)     456.3 ps    280.3 ps
+skew over both levels                                 43.9 ps     28.0 ps
+engine clock pins, all four                           234.9 to    143.0 to
+                                                      244.6 ps    151.3 ps
+mean arrival at the 276 port registers                403.7 ps    246.0 ps
 ====================================================  ==========  ==========
 
-The SS rows are from ``make clock-report`` in the sign-off run. The FF rows
-are from the same report script run at FF on that run's netlists and
-extraction. The mean arrival at the port registers is the slice sign-off's
-``clocks`` check (291.4 ps at TT). The ``ring_clk`` port registers (19 of
-them) have a mean arrival of 354.9 ps at SS, 268.2 ps at TT and 218.8 ps at
-FF.
+The SS rows are from ``make clock-report`` in the release 1.0 candidate run.
+That target runs only at SS, so the FF rows come from its report script,
+``scripts/clock_tree_report.tcl``, run in the router's batch mode with
+``FLAT_MODE=func``, ``FLAT_CORNER=FF`` and 4 threads on copies of the run's
+routed netlists and FF extraction of both levels. The same command at SS on
+the same copies gives the SS rows exactly. The mean arrival at the port
+registers is the slice sign-off's ``clocks`` check (302.5 ps at TT). The
+``ring_clk`` port registers (18 of them) have a mean arrival of 386.8 ps at
+SS, 295.1 ps at TT and 242.5 ps at FF.
 
 The slice's port budgets count from that mean arrival, not from the clock
 pin. An input delay of 560 ps therefore means that the data must be at the
 pin 560 ps after the clock edge reaches the slice's port registers. To use
 the budgets as they stand, balance your registers that drive or capture a
 slice port so that their clock arrives together with the slice's port
-registers, that is 389.6 ps after the edge at the slice's ``clk`` pin at SS
-and 236.7 ps at FF. A register of yours that is clocked d ps later than that
+registers, that is 403.7 ps after the edge at the slice's ``clk`` pin at SS
+and 246.0 ps at FF. A register of yours that is clocked d ps later than that
 loses d ps of its setup budget, and one clocked d ps earlier must add at least
 d ps of delay at FF to keep hold. The timing views give the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, from an
-ideal edge at the pin: 338.9 to 395.7 ps at SS and 209.2 to 247.1 ps at FF.
+ideal edge at the pin: 349.4 to 404.6 ps at SS and 217.2 to 253.2 ps at FF.
 
 The 16 slices need not be balanced against each other for the streams, which
 each go to your own logic. The ring is the exception, as its section below
@@ -233,11 +242,11 @@ ahead of it.
 
 The ring ports of two chained slices meet pin to pin. Over every pin and
 table entry of the slice's FF timing view, ``ring_out`` changes at the
-earliest 289.8 ps after the ``ring_clk`` edge at the sending slice's pin, and
-``ring_in`` must hold its data up to 179.0 ps after the edge at the receiving
+earliest 311.7 ps after the ``ring_clk`` edge at the sending slice's pin, and
+``ring_in`` must hold its data up to 198.3 ps after the edge at the receiving
 slice's pin, both with the insertion inside the slice. Chained slices
 therefore keep hold while the receiving slice's ``ring_clk`` arrives at most
-about 110 ps after the sender's, less the wire between them. Setup has nearly
+about 113 ps after the sender's, less the wire between them. Setup has nearly
 the whole 10 ns period to spare.
 
 Loading the code tables
@@ -289,15 +298,17 @@ Scan
 
 The slice has 20 scan chains, and no chain crosses clocks. The lengths below
 were traced through the routed netlists by the shift simulation of the
-sign-off run (``make scan-shift-slice``), which shifted every chain of both
-levels and passed.
+release 1.0 candidate run (``make scan-shift-slice``), which shifted every
+chain of both levels and passed. The counts include the spare flops, 10, 6 and
+6 on the three ``clk`` chains of each engine and 8, 16 and 10 on chains 16 to
+18, so 122 in the slice.
 
 =======================  =================  ============  ==================
 Chains                   Through            Clock         Flops
 =======================  =================  ============  ==================
-4e, 4e+1, 4e+2           engine e (0 to 3)  ``clk``       1,544 each
+4e, 4e+1, 4e+2           engine e (0 to 3)  ``clk``       1,552, 1,552, 1,550
 4e+3                     engine e           ``ring_clk``  181 each
-16, 17, 18               top                ``clk``       2,708, 2,708, 2,706
+16, 17, 18               top                ``clk``       2,719, 2,719, 2,718
 19                       top, ``u_ring``    ``ring_clk``  71
 =======================  =================  ============  ==================
 
@@ -311,7 +322,7 @@ Signal                    Use
 
 While ``scan_en`` is high, every SRAM chip enable and write enable is forced
 off and every clock gate is open. Shift at 100 MHz on both clocks. The longest
-chains have 2,708 flops, so one load takes 27.1 us. The 16 slices have 320
+chains have 2,719 flops, so one load takes 27.2 us. The 16 slices have 320
 chains between them, which your test controller can join or compress as it
 needs.
 
@@ -344,18 +355,37 @@ and ``bpc_engine/``)
 
 For the engine, ``bpc_engine_func.sdc`` is its budget, and
 ``context_budgets.txt`` compares it with each of the four places in the
-slice. The run on commit 8f190c2 came before that check, so a package can be
-built only from a later ``make signoff``. The engines stay blocks in the slice's netlist and
-SPEF, so a flat analysis reads the engine's netlist and SPEF for each of the
-four copies.
+slice. The link inputs split the cycle evenly. The link outputs leave the top
+850 ps, because the top takes ``in_ready`` and ``out_valid`` into logic ahead
+of its registers and gathers each engine's beats beside the output SRAM, so
+the engine keeps 360 ps after the 40 ps of uncertainty. The margins below are
+the least over the four copies in the release 1.0 candidate run, in mode func.
+
+============================  ====  ==============  =============  ================  ===============
+Engine link ports             Dir   External delay  Inside engine  Setup margin, SS  Hold margin, FF
+============================  ====  ==============  =============  ================  ===============
+``in_valid``, ``in_data``,    in    625 ps          585 ps         131.9 ps          21.2 ps
+``in_first``, ``in_last``,                                         (``u_engine3``)   (``u_engine1``)
+``out_ready``, ``rst_n``
+``in_ready``, ``out_valid``,  out   850 ps          360 ps         109.1 ps          2.0 ps
+``out_data``, ``out_last``                                         (``u_engine2``)   (``u_engine3``)
+============================  ====  ==============  =============  ================  ===============
+
+``in_last`` has no cell inside the engine, so it is not judged. The engines
+stay blocks in the slice's netlist and SPEF, so a flat analysis reads the
+engine's netlist and SPEF for each of the four copies.
 
 ``MANIFEST.txt`` (and the same in ``MANIFEST.json``) tells you which run the
 views come from. It lists every file with its size and SHA-256, the commit of
 the checkout that built the package and whether its tree was clean, the first
 line of the ``make signoff`` summary, and each level's sign-off verdict and
 run date. The sign-off report holds no date, so the date is the time at which
-the run wrote its report (for the run on commit 8f190c2, 2026-12-22 23:45 UTC
-for the engine and 2026-12-23 00:44 UTC for the slice).
+the run wrote its report (for the release 1.0 candidate run, 2026-12-23 04:11
+UTC for the engine, SIGNOFF PASS, and 2026-12-23 05:02 UTC for the slice,
+SIGNOFF FAIL). ``make signoff`` builds the package before it writes its
+summary, so the manifest of that run names no summary line. It also marks
+the tree as not clean with one changed file, because the run writes its
+record into ``runs/signoff.csv`` as it goes.
 
 The small text views, both abstracts, the six timing views, the four SDC files
 and both pin assignments, are also committed in ``views/``, and each level's
