@@ -13,14 +13,11 @@ place on a register ring, its scan chains and its supply.
 The port list, the frame format and the register map are given in the
 interface specification (Turbot-BPC interface). These notes cover what you
 need around them to integrate the slice. Every figure below comes from the
-release 1.0 candidate run (``make signoff`` with the run record written, on
-commit dc25df7; the release run on commit 6db008e builds the same layouts),
-unless its text names another run. In that run the engine gave SIGNOFF PASS.
-The slice gave SIGNOFF FAIL on one item of its ``faults`` check, the raised
-link input hold minimum, because the sign-off plants each fault in a copy of
-the checkout that holds no sign-off extraction, and the check failed there
-before the fault was planted. Every other check of the slice that applies and
-every other step of ``make signoff`` passed. The SRAMs have typical-only timing
+release 1.0 run (``make signoff`` on a clean checkout of commit 6db008e), in
+which both levels gave SIGNOFF PASS with the release bars, unless its text
+names another run. Some figures were read on the run that recorded the
+sign-off figures (commit dc25df7), whose final layouts the release run
+rebuilt with the same DEF hashes. The SRAMs have typical-only timing
 views and estimated power, so every figure through an SRAM and every power
 figure is an estimate.
 
@@ -133,7 +130,7 @@ engine clock pins, all four                           234.9 to    143.0 to
 mean arrival at the 276 port registers                403.7 ps    246.0 ps
 ====================================================  ==========  ==========
 
-The SS rows are from ``make clock-report`` in the release 1.0 candidate run.
+The SS rows are from ``make clock-report`` in the release 1.0 run.
 That target runs only at SS, so the FF rows come from its report script,
 ``scripts/clock_tree_report.tcl``, run in the router's batch mode with
 ``FLAT_MODE=func``, ``FLAT_CORNER=FF`` and 4 threads on copies of the run's
@@ -298,7 +295,7 @@ Scan
 
 The slice has 20 scan chains, and no chain crosses clocks. The lengths below
 were traced through the routed netlists by the shift simulation of the
-release 1.0 candidate run (``make scan-shift-slice``), which shifted every
+release 1.0 run (``make scan-shift-slice``), which shifted every
 chain of both levels and passed. The counts include the spare flops, 10, 6 and
 6 on the three ``clk`` chains of each engine and 8, 16 and 10 on chains 16 to
 18, so 122 in the slice.
@@ -359,7 +356,7 @@ slice. The link inputs split the cycle evenly. The link outputs leave the top
 850 ps, because the top takes ``in_ready`` and ``out_valid`` into logic ahead
 of its registers and gathers each engine's beats beside the output SRAM, so
 the engine keeps 360 ps after the 40 ps of uncertainty. The margins below are
-the least over the four copies in the release 1.0 candidate run, in mode func.
+the least over the four copies in the release 1.0 run, in mode func.
 
 ============================  ====  ==============  =============  ================  ===============
 Engine link ports             Dir   External delay  Inside engine  Setup margin, SS  Hold margin, FF
@@ -380,12 +377,10 @@ views come from. It lists every file with its size and SHA-256, the commit of
 the checkout that built the package and whether its tree was clean, the first
 line of the ``make signoff`` summary, and each level's sign-off verdict and
 run date. The sign-off report holds no date, so the date is the time at which
-the run wrote its report (for the release 1.0 candidate run, 2026-12-23 04:11
-UTC for the engine, SIGNOFF PASS, and 2026-12-23 05:02 UTC for the slice,
-SIGNOFF FAIL). ``make signoff`` builds the package before it writes its
-summary, so the manifest of that run names no summary line. It also marks
-the tree as not clean with one changed file, because the run writes its
-record into ``runs/signoff.csv`` as it goes.
+the run wrote its report (for the release 1.0 run, 2026-12-23 05:41 UTC for
+the engine and 06:51 UTC for the slice, both SIGNOFF PASS, on commit 6db008e
+with a clean tree). ``make signoff`` builds the package before it writes its
+summary, so the manifest of that run names no summary line.
 
 The small text views, both abstracts, the six timing views, the four SDC files
 and both pin assignments, are also committed in ``views/``, and each level's

@@ -120,3 +120,59 @@ that the flow reports, macros included, or the die where named.
      - 0
      - 0
      - 88,250 (die)
+   * - ``engine_contexts``
+     - slice (flat)
+     - engine budgets in context on the 8f190c2 extraction, then on the
+       release layouts
+     - link outputs 699 to 761 of 625 ps, then 109.1 of margin
+     -
+     - 2.0 of margin
+     -
+     -
+     -
+   * - ``eco_stage``
+     - engine
+     - ECO stage, metal change on the release layout, ``frozen`` and
+       equivalence
+     - +133.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,636 (die)
+   * - ``dispatch_latency``
+     - slice
+     - RTL bench runs with the dispatch assertions, planted faults
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``spare_cells``
+     - both
+     - whole sign-off with the run record written (commit dc25df7)
+     - +133.2 (engine), +215.4 (slice)
+     - 0
+     - +8.9, +11.2
+     - 0
+     - 0
+     - 10,636 and 88,250 (die)
+   * - ``make_signoff`` (release 1.0)
+     - engine
+     - whole sign-off with the release bars from a clean checkout
+     - +133.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,636 (die)
+   * - ``make_signoff`` (release 1.0)
+     - slice
+     - whole sign-off with the release bars from a clean checkout
+     - +215.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 88,250 (die)

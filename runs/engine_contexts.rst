@@ -205,16 +205,16 @@ corner::
 
    context: PASS, every engine copy within its budgets
 
-=================================  ==========  ==============================
-Least margin                       Figure      Pin
-=================================  ==========  ==============================
-setup at SS, link outputs          109.1 ps    ``u_engine2/in_ready``
-setup at SS, link inputs           131.9 ps    ``u_engine3/rst_n``
-hold at FF, link outputs           2.0 ps      ``u_engine3/out_data[53]``
-hold at FF, scan inputs            6.2 ps      ``u_engine1/scan_in[0]``
+=================================  ======================  ==============================
+Least margin                       Figure                  Pin
+=================================  ======================  ==============================
+setup at SS, link outputs          109.1 ps                ``u_engine2/in_ready``
+setup at SS, link inputs           131.9 ps                ``u_engine3/rst_n``
+hold at FF, link outputs           2.0 ps                  ``u_engine3/out_data[53]``
+hold at FF, scan inputs            6.2 ps                  ``u_engine1/scan_in[0]``
 clock pin spread, ``clk``          9.7 ps SS, 8.4 ps FF
 clock pin spread, ``ring_clk``     9.4 ps SS, 9.0 ps FF
-=================================  ==========  ==============================
+=================================  ======================  ==============================
 
 The link outputs' top share is now 694.6 to 740.9 ps of 850 ps at SS. The
 hold margin of 2.0 ps is the least in the table, on the path from engine 3's

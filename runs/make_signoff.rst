@@ -1,36 +1,59 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff THREADS=4`` was run once on a fresh clone of commit 8f190c2,
-the second RTL freeze, with ``build/`` pointing at an empty folder. It built
-both levels from synthesis to GDS, ran the whole sign-off of each level and
-then the project's own checks. The layouts it built are identical to those of
-the whole runs that recorded ``runs/signoff.csv`` (the same DEF hashes), so
-the ``record`` check compared every figure and passed.
+Release 1.0
+-----------
 
-The run took 87 minutes on 4 threads, most of it in the two sign-off runs
-(25 minutes for the engine, 57 for the slice, whose mutants and DRC took half
-of that). Every step passed.
+``make signoff THREADS=4`` was run once on a fresh clone of commit 6db008e,
+with ``build/`` pointing at an empty folder and the default sign-off flags,
+``--release``. It built both levels from synthesis to GDS, ran the whole
+sign-off of each level with the release bars, then the project's own checks
+and the hand-off package. The layouts it built are those of the whole runs
+that recorded ``runs/signoff.csv`` on commit dc25df7 (the same final DEF hashes at both levels), so the ``record``
+check compared every figure and passed, and the ``rebuilt`` check found the
+committed views equal to the new ones.
+
+The run took 99 minutes on 4 threads, most of it in the two sign-off
+runs (26 minutes for the engine, 67 for the slice). Every step
+passed.
 
 ======================  ==============================  ==============================
 Figure                  Engine                          Slice
 ======================  ==============================  ==============================
-verdict                 SIGNOFF PASS, 29 checks         SIGNOFF PASS, 31 checks
-setup slack, SS         +175.6 ps                       +187.6 ps (flat +191.6 ps)
-hold slack, FF          +12.4 ps                        +11.1 ps (flat +11.1 ps)
+verdict                 SIGNOFF PASS, 31 checks         SIGNOFF PASS, 32 checks
+setup slack, SS         +133.2 ps                       +215.4 ps (flat +129.1 ps)
+hold slack, FF          +8.9 ps                         +11.2 ps (flat +8.9 ps)
 die                     89.532 x 118.8 um, 10,636 um2   420.12 x 210.06 um, 88,250 um2
-routed cells            17,038                          26,243 top, 94,395 in all
-wire length             128.4 mm                        316.9 mm top
-power, workload, TT     50.6 mW                         219.2 mW
+function cells          17,369                          24,925 top, 94,401 in all
+spare cells             176                             272 top, 976 in all
+wire length             128.2 mm                        308.9 mm top
+power, workload, TT     50.6 mW                         219.3 mW
 static IR drop, VDD     0.44%                           2.18% top, 2.62% in all
 ======================  ==============================  ==============================
 
-The flat clock tree reads 446.8 ps of insertion and 46.3 ps of skew, the
-compare step closes with 187.1 ps to spare and the hash-chain step with
-537.3 ps, the SLVT share is 0.9%, the placed engine fills 53.8% of its core,
-the channels are 11.988 um, and every scan chain shifts (20 in the slice
-netlist and 4 in the engine netlist). The summary that the
-run printed is in ``runs/signoff_reports.rst``.
+The flat clock tree reads 456.3 ps of insertion and 43.9 ps of skew, the
+compare step closes with 124.4 ps to spare and the hash-chain step with
+549.1 ps, the SLVT share is 0.7% of the function cells, the placed engine
+fills 54.1% of its core, the channels are 11.988 um, every engine copy keeps
+within its budgets (least margins 109.1 ps of setup and 2.0 ps of hold), the
+raised link input minimum fails the context check as it must, and every scan
+chain shifts (20 in the slice netlist and 4 in the engine netlist, with 122
+and 22 spare flops among the shifted ones). The summary that the run printed
+is in ``runs/signoff_reports.rst``.
+
+Against the second RTL freeze's run (commit 8f190c2), the engine's setup
+slack fell from +175.6 to +133.2 ps, because its link outputs now have
+360 ps inside the engine where they had 625 ps, and its hold slack from
++12.4 to +8.9 ps, with the spare flops on the scan paths. The die areas are
+unchanged.
+
+Second RTL freeze
+-----------------
+
+The same command on a fresh clone of commit 8f190c2 took 87 minutes and
+passed every step, with SIGNOFF PASS for the engine (29 checks) and the
+slice (31 checks), +175.6 ps and +12.4 ps at the engine, +187.6 ps and
++11.1 ps at the slice. Those figures are superseded by the release run above.
 
 Classes found at width 16
 -------------------------

@@ -1,9 +1,10 @@
 Sign-off reports
 ================
 
-Short excerpts of the ``make signoff`` run on a clean checkout of commit
-8f190c2, the second RTL freeze. The full reports are rebuilt in
-``build/signoff/<level>/report.json`` and the step logs in
+Short excerpts of the release 1.0 run, ``make signoff`` on a clean checkout
+of commit 6db008e with the release bars. The check lines of each level were
+taken from the run's logs by ``scripts/report_excerpt.py``. The full reports
+are rebuilt in ``build/signoff/<level>/report.json`` and the step logs in
 ``build/signoff/logs``.
 
 Summary
@@ -11,73 +12,77 @@ Summary
 
 .. code-block:: text
 
-   Sign-off on commit 8f190c2, 2026-12-23 00:45, 4 threads
+   Sign-off on commit 6db008e, 2026-12-23 06:53, 4 threads, sign-off flags: --release
 
    step               result       time  note
    engine-synthesis   PASS      0:00:03  
-   slice-synthesis    PASS      0:00:03  
-   engine-layout      PASS      0:01:06  
+   slice-synthesis    PASS      0:00:04  
+   engine-layout      PASS      0:01:56  
    engine-views       PASS      0:00:12  
-   engine-signoff     PASS      0:25:03  SIGNOFF PASS
-   slice-layout       PASS      0:02:04  
-   slice-views        PASS      0:00:21  
-   slice-signoff      PASS      0:56:52  SIGNOFF PASS
-   flat-timing        PASS      0:00:18  
-   clock-tree         PASS      0:00:07  
+   engine-signoff     PASS      0:25:34  SIGNOFF PASS
+   slice-layout       PASS      0:02:42  
+   slice-views        PASS      0:00:23  
+   slice-signoff      PASS      1:06:53  SIGNOFF PASS
+   flat-timing        PASS      0:00:20  
+   engine-contexts    PASS      0:00:23  
+   context-fault      PASS      0:00:07  
+   clock-tree         PASS      0:00:04  
    ir-split           PASS      0:00:07  
    step-paths         PASS      0:00:03  
-   slvt-share         PASS      0:00:04  
+   slvt-share         PASS      0:00:02  
    floorplan-engine   PASS      0:00:01  
-   floorplan-slice    PASS      0:00:05  
-   scan-engine        PASS      0:00:05  
-   scan-slice         PASS      0:00:09  
+   floorplan-slice    PASS      0:00:06  
+   scan-engine        PASS      0:00:04  
+   scan-slice         PASS      0:00:06  
    reset-x            PASS      0:00:01  
+   handoff            PASS      0:00:03  
 
-   sign-off: PASS, all 18 steps passed
+   hand-off: build/handoff, files and verdicts in build/handoff/MANIFEST.txt
+   sign-off: PASS, all 21 steps passed
 
 Engine
 ------
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 17 s
    PASS  size         2 of 2 items passed, 28 s
    PASS  structure    7 of 7 items passed, 29 s
-   PASS  design       14 of 14 items passed, 47 s
-   PASS  lvs          7 of 7 items passed, 77 s
-   PASS  equiv        6 of 6 items passed, 205 s
-   PASS  crossings    7 of 7 items passed, 233 s
-   PASS  grid         7 of 7 items passed, 243 s
-   PASS  parasitics   3 of 3 items passed, 639 s
-   PASS  electrical   13 of 13 items passed, 639 s
-   PASS  slack        36 of 36 items passed, 639 s
-   PASS  corners      11 of 11 items passed, 639 s
-   PASS  routing      5 of 5 items passed, 662 s
-   PASS  rtl          6 of 6 items passed, 853 s
-   PASS  power        4 of 4 items passed, 926 s
-   PASS  bench        13 of 13 items passed, 938 s
-   PASS  clocks       16 of 16 items passed, 1016 s
-   PASS  exceptions   3 of 3 items passed, 1016 s
-   PASS  constrained  19 of 19 items passed, 1016 s
-   PASS  sdc          21 of 21 items passed, 1016 s
-   PASS  coverage     3 of 3 items passed, 1126 s
-   PASS  ir           2 of 2 items passed, 1146 s
-   PASS  macros       15 of 15 items passed, 1285 s
-   PASS  gatesim      18 of 18 items passed, 1421 s
-   PASS  drc          3 of 3 items passed, 1449 s
+   PASS  design       14 of 14 items passed, 50 s
+   PASS  lvs          7 of 7 items passed, 75 s
+   PASS  placement    4 of 4 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 99 s
+   PASS  grid         7 of 7 items passed, 110 s
+   PASS  crossings    7 of 7 items passed, 128 s
+   PASS  electrical   13 of 13 items passed, 145 s
+   PASS  parasitics   3 of 3 items passed, 145 s
+   PASS  slack        36 of 36 items passed, 146 s
+   PASS  corners      11 of 11 items passed, 146 s
+   PASS  rtl          6 of 6 items passed, 382 s
+   PASS  constrained  19 of 19 items passed, 496 s
+   PASS  exceptions   3 of 3 items passed, 496 s
+   PASS  clocks       16 of 16 items passed, 496 s
+   PASS  sdc          21 of 21 items passed, 496 s
+   PASS  routing      5 of 5 items passed, 561 s
+   PASS  bench        13 of 13 items passed, 1190 s
+   PASS  power        4 of 4 items passed, 1258 s
+   PASS  ir           2 of 2 items passed, 1315 s
+   PASS  coverage     3 of 3 items passed, 1330 s
+   PASS  drc          3 of 3 items passed, 1365 s
            note: the deck ran on 36 of the die's 130 windows; --seed draws others
-           note: 16340 markers lie in 11 rules that stock blocks break too, and are not judged
-   PASS  mutants      2 of 2 items passed, 1498 s
+           note: 15377 markers lie in 11 rules that stock blocks break too, and are not judged
+   PASS  macros       15 of 15 items passed, 1389 s
+   PASS  gatesim      18 of 18 items passed, 1446 s
+   PASS  mutants      2 of 2 items passed, 1526 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   N/A   goals        no [[goal]] has a bound
-   PASS  faults       1 of 1 items passed, 2 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 4 s
    PASS  record       16 of 16 items passed, 0 s
-   figures: bench_block_cycles=516 synth_cells=14935 die_area_um2=10636 core_area_um2=10413 cell_area_um2=3073.3 wire_length_um=1.2844e+05 power_mw=50.56 period_ns=1.25 setup_slack_ns=0.1756 hold_slack_ns=0.01243 timed_endpoints=26055 exceptions=5 excepted_endpoints=10126 max_delays_ns=11.25
-   SIGNOFF PASS bpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals
+   figures: bench_block_cycles=516 synth_cells=15352 die_area_um2=10636 core_area_um2=10413 cell_area_um2=3109.3 wire_length_um=1.2824e+05 power_mw=50.603 period_ns=1.25 setup_slack_ns=0.13322 hold_slack_ns=0.008892 timed_endpoints=26121 exceptions=5 excepted_endpoints=10170 max_delays_ns=11.25
+   SIGNOFF PASS bpc_engine: 31 passed; not applicable: frozen, antenna, levels
 
 Slice
 -----
@@ -86,73 +91,88 @@ The slice run uses the engine views and GDS that the same run built.
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 1 s
    PASS  size         2 of 2 items passed, 38 s
    PASS  structure    6 of 6 items passed, 39 s
    N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 82 s
-   PASS  placement    4 of 4 items passed, 267 s
-   PASS  rtl          6 of 6 items passed, 314 s
-   PASS  equiv        6 of 6 items passed, 315 s
-   PASS  lvs          7 of 7 items passed, 355 s
-   PASS  crossings    9 of 9 items passed, 664 s
-   PASS  parasitics   3 of 3 items passed, 764 s
-   PASS  electrical   13 of 13 items passed, 764 s
-   PASS  slack        36 of 36 items passed, 766 s
-   PASS  corners      11 of 11 items passed, 766 s
-   PASS  grid         7 of 7 items passed, 1139 s
-   PASS  exceptions   3 of 3 items passed, 1262 s
-   PASS  constrained  19 of 19 items passed, 1262 s
-   PASS  clocks       16 of 16 items passed, 1262 s
-   PASS  sdc          21 of 21 items passed, 1262 s
-   PASS  power        4 of 4 items passed, 1305 s
-   PASS  bench        13 of 13 items passed, 1359 s
-   PASS  coverage     3 of 3 items passed, 1426 s
-   PASS  macros       11 of 11 items passed, 1491 s
-   PASS  ir           2 of 2 items passed, 1577 s
-   PASS  routing      5 of 5 items passed, 1722 s
-   PASS  gatesim      18 of 18 items passed, 1905 s
-   PASS  mutants      2 of 2 items passed, 2842 s
-   PASS  drc          3 of 3 items passed, 3211 s
+   PASS  design       14 of 14 items passed, 89 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   PASS  rtl          6 of 6 items passed, 254 s
+   PASS  placement    4 of 4 items passed, 282 s
+   PASS  lvs          7 of 7 items passed, 346 s
+   PASS  parasitics   3 of 3 items passed, 728 s
+   PASS  electrical   13 of 13 items passed, 728 s
+   PASS  slack        36 of 36 items passed, 729 s
+   PASS  corners      11 of 11 items passed, 729 s
+   PASS  crossings    9 of 9 items passed, 780 s
+   PASS  grid         7 of 7 items passed, 817 s
+   PASS  exceptions   3 of 3 items passed, 1136 s
+   PASS  clocks       16 of 16 items passed, 1136 s
+   PASS  constrained  19 of 19 items passed, 1136 s
+   PASS  sdc          21 of 21 items passed, 1137 s
+   PASS  coverage     3 of 3 items passed, 1506 s
+   PASS  bench        13 of 13 items passed, 1511 s
+   PASS  macros       11 of 11 items passed, 1531 s
+   PASS  power        4 of 4 items passed, 1574 s
+   PASS  routing      5 of 5 items passed, 1934 s
+   PASS  ir           2 of 2 items passed, 2010 s
+   PASS  gatesim      18 of 18 items passed, 2098 s
+   PASS  mutants      2 of 2 items passed, 3401 s
+   PASS  drc          3 of 3 items passed, 3716 s
            note: the deck ran on 190 of the die's 946 windows; --seed draws others
-           note: 215570 markers lie in 14 rules that stock blocks break too, and are not judged
+           note: 213467 markers lie in 14 rules that stock blocks break too, and are not judged
    PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        1 of 1 items passed, 0 s
-   PASS  faults       5 of 5 items passed, 195 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 290 s
    PASS  record       16 of 16 items passed, 0 s
-   figures: bench_block_cycles=516 synth_cells=16979 die_area_um2=88250 core_area_um2=86894 cell_area_um2=4692.6 wire_length_um=3.1689e+05 power_mw=219.16 period_ns=1.25 setup_slack_ns=0.18759 hold_slack_ns=0.011103 timed_endpoints=43232 exceptions=9 excepted_endpoints=16644 max_delays_ns=11.25
-   SIGNOFF PASS bpc_slice: 31 passed; not applicable: frozen, antenna, rebuilt
+   figures: bench_block_cycles=516 synth_cells=16979 die_area_um2=88250 core_area_um2=86894 cell_area_um2=4624.8 wire_length_um=3.0892e+05 power_mw=219.34 period_ns=1.25 setup_slack_ns=0.21541 hold_slack_ns=0.011235 timed_endpoints=43334 exceptions=9 excepted_endpoints=16712 max_delays_ns=11.25
+   SIGNOFF PASS bpc_slice: 32 passed; not applicable: frozen, antenna
 
 Project checks
 --------------
 
 Flat timing on both sign-off extractions, the clock tree, the IR split, the
-step paths, the SLVT share and the floorplan checks, from the same run:
+step paths, the SLVT share, the engine budgets in context with the planted
+budget cut, the floorplan checks and the scan shift, from the same run:
 
 .. code-block:: text
 
-   flat timing: func SS setup worst 191.6 ps, from u_engine3/u_match.u_history.u_even.u_macro/rdata_out[48] to u_engine3/u_match.u_matcher.s2_length[4]$_DFF_P_/D (extracted), total negative 0.0 ps
-   flat timing: func SS hold worst 41.8 ps, from u_dispatch.read_address[4]$_DFFE_PP_/QN to u_dispatch.read_tag[1]$_DFFE_PP_/SI (extracted), total negative 0.0 ps
-   flat timing: func FF setup worst 371.7 ps, from m_axis_tready to u_output.queue_reserved[2]$_DFF_P_/D (extracted), total negative 0.0 ps
-   flat timing: func FF hold worst 11.1 ps, from u_dispatch.read_address[4]$_DFFE_PP_/QN to u_dispatch.read_tag[1]$_DFFE_PP_/SI (extracted), total negative 0.0 ps
-   flat timing: shift SS setup worst 3068.5 ps, from scan_en to u_engine0/u_ring_node.ring_valid$_SDFF_PP1_/SE (extracted), total negative 0.0 ps
-   flat timing: shift SS hold worst 41.8 ps, from u_dispatch.read_address[4]$_DFFE_PP_/QN to u_dispatch.read_tag[1]$_DFFE_PP_/SI (extracted), total negative 0.0 ps
-   flat timing: shift FF setup worst 4499.0 ps, from scan_en to u_engine0/u_ring_node.ring_valid$_SDFF_PP1_/SE (extracted), total negative 0.0 ps
-   flat timing: shift FF hold worst 11.1 ps, from u_dispatch.read_address[4]$_DFFE_PP_/QN to u_dispatch.read_tag[1]$_DFFE_PP_/SI (extracted), total negative 0.0 ps
-   clock tree: insertion 446.8 ps (at most 600), at u_engine3/u_match.u_cand_queue.g_entry[13].stored[11]$_DFF_P_/CLK
-   clock tree: skew 46.3 ps (at most 100), from u_input.info_data[8]$_DFF_P_/CLK to u_engine3/u_match.u_cand_queue.g_entry[13].stored[11]$_DFF_P_/CLK
-   ir split: VDD     0.442%   2.176%     2.176%   2.617%  inside u_engine0
-   ir split: VSS     0.425%   1.811%     1.811%   2.236%  inside u_engine3
-   step: compare 187.1 ps from the read data to u_match.u_matcher.s2_length[4]$_DFF_P_/D
-   step: head_to_chain 537.3 ps from the read data to u_match.u_inserter.u_chain.g_bank[1].u_bank.u_macro/wdata_in[24]
-   step: chain_read 777.3 ps from the read data to u_match.u_inserter.stage4_chain[13]$_DFF_P_/D
+   flat timing: func SS setup worst 129.1 ps, from u_engine0/u_match.u_history.u_even.u_macro/rdata_out[53] to u_engine0/u_match.u_matcher.s2_length[4]$_DFF_P_/D (extracted), total negative 0.0 ps
+   flat timing: func SS hold worst 33.7 ps, from u_engine0/u_link_tx.out_data[21]$_DFF_P_/QN to u_engine0/u_link_tx.out_data[15]$_DFF_P_/SI (extracted), total negative 0.0 ps
+   flat timing: func FF setup worst 377.7 ps, from m_axis_tready to u_output.queue_reserved[2]$_DFF_P_/D (extracted), total negative 0.0 ps
+   flat timing: func FF hold worst 8.9 ps, from u_engine0/spare_g05_flop2/QN to u_engine0/u_match.u_inserter.stage1_seq[2]$_DFF_P_/SI (extracted), total negative 0.0 ps
+   flat timing: shift SS setup worst 3242.5 ps, from scan_en to u_engine2/u_ring_node.ring_out_data[2]$_DFF_P_/SE (extracted), total negative 0.0 ps
+   flat timing: shift SS hold worst 33.7 ps, from u_engine0/u_link_tx.out_data[21]$_DFF_P_/QN to u_engine0/u_link_tx.out_data[15]$_DFF_P_/SI (extracted), total negative 0.0 ps
+   flat timing: shift FF setup worst 4598.0 ps, from scan_en to u_engine2/u_ring_node.ring_out_data[2]$_DFF_P_/SE (extracted), total negative 0.0 ps
+   flat timing: shift FF hold worst 8.9 ps, from u_engine0/spare_g05_flop2/QN to u_engine0/u_match.u_inserter.stage1_seq[2]$_DFF_P_/SI (extracted), total negative 0.0 ps
+   clock tree: insertion 456.3 ps (at most 600), at u_engine0/u_match.u_matcher.s1_recent_low_data[34]$_DFF_P_/CLK
+   clock tree: skew 43.9 ps (at most 100), from u_output.frame_sent$_SDFF_PP0_/CLK to u_engine0/u_match.u_matcher.s1_recent_low_data[34]$_DFF_P_/CLK
+   ir split: VDD     0.442%   2.178%     2.178%   2.619%  inside u_engine0
+   ir split: VSS     0.425%   1.813%     1.813%   2.238%  inside u_engine3
+   step: compare 124.4 ps from the read data to u_match.u_matcher.s2_length[4]$_DFF_P_/D
+   step: head_to_chain 549.1 ps from the read data to u_match.u_inserter.u_chain.g_bank[1].u_bank.u_macro/wdata_in[8]
+   step: chain_read 768.1 ps from the read data to u_match.u_inserter.stage4_chain[6]$_DFF_P_/D
    step: PASS at final, every step closes in one cycle
-   slvt: PASS all levels: 874 of 94395 cells SLVT (0.9%, limit 28%), 4811 LVT, 88710 RVT
-   check: utilization 53.8% of a 88.5 x 117.7 um core
+   slvt: PASS all levels: 635 of 94401 function cells SLVT (0.7%, limit 28%), 5092 LVT, 88674 RVT, and 976 spare cells
+   context: func SS within budget in all 32 groups
+   context: func FF within budget in all 32 groups
+   context: shift SS within budget in all 32 groups
+   context: shift FF within budget in all 32 groups
+   context: PASS, every engine copy within its budgets
+   context fault: link input hold minimum raised from 0 to 40 ps in build/sta/fault/bpc_engine.sdc
+   context: func FF over budget in 4 of 32 groups: u_engine0 link inputs, u_engine1 link inputs, u_engine2 link inputs, u_engine3 link inputs
+   context: FAIL, over budget or not measured in func-FF
+   context fault: PASS, the check fails on the raised minimum
+   check: utilization 54.1% of a 88.5 x 117.7 um core, 0.19% of it in spare cells
+   check: 11 spare groups, 176 spare cells, flops 22 on clk
+   check: 124 register groups (1253 flops) of u_match.u_matcher.*, u_match.u_inserter.*, u_packer.*, farthest group 22.8 um (u_packer.code_table), farthest flop 24.4 um, reach 30 um
+   check: utilization 60.9% of a 418.0 x 207.9 um core, 0.03% of it in spare cells
+   check: 17 spare groups, 272 spare cells, flops 34 on clk
+   check: 211 register groups (4939 flops) of u_dispatch.*, u_collect.*, u_output.*, farthest group 23.7 um (u_collect.u_rx1.u_payload_fifo.g_entry\[5\].stored), farthest flop 25.4 um, reach 30 um
    check: channel u_engine0 to u_engine1 11.988 um
    check: channel u_engine1 to u_engine2 11.988 um
    check: channel u_engine2 to u_engine3 11.988 um
-   scan shift passed for bpc_slice
-   scan shift passed for bpc_engine
+   scan shift passed for bpc_engine, 22 spare flops among the shifted ones
+   scan shift passed for bpc_slice, 122 spare flops among the shifted ones
