@@ -112,14 +112,14 @@ sign-off results are those of the whole runs named in the README.
        width, and a placed engine at width 16 whose compare and hash-chain
        steps close in one cycle
      - passed at every width, 14,943 cells at 16, and at SS in the routed
-       engine the compare step +187.1 ps and the hash-chain step +537.3 ps
+       engine the compare step +124.4 ps and the hash-chain step +549.1 ps
    * - R9
      - 92 by 111 um at 54% leaves 2,940 um2 for cells, but scan flops add
        204 um2 and taps about 73 um2, so the engine reads 56.7% once placed.
      - minor
      - The outline is derived from the placed area after scan and taps.
      - floorplan check script on the placed engine
-     - passed, 53.8%
+     - passed, 54.1% with the spare cells
    * - R10
      - The east column of 33.6 + 33.6 + 42.0 = 109.2 um leaves 1.8 um in a
        111 um engine, so halos do not fit.
@@ -276,7 +276,7 @@ sign-off results are those of the whole runs named in the README.
        registers, as the sign-off timing does, so the insertion delay is not
        subtracted.
      - flat timing run of the routed slice (``make flat-timing``)
-     - passed, flat setup +191.6 ps
+     - passed, flat setup +129.1 ps
    * - C3
      - An engine ring node cannot tell whether the slice is idle, so it would
        accept a table write that the hold procedure forbids.
