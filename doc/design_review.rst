@@ -214,7 +214,7 @@ sign-off results are those of the whole runs named in the README.
        next edge, edge 4 only from an empty transmitter with ``in_ready``
        high, all off during either reset (Verification and sign-off).
      - the dispatch checks in every RTL bench run, and the fault
-       ``dispatch_extra_stage`` (``runs/dispatch_latency.rst``)
+       ``dispatch_extra_stage`` (Dispatch latency asserted)
      - passed in all nine runs; the planted extra stage fails every run, and each other assertion was seen to fail once
    * - R21
      - The context check measured the top's side from the engine's mean
@@ -231,7 +231,7 @@ sign-off results are those of the whole runs named in the README.
        (Timing budgets).
      - ``make check-context`` in ``make signoff``, and its step
        ``context-fault``, which raises the link inputs' hold minimum to
-       40 ps in a copy of the engine's SDC (``runs/engine_contexts.rst``)
+       40 ps in a copy of the engine's SDC (Engine budgets in context)
      - passed, least margin 109.1 ps (setup) and 2.0 ps (hold); the raised minimum fails it in every ``make signoff``
    * - R22
      - An ECO stage that always repairs after routing adds hold buffers to
@@ -244,7 +244,7 @@ sign-off results are those of the whole runs named in the README.
        buffers of three sizes and two delay cells (ECO stage, Spare cells).
      - metal-mode change list on a copy with the ``frozen`` and equivalence
        checks, and a hold-breaking change list that must stop the stage
-       (``runs/eco_stage.rst``)
+       (ECO stage on both levels)
      - metal change routed clean and met timing, ``frozen`` passed with no cell changed, equivalence failed at ``out_last`` alone; the hold change stopped the stage at -10.4 ps
    * - R23
      - Spare flops with every input tied and outputs open have no clock and

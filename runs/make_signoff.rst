@@ -39,7 +39,7 @@ within its budgets (least margins 109.1 ps of setup and 2.0 ps of hold), the
 raised link input minimum fails the context check as it must, and every scan
 chain shifts (20 in the slice netlist and 4 in the engine netlist, with 122
 and 22 spare flops among the shifted ones). The summary that the run printed
-is in ``runs/signoff_reports.rst``.
+is in the run record Sign-off reports.
 
 Against the second RTL freeze's run (commit 8f190c2), the engine's setup
 slack fell from +175.6 to +133.2 ps, because its link outputs now have

@@ -95,4 +95,4 @@ moves every group into one corner of the placed engine, and the floorplan
 check must report registers out of reach. It was caught in the recording run.
 The sign-off structure check finds nothing on the spares, so no
 ``[[allow]]`` entry names them. Only the engine's spares were used in an ECO
-(``runs/eco_stage.rst``); no slice spare has been connected.
+(ECO stage on both levels); no slice spare has been connected.
