@@ -84,7 +84,8 @@
       "+test=ring_reset",
       "+test=tables",
       "+test=directed",
-      "+test=long_stream"
+      "+test=long_stream",
+      "+test=reset_latency"
     ]
   },
   "spec": "doc/specification.rst",

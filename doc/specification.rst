@@ -128,6 +128,29 @@ warm-up, with ``m_axis_tready`` held high. It takes the worst of three data
 mixes: stored raw, coded with literals only, and match-heavy. The goal
 ``bench_block_cycles`` is at most 540.
 
+Frame latency
+-------------
+
+A frame leaves once all four engines have coded their planes, so its latency
+depends on the data. For one reference case the design's latency is fixed
+here, so that a change in it is seen at the ports. The case is
+``table_enable`` with ``TABLE_ENABLE`` at its reset value of 0, so that every
+plane is stored raw, sent at full rate with ``m_axis_tready`` held high.
+
+=====================================================  =======================================
+Start                                                  First beat of block 0's frame
+=====================================================  =======================================
+into an idle slice, after the table clear is over      613 cycles after the block's last beat
+from the first cycle after a core reset in which       edge 732 after ``rst_n`` rises (the
+``s_axis_tready`` is high                              block is in by edge 70)
+=====================================================  =======================================
+
+After a core reset the engines hold ``in_ready`` low for the 128 cycles in
+which they clear their tables (interface specification, section Clocks and
+resets), so the second figure also counts from the end of that clear. Both are
+the RTL's own figures, not bounds from the requirements. The testbench run
+``reset_latency`` fails when either differs by a cycle.
+
 Engine
 ------
 

@@ -142,6 +142,8 @@ module bpc_slice_tb;
   int errors = 0;
   int cycle = 0;
   int ring_cycle = 0;
+  // Edge k after the last core reset's rise counts reset_rise_cycle + k
+  int reset_rise_cycle = 0;
 
   task automatic finish_bench();
     if (errors == 0) begin
@@ -324,6 +326,8 @@ module bpc_slice_tb;
   int input_stall = 0;
   int longest_input_stall = 0;
 
+  int block_end_cycles [$];
+
   task automatic take_input_beat(logic [127:0] data, logic last, logic user);
     block_info_t info;
     if (!input_in_stream) begin
@@ -342,6 +346,7 @@ module bpc_slice_tb;
       info.last = last;
       info.index = input_block_index;
       sent_blocks.push_back(info);
+      block_end_cycles.push_back(cycle);
       input_block_index++;
       input_first_block = 1'b0;
       input_block_beats = 0;
@@ -623,6 +628,8 @@ module bpc_slice_tb;
           end
   endtask
 
+  bit trace_frames = $test$plusargs("trace_frames");
+
   task automatic take_output_beat(logic [127:0] data, logic last);
     if (frame_beats.size() == 0)
       current_frame_start = cycle;
@@ -630,6 +637,9 @@ module bpc_slice_tb;
     if (last) begin
       check_frame();
       frame_start_cycles.push_back(current_frame_start);
+      if (trace_frames)
+        note($sformatf("frame %0d started at cycle %0d, %0d after the last core reset", frames_seen,
+                       current_frame_start, current_frame_start - reset_rise_cycle));
       frame_beats.delete();
       frames_seen++;
       if ((frames_seen - case_frame_base) % 8 == 0)
@@ -965,6 +975,7 @@ module bpc_slice_tb;
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    reset_rise_cycle = cycle;
     repeat (5) @(posedge clk);
     enabled_tables = 4'h0;
     note("core reset done");
@@ -1437,6 +1448,51 @@ module bpc_slice_tb;
     finish_bench();
   end
 
+  // Frame timing after a core reset (the specification, section Frame latency). The code tables stay
+  // disabled after the reset, so every frame is raw and its timing does not depend on the tables.
+  localparam int RESET_FRAME_EDGE = 732;
+  localparam int IDLE_FRAME_CYCLES = 613;
+
+  task automatic run_reset_latency();
+    int first_frame;
+    int first_block;
+    int after_reset_edge;
+    int idle_cycles;
+    ready_mode = READY_HIGH;
+    input_gap_percent = 0;
+    load_case("table_enable");
+
+    // The first blocks arrive while the engines clear their tables
+    core_reset();
+    start_case_frames();
+    expect_raw = 1'b1;
+    first_frame = frame_start_cycles.size();
+    first_block = block_end_cycles.size();
+    send_input(case_inputs);
+    wait_case_done(50000);
+    after_reset_edge = frame_start_cycles[first_frame] - reset_rise_cycle;
+    $display("reset_latency: block 0 in at edge %0d, its frame out at edge %0d after the reset",
+             block_end_cycles[first_block] - reset_rise_cycle, after_reset_edge);
+    if (after_reset_edge != RESET_FRAME_EDGE)
+      fail($sformatf("the first frame after the core reset started at edge %0d, the specification gives %0d",
+                     after_reset_edge, RESET_FRAME_EDGE));
+
+    // The same blocks into an idle slice whose tables are clear
+    core_reset();
+    wait_cycles(400);
+    start_case_frames();
+    expect_raw = 1'b1;
+    first_frame = frame_start_cycles.size();
+    first_block = block_end_cycles.size();
+    send_input(case_inputs);
+    wait_case_done(50000);
+    idle_cycles = frame_start_cycles[first_frame] - block_end_cycles[first_block];
+    $display("reset_latency: block 0 into an idle slice, its frame out %0d cycles after its last beat", idle_cycles);
+    if (idle_cycles != IDLE_FRAME_CYCLES)
+      fail($sformatf("the first frame into the idle slice started %0d cycles after its block, the specification gives %0d",
+                     idle_cycles, IDLE_FRAME_CYCLES));
+  endtask
+
   // Run selection
   initial begin
     string test_name;
@@ -1466,6 +1522,7 @@ module bpc_slice_tb;
       "tables": run_tables();
       "directed": run_directed();
       "long_stream": run_long_stream();
+      "reset_latency": run_reset_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
