@@ -14,9 +14,12 @@ dry_run=0
 
 declare -A result note seconds made
 steps=()
+# Start the summary with the run's header line, which the hand-off manifest names before the summary is complete
+header="Sign-off on commit $(git rev-parse --short HEAD 2> /dev/null || echo unknown), $(date '+%Y-%m-%d %H:%M'), $threads threads, sign-off flags: ${flags[*]:-none}"
 if [ $dry_run = 0 ]; then
     mkdir -p "$logs"
-    rm -f "$logs"/*.log "$out/summary.txt"
+    rm -f "$logs"/*.log
+    echo "$header" > "$out/summary.txt"
 fi
 
 # Format a number of seconds as hours, minutes and seconds
@@ -161,7 +164,7 @@ failed=0
 not_run=0
 open=0
 {
-    echo "Sign-off on commit $(git rev-parse --short HEAD 2> /dev/null || echo unknown), $(date '+%Y-%m-%d %H:%M'), $threads threads, sign-off flags: ${flags[*]:-none}"
+    echo "$header"
     echo
     printf '%-18s %-8s %8s  %s\n' step result time note
     for name in "${steps[@]}"; do
