@@ -350,6 +350,13 @@ and ``bpc_engine/``)
 ``context_budgets.txt``  engine only: the table of ``make check-context``
 =======================  ====================================================
 
+Each timing view is written in a session that loads its own corner alone,
+from the level's constraints without the ports' driving cells. With several
+corners loaded, a fast view can take the slow corner's delays and hide hold
+misses at the top. In the committed engine views, ``out_valid`` leaves the
+clock pin after 285.2 ps at SS, 206.1 ps at TT and 161.7 ps at FF at the
+smallest load of the table.
+
 For the engine, ``bpc_engine_func.sdc`` is its budget, and
 ``context_budgets.txt`` compares it with each of the four places in the
 slice. The link inputs split the cycle evenly. The link outputs leave the top
