@@ -828,15 +828,16 @@ does not: insertion and skew across both levels, flat timing of the slice with
 extracted parasitics, the SLVT share, utilization and channel widths.
 
 Every mutant that the sign-off draw leaves alive is answered below. The draw
-with ``COMPARE_BYTES`` at 16 leaves the same six survivors, with the same
-numbers and changes, as the draw before it. Five are proved equivalent by the
+with ``COMPARE_BYTES`` at 16 leaves the same survivors, with the same numbers
+and changes, as the draw before it. All five are proved equivalent by the
 proofs in ``tests/formal`` (``tests/formal/run.sh``, whose planted differences
 each fail). The proof of ``need_high`` rests on one stated, unproved assumption
 about the matcher. The proof of engine 23 assumes two rules on how the match
 side paces its tokens against retired words, and the proof ``retire_pace``
 proves both on the unchanged match side. That proof relies on a compare step
-of at least 9 bytes, so it holds at widths of 9 to 16 and was not run below. The bench could not have killed these
-five, because none of them changes an output. One survivor is open.
+of at least 9 bytes, so it holds at widths of 9 to 16 and was not run below.
+The bench could not have killed these five, because none of them changes an
+output.
 
 =============  ==============================================  ==========================================
 Mutant         Change                                          Answer
@@ -854,11 +855,12 @@ engine 23      the test enable of the token buffer's slot 1    equivalent, proof
                clock gate stuck at 1                           pacing rules that ``retire_pace`` proves,
                                                                since slot 1 never waits while a newer
                                                                raw word or a new target arrives
-slice 29       engine 2 accepts link beats while it clears     open: a frame after a core reset leaves
-               its tables                                      one cycle earlier, and the interface
-                                                               specification gives no latency that a
-                                                               check could hold it to
 =============  ==============================================  ==========================================
+
+Slice mutant 29 (engine 2 accepts link beats while it clears its tables)
+survived the draw until the bench run ``reset_latency`` was added. It moves
+the first frame after a core reset one cycle earlier, to edge 731, and that
+run now catches it (section Frame latency).
 
 The design review table lists the tests and runs that cover each finding, with
 their status, and the README gives the measured figures with the runs that
