@@ -670,8 +670,9 @@ Variable                Default  Meaning
 The stage's stamp holds the change list's content and the mode, so make reruns
 the stage, fill and the final views when either changes. You keep the release
 layouts in ``build/`` and run an ECO in a copy of the project and its builds,
-which ``make eco-copy`` writes to ``build/eco_test``. Inside that copy, for
-example::
+which ``make eco-copy`` writes to ``build/eco_test``. It copies the level
+folders that are built, names any that is not, and stops with an error when
+no level is built. Inside that copy, for example::
 
     make engine-final ENGINE_ECO_MODE=metal ENGINE_ECO_CHANGES=tests/cases/eco_engine_metal.tcl
 

@@ -322,9 +322,16 @@ ECO_COPY ?= build/eco_test
 
 .PHONY: eco-copy
 
+# A level without a build folder is left out of the copy, and with no level built there is nothing to change.
+ECO_LEVELS := $(ENGINE_BUILD) $(SLICE_BUILD)
+
 eco-copy:
-	@echo "ECO copy: $(ECO_COPY)"
-	@rm -rf $(ECO_COPY)
-	@mkdir -p $(ECO_COPY)/build
-	@git ls-files -z --cached --others --exclude-standard | rsync -a --from0 --files-from=- ./ $(ECO_COPY)/
-	@cp -a $(ENGINE_BUILD) $(SLICE_BUILD) $(ECO_COPY)/build/
+	@levels="$(wildcard $(ECO_LEVELS))"; \
+	if [ -z "$$levels" ]; then echo "ECO copy: no level is built ($(ECO_LEVELS)), nothing copied"; exit 1; fi; \
+	echo "ECO copy: $(ECO_COPY), with $$levels"; \
+	for level in $(ECO_LEVELS); do \
+	  [ -d $$level ] || echo "ECO copy: $$level is not built and is left out"; \
+	done; \
+	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)/build && \
+	git ls-files -z --cached --others --exclude-standard | rsync -a --from0 --files-from=- ./ $(ECO_COPY)/ && \
+	cp -a $$levels $(ECO_COPY)/build/
