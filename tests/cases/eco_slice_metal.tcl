@@ -1,0 +1,5 @@
+# Metal-only test change: m_axis_tlast leaves the slice inverted, through the spare inverter of group 17, the free
+# inverter nearest to the port buffer output3097. The equivalence check against the synthesized netlist must fail
+# at m_axis_tlast and nowhere else.
+eco_connect_spare spare_g17_inv1 {A net5953 Y eco_m_axis_tlast_inverted}
+eco_move_pin output3097/A eco_m_axis_tlast_inverted
