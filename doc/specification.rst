@@ -721,14 +721,17 @@ legalized among the locked cells of the release, the touched nets and those of
 moved cells are routed, and the closing repair then runs on the whole design.
 The stage prints any violation that the repair leaves and saves its database.
 
-A metal change to the engine is signed off with
-``signoff/bpc_engine_eco.toml``. It includes the engine's locked limits, judges
-the layout in the copy, and has a ``[frozen]`` table whose start is the
-release layout in ``build/`` and whose base layers must be kept, so the
-``frozen`` check shows that every cell and filler is that of the release. Its
-``files.synth`` is the release's synthesized netlist, so the equivalence check
-fails exactly where the change list changed the logic, and its ``points.txt``
-lists those points.
+A metal change is signed off with ``signoff/bpc_engine_eco.toml`` for the
+engine and ``signoff/bpc_slice_eco.toml`` for the slice. Each includes its
+level's locked limits, judges the layout in the copy, and has a ``[frozen]``
+table whose start is the release layout in ``build/`` and whose base layers
+must be kept, so the ``frozen`` check shows that every cell and filler is that
+of the release. Its ``files.synth`` is the release's synthesized netlist, so
+the equivalence check fails exactly where the change list changed the logic,
+and its ``points.txt`` lists those points. The slice's configuration takes the
+engine's layout and views from the same copy. A functional change also fails
+the ``rtl`` check at the same points, and the bench on the final netlist, on
+which the power and IR checks rest, fails wherever a test sees the change.
 
 Verification and sign-off
 -------------------------
