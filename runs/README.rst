@@ -176,3 +176,23 @@ that the flow reports, macros included, or the die where named.
      - 0
      - 0
      - 88,250 (die)
+   * - ``eco_stage``
+     - engine
+     - ECO stage, metal change on the release layout, whole ECO sign-off
+       (equivalence, ``rtl`` and gate-level runs fail on the change)
+     - +133.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,636 (die)
+   * - ``eco_stage``
+     - slice
+     - ECO stage, metal change on the release layout, ``frozen``,
+       equivalence, timing and routing
+     - +215.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 88,250 (die)

@@ -6,24 +6,36 @@ detailed routing and fill, which also applies ECO change lists in ``metal`` or
 ``all`` mode (the specification, section ECO stage). Detailed routing keeps the
 route and the rerouting of faults, and fill reads the ECO stage's database.
 
-The tests below ran on the release 1.0 candidate layout of the engine at commit
-dc25df7 of main, which has the spare cells, the 850 ps link output budget and
-held port buffers. The routed engine was copied from the release build, and
-every run used 4 threads.
+The tests below start from the release layouts of both levels. They were
+copied from the build of main at commit 560ac8c, whose final DEF files are
+identical by hash to those of the release run of 6db008e. Each change ran in a
+copy made by ``make eco-copy`` (``build/eco_test``), and every run used 4
+threads. The earlier tests at the end ran on the layout of commit dc25df7,
+which has the same final DEF hashes (run record Sign-off from a clean
+checkout).
 
 Release flow with no change list
 --------------------------------
 
-In the release build the stage ran in ``all`` mode with no change list. Its log
-(``build/bpc_engine/logs/eco.log``) reads, with setup at SS and hold at FF:
+In the release build the stage ran in ``all`` mode with no change list. Its
+logs (``build/bpc_engine/logs/eco.log`` and ``build/bpc_slice/logs/eco.log``)
+read, with setup at SS and hold at FF:
 
 .. code-block:: text
 
+   bpc_engine
    eco: no change list, all mode
    eco: func  ss setup    124.4 ps, hold     33.3 ps
    eco: func  ff setup    237.8 ps, hold      9.0 ps
    eco: shift ss setup   2776.6 ps, hold     33.3 ps
    eco: shift ff setup   3392.1 ps, hold      9.0 ps
+
+   bpc_slice
+   eco: no change list, all mode
+   eco: func  ss setup    211.3 ps, hold     42.8 ps
+   eco: func  ff setup    380.0 ps, hold     11.5 ps
+   eco: shift ss setup   3896.2 ps, hold     42.8 ps
+   eco: shift ff setup   4920.5 ps, hold     11.5 ps
 
 The comparison of the stage with the former repair at the end of detailed
 routing was made on the layouts before the spare cells and was not repeated.
@@ -32,16 +44,21 @@ Metal-only change on the engine
 -------------------------------
 
 ``tests/cases/eco_engine_metal.tcl`` inverts ``out_last`` through the spare
-inverter of group 9, about 25 um from the port buffer. The rebuilt engine drives
-``out_last`` from ``output1194`` on ``net1194``, so the list was changed to
-name them. The test ran in a copy of the project and its builds (``make
-eco-copy``, then ``make engine-final ENGINE_ECO_MODE=metal
-ENGINE_ECO_CHANGES=tests/cases/eco_engine_metal.tcl`` inside
-``build/eco_test``). The build folder held no slice build, so the copy got an
-empty slice folder.
+inverter of group 9 (``spare_g09_inv1``), about 25 um from the port buffer
+``output1194``, which drives ``out_last`` from ``net1194``. It ran inside
+``build/eco_test`` with ``make engine-final ENGINE_ECO_MODE=metal
+ENGINE_ECO_CHANGES=tests/cases/eco_engine_metal.tcl THREADS=4``.
+
+The synthesis stamps of the copied build were written before the dispatch
+assertions entered the RTL (commit 9467467), so make ran synthesis of the
+engine again. The netlist came out identical byte for byte, so no layout stage
+before the ECO stage ran again. The ECO stage, fill, the final stage and the
+GDS merge ran, and the stage's lines equal those of the first test on the
+layout of dc25df7:
 
 .. code-block:: text
 
+   eco: change list tests/cases/eco_engine_metal.tcl, metal mode
    eco: connected spare_g09_inv1/A to net1194
    eco: made net eco_out_last_inverted
    eco: connected spare_g09_inv1/Y to eco_out_last_inverted
@@ -54,59 +71,187 @@ empty slice folder.
    eco: shift ff setup   3392.5 ps, hold      9.0 ps
 
 In the flow's timing the worst setup path at SS is now ``out_last``, through
-``_15998_``, ``spare_g09_inv1`` and ``output1194``. The ECO sign-off
-configuration was then run on the copy's layout, with the release layout in
-``build/`` as the start of the ``frozen`` check (``signoff run
-signoff/bpc_engine_eco.toml --only frozen,equiv --out
-build/signoff/bpc_engine_eco``).
+``_15998_``, ``spare_g09_inv1`` and ``output1194``.
+
+Whole sign-off run of the engine ECO
+------------------------------------
+
+The ECO configuration was then run whole on the copy's layout, with the
+release layout in ``build/`` as the start of the ``frozen`` check (``signoff
+run signoff/bpc_engine_eco.toml -j 4 --out
+build/signoff/bpc_engine_eco_whole``). It took 24 minutes and ended as
+follows:
 
 .. code-block:: text
 
-   PASS  frozen       1 of 1 items passed, 57 s
-   FAIL  equiv        5 of 6 items passed, 75 s
-           fail outputs: 1 of 76 outputs differ from the synthesised netlist: out_last
+   SIGNOFF FAIL bpc_engine_eco (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+.. list-table:: Engine ECO, whole sign-off run
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Report line or figure
+   * - ``frozen``
+     - PASS
+     - ``base_layers``: 0 changes, with 0 cells added, removed, resized or
+       moved and 3 nets rerouted
+   * - ``equiv``
+     - FAIL
+     - 1 of 76 outputs differ from the synthesised netlist: out_last
+   * - ``rtl``
+     - FAIL
+     - 1 of 76 outputs differ from the RTL: out_last
+   * - ``gatesim``
+     - FAIL
+     - 9 of 18 items passed. Every test passes on the synthesized netlist and
+       fails on the final one, from all four starts
+   * - ``power``, ``ir``
+     - ERROR
+     - the workload test=workload fails on the final netlist
+   * - ``record``
+     - ERROR
+     - runs/signoff.csv has no row for bpc_engine_eco
+   * - ``slack``
+     - PASS
+     - setup +133.2 ps (``func``, SS), hold +8.9 ps (``func``, FF),
+       ``out_last`` output setup +147.3 ps (``func``, SS)
+   * - ``electrical``, ``routing``
+     - PASS
+     - 0 router violations, 0 opens and shorts, 128,286 um of wire
+   * - ``drc``, ``lvs``
+     - PASS
+     - 0 violations. 15,384 markers in 11 rules that stock blocks break are
+       not judged, on 36 of the die's 130 windows
+   * - ``design``, ``bench``, ``coverage``, ``mutants``, ``size``,
+       ``structure``, ``crossings``, ``placement``, ``macros``, ``grid``,
+       ``corners``, ``parasitics``, ``clocks``, ``sdc``, ``constrained``,
+       ``exceptions``, ``goals``
+     - PASS
+     - coverage 97.3% of lines and 97.0% of branches, mutants 96.7%,
+       utilization 55.1%, skew 18.7 ps
+   * - ``lock``, ``antenna``, ``rebuilt``, ``levels``, ``faults``
+     - N/A
+     - no locked files in this checkout, no antenna rules in the kit, and no
+       rebuilt view, hardened block or planted fault listed
+
+Both equivalence checks prove all 4826 registers, 4813 clocks and resets and
+1093 macro inputs, and fail on ``out_last`` alone. The ``rtl`` check's
+``points.txt`` holds ``differs outputs out_last`` and five lines ``only in the
+RTL`` for ``u_match.slot_first[7]`` to ``u_match.slot_first[3]``, which the
+check notes as RTL registers without a partner and does not fail on. The cause
+of that note was not examined.
+
+Every gate-level test on the final netlist stops at frame 0 of its first case
+with a frame of 5 beats, for example:
+
+.. code-block:: text
+
+   ERROR cycle 18979: case workload_raw frame 0: 5 beats, model has 65
+
+A frame of a header and four single-beat payloads fits an ``out_last`` that
+marks the first beat of each payload. The ``power`` and ``ir`` checks take
+their activity from the workload test on the final netlist, so they cannot run
+on a functional change. The ``record`` check needs a row of a ``--record`` run,
+and none was made.
+
+Metal-only change on the slice
+------------------------------
+
+``tests/cases/eco_slice_metal.tcl`` inverts ``m_axis_tlast`` through the spare
+inverter of group 17 (``spare_g17_inv1``). A query of the routed release
+database for the free spare inverter nearest each top output's port buffer gave
+it, 26.6 um from ``output3097``, which drives ``m_axis_tlast`` from
+``net5953``. On the release layout that port has 317.1 ps of output setup
+slack at SS.
+
+The slice's stages read the engine's layout and views from the same copy, so
+the engine's copy was moved to ``build/eco_engine`` and a fresh ``make
+eco-copy`` wrote both release levels to ``build/eco_test``. Inside it, ``make
+slice-final SLICE_ECO_MODE=metal
+SLICE_ECO_CHANGES=tests/cases/eco_slice_metal.tcl THREADS=4`` ran synthesis of
+both levels again, for the reason given for the engine, and both netlists
+came out identical byte for byte. After that only the slice's ECO stage, fill,
+final stage and GDS merge ran.
+
+.. code-block:: text
+
+   eco: change list tests/cases/eco_slice_metal.tcl, metal mode
+   eco: connected spare_g17_inv1/A to net5953
+   eco: made net eco_m_axis_tlast_inverted
+   eco: connected spare_g17_inv1/Y to eco_m_axis_tlast_inverted
+   eco: moved output3097/A from net5953 to eco_m_axis_tlast_inverted
+   eco: routing 3 touched nets: spare_g17_tie_lo net5953 eco_m_axis_tlast_inverted
+   eco: route clean, no antenna violation, 30875 cells as before
+   eco: func  ss setup    211.3 ps, hold     42.8 ps
+   eco: func  ff setup    380.0 ps, hold     11.5 ps
+   eco: shift ss setup   3896.2 ps, hold     42.8 ps
+   eco: shift ff setup   4920.5 ps, hold     11.5 ps
+
+The worst slacks are those of the release, because ``m_axis_tlast`` is on no
+worst path. The new ``signoff/bpc_slice_eco.toml`` follows the engine's ECO
+configuration. It has the slice's limits, modes, port budgets, macros,
+crossings, inserted scan and supply bumps, takes the engine's views from the
+copy, and leaves out the committed views and planted faults of the release
+configuration. ``signoff validate`` accepted it. Its ``frozen`` and
+equivalence checks ran first (``--only frozen,equiv --out
+build/signoff/bpc_slice_eco_equiv``):
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 66 s
+           fail outputs: 1 of 140 outputs differ from the synthesised netlist: m_axis_tlast
+   PASS  frozen       1 of 1 items passed, 90 s
 
 The ``frozen`` item ``base_layers`` reads 0 changes, with 0 cells added,
-removed, resized or moved and 3 nets rerouted. The equivalence check proves all
-4826 registers, 4813 clocks and resets and 1093 macro inputs, and its
-``points.txt`` holds one line, ``differs outputs out_last``. On the release
-layout (``-D copy=.``, ``build/signoff/bpc_engine_release_equiv``) the
-equivalence check passes all 6 items, so it fails on the changed logic and only
-there. The ``frozen`` check of that run stops with an error, because its start
-is then the final layout itself.
+removed, resized or moved and 3 nets rerouted. The equivalence check proves
+all 8208 registers, 8193 clocks and resets and 878 macro inputs, and its
+``points.txt`` holds one line, ``differs outputs m_axis_tlast``.
 
-Timing, routing and placement were judged on both layouts with ``--only
-slack,electrical,routing,placement`` (``build/signoff/bpc_engine_eco_timing``,
-and ``build/signoff/bpc_engine_release_timing`` with ``-D copy=.``). All four
-checks pass on both.
+Timing, electrical limits and routing were then judged with ``--only
+slack,electrical,routing`` on the copy (``build/signoff/bpc_slice_eco_timing``)
+and, for comparison, on the release layout with ``-D copy=.``
+(``build/signoff/bpc_slice_release_timing``). All three checks pass on both.
+The engine is timed by its Liberty views, not flat.
 
-.. list-table:: Engine sign-off figures, release against the metal change
+.. list-table:: Slice sign-off figures, release against the metal change
    :header-rows: 1
 
    * - Figure
      - Release
      - Metal change
    * - setup WNS, every mode and corner (ps)
-     - +133.2
-     - +133.2
+     - +215.4
+     - +215.4
    * - hold WNS, every mode and corner (ps)
-     - +8.9
-     - +8.9
-   * - ``out_last`` setup at SS, ``func`` (ps)
-     - +218.1
-     - +147.3
-   * - ``out_last`` hold at FF, ``func`` (ps)
-     - +48.8
-     - +75.4
+     - +11.2
+     - +11.2
+   * - ``m_axis_tlast`` output setup at SS, ``func`` (ps)
+     - +317.1
+     - +280.5
+   * - ``m_axis_tlast`` output hold at FF, ``func`` (ps)
+     - +100.0
+     - +116.5
    * - wire length (um)
-     - 128,239
-     - 128,286
+     - 308,925
+     - 308,973
    * - router violations
      - 0
      - 0
 
+Earlier tests on the layout of dc25df7
+--------------------------------------
+
+The engine's metal change was first judged with ``--only frozen,equiv`` and
+with ``--only slack,electrical,routing,placement``, on the copy and on the
+release layout (``-D copy=.``). On the release layout the equivalence check
+passes all 6 items, so it fails on the changed logic and only there, and the
+``frozen`` check stops with an error, because its start is then the final
+layout itself. ``out_last`` had +218.1 ps of setup at SS and +48.8 ps of hold
+at FF before the change, and +147.3 ps and +75.4 ps after it.
+
 A metal change that needs hold repair
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The former ``tests/cases/eco_engine_hold.tcl`` moved the head table's read
 enable straight onto the output of the inserter's stage-1 register
@@ -142,10 +287,11 @@ lines matched the first run's.
 Not run
 -------
 
-No whole sign-off run was made of ``signoff/bpc_engine_eco.toml``, and its
-``rtl`` check, which must fail on a functional change, was not run. The
-router's DRT-1231 stop, for which the stage routes the named nets again, did
-not occur, so that path is untested. The stage's guards, the metal resize onto
-a spare and the ``all``-mode list were last run on the layout of commit 08e7d0e
-and were not repeated on this one. No metal change was made to the slice, which
-has no ECO sign-off configuration.
+The router's DRT-1231 stop, for which the stage routes the named nets again,
+did not occur in any test, so that path is untested. The stage's guards, the
+metal resize onto a spare and the ``all``-mode list were last run on the
+layout of commit 08e7d0e and were not repeated, nor was the hold test. No whole sign-off run was made of
+``signoff/bpc_slice_eco.toml``, so its bench, gate-level, ``rtl``, power, IR,
+DRC and LVS checks were not run on the slice change. No ``--record`` run was
+made of either ECO configuration. The slice and engine changes were not
+combined in one copy, and the slice was not timed flat with a changed engine.
