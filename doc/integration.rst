@@ -13,7 +13,7 @@ place on a register ring, its scan chains and its supply.
 The port list, the frame format and the register map are given in the
 interface specification (Turbot-BPC interface). These notes cover what you
 need around them to integrate the slice. Every figure below comes from the
-release 1.0 run (``make signoff`` on a clean checkout of commit 6db008e), in
+release 1.0 run (``make signoff`` on a clean checkout of commit 0a34e13), in
 which both levels gave SIGNOFF PASS with the release bars, unless its text
 names another run. Some figures were read on the run that recorded the
 sign-off figures (commit dc25df7), whose final layouts the release run
@@ -381,13 +381,14 @@ engine's netlist and SPEF for each of the four copies.
 
 ``MANIFEST.txt`` (and the same in ``MANIFEST.json``) tells you which run the
 views come from. It lists every file with its size and SHA-256, the commit of
-the checkout that built the package and whether its tree was clean, the first
-line of the ``make signoff`` summary, and each level's sign-off verdict and
-run date. The sign-off report holds no date, so the date is the time at which
-the run wrote its report (for the release 1.0 run, 2026-12-23 05:41 UTC for
-the engine and 06:51 UTC for the slice, both SIGNOFF PASS, on commit 6db008e
-with a clean tree). ``make signoff`` builds the package before it writes its
-summary, so the manifest of that run names no summary line.
+the checkout that built the package and whether its tree was clean, the
+header line of the ``make signoff`` summary (commit, start time, threads and
+sign-off flags), and each level's sign-off verdict and run date. The package
+is built before the summary is complete, so the manifest does not hold the
+run's final result. The sign-off report holds no date, so the date is the
+time at which the run wrote its report (for the release 1.0 run, 2026-12-23
+08:50 UTC for the engine and 09:40 UTC for the slice, both SIGNOFF PASS, on
+commit 0a34e13 with a clean tree).
 
 The small text views, both abstracts, the six timing views, the four SDC files
 and both pin assignments, are also committed in ``views/``, and each level's

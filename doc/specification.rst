@@ -790,6 +790,10 @@ Test               Content
                    the token buffer's last word is written late
                    (``stream_end``), each of whose frames must leave within
                    four block budgets
+``long_stream``    one stream of 272 blocks, with positions past 65,536
+``reset_latency``  the raw case ``table_enable`` after a core reset and into
+                   an idle slice, each first frame at the cycle that section
+                   Frame latency gives
 =================  =======================================================
 
 A short four-state simulation checks that no control output is unknown after
@@ -862,9 +866,10 @@ engine 23      the test enable of the token buffer's slot 1    equivalent, proof
 =============  ==============================================  ==========================================
 
 Slice mutant 29 (engine 2 accepts link beats while it clears its tables)
-survived the draw until the bench run ``reset_latency`` was added. It moves
+survived the draws until the bench run ``reset_latency`` was added. It moves
 the first frame after a core reset one cycle earlier, to edge 731, and that
-run now catches it (section Frame latency).
+run caught it in the release 1.0 run on commit 0a34e13 (section Frame
+latency).
 
 The design review table lists the tests and runs that cover each finding, with
 their status, and the README gives the measured figures with the runs that

@@ -4,18 +4,26 @@ Sign-off from a clean checkout
 Release 1.0
 -----------
 
-``make signoff THREADS=4`` was run once on a fresh clone of commit 6db008e,
-with ``build/`` pointing at an empty folder and the default sign-off flags,
+``make signoff THREADS=4`` was run on a fresh clone of commit 0a34e13, with
+``build/`` pointing at an empty folder and the default sign-off flags,
 ``--release``. It built both levels from synthesis to GDS, ran the whole
 sign-off of each level with the release bars, then the project's own checks
 and the hand-off package. The layouts it built are those of the whole runs
-that recorded ``runs/signoff.csv`` on commit dc25df7 (the same final DEF hashes at both levels), so the ``record``
-check compared every figure and passed, and the ``rebuilt`` check found the
-committed views equal to the new ones.
+that recorded ``runs/signoff.csv`` on commit dc25df7 (the same final DEF
+hashes at both levels), so the ``record`` check compared every figure and
+passed, and the ``rebuilt`` check found the committed views equal to the new
+ones.
 
-The run took 99 minutes on 4 threads, most of it in the two sign-off
-runs (26 minutes for the engine, 67 for the slice). Every step
-passed.
+The run started at 08:24 UTC and took 78 minutes on 4 threads, most of it in
+the two sign-off runs (24 minutes for the engine, 48 for the slice). Every
+step passed.
+
+The first release run, on commit 6db008e, took 99 minutes and passed every
+step with the same verdicts and the same final DEF at both levels. Commit
+0a34e13 adds the bench run ``reset_latency`` (specification, section Frame
+latency), which catches slice mutant 29, and the summary's header line that
+the hand-off manifest now names. Every figure below is the same in both runs,
+except the slice's share of caught mutants, 90.0% against 86.7%.
 
 ======================  ==============================  ==============================
 Figure                  Engine                          Slice

@@ -2,7 +2,7 @@ Sign-off reports
 ================
 
 Short excerpts of the release 1.0 run, ``make signoff`` on a clean checkout
-of commit 6db008e with the release bars. The check lines of each level were
+of commit 0a34e13 with the release bars. The check lines of each level were
 taken from the run's logs by ``scripts/report_excerpt.py``. The full reports
 are rebuilt in ``build/signoff/<level>/report.json`` and the step logs in
 ``build/signoff/logs``.
@@ -12,27 +12,27 @@ Summary
 
 .. code-block:: text
 
-   Sign-off on commit 6db008e, 2026-12-23 06:53, 4 threads, sign-off flags: --release
+   Sign-off on commit 0a34e13, 2026-12-23 08:24, 4 threads, sign-off flags: --release
 
    step               result       time  note
    engine-synthesis   PASS      0:00:03  
-   slice-synthesis    PASS      0:00:04  
-   engine-layout      PASS      0:01:56  
-   engine-views       PASS      0:00:12  
-   engine-signoff     PASS      0:25:34  SIGNOFF PASS
-   slice-layout       PASS      0:02:42  
-   slice-views        PASS      0:00:23  
-   slice-signoff      PASS      1:06:53  SIGNOFF PASS
-   flat-timing        PASS      0:00:20  
-   engine-contexts    PASS      0:00:23  
-   context-fault      PASS      0:00:07  
-   clock-tree         PASS      0:00:04  
-   ir-split           PASS      0:00:07  
+   slice-synthesis    PASS      0:00:02  
+   engine-layout      PASS      0:01:40  
+   engine-views       PASS      0:00:15  
+   engine-signoff     PASS      0:24:09  SIGNOFF PASS
+   slice-layout       PASS      0:01:53  
+   slice-views        PASS      0:00:16  
+   slice-signoff      PASS      0:47:53  SIGNOFF PASS
+   flat-timing        PASS      0:00:14  
+   engine-contexts    PASS      0:00:17  
+   context-fault      PASS      0:00:04  
+   clock-tree         PASS      0:00:05  
+   ir-split           PASS      0:00:06  
    step-paths         PASS      0:00:03  
    slvt-share         PASS      0:00:02  
    floorplan-engine   PASS      0:00:01  
-   floorplan-slice    PASS      0:00:06  
-   scan-engine        PASS      0:00:04  
+   floorplan-slice    PASS      0:00:04  
+   scan-engine        PASS      0:00:03  
    scan-slice         PASS      0:00:06  
    reset-x            PASS      0:00:01  
    handoff            PASS      0:00:03  
@@ -49,37 +49,37 @@ Engine
    PASS  lock         2 of 2 items passed, 0 s
    PASS  rebuilt      7 of 7 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 28 s
-   PASS  structure    7 of 7 items passed, 29 s
-   PASS  design       14 of 14 items passed, 50 s
-   PASS  lvs          7 of 7 items passed, 75 s
-   PASS  placement    4 of 4 items passed, 99 s
-   PASS  equiv        6 of 6 items passed, 99 s
-   PASS  grid         7 of 7 items passed, 110 s
-   PASS  crossings    7 of 7 items passed, 128 s
-   PASS  electrical   13 of 13 items passed, 145 s
-   PASS  parasitics   3 of 3 items passed, 145 s
-   PASS  slack        36 of 36 items passed, 146 s
-   PASS  corners      11 of 11 items passed, 146 s
-   PASS  rtl          6 of 6 items passed, 382 s
-   PASS  constrained  19 of 19 items passed, 496 s
-   PASS  exceptions   3 of 3 items passed, 496 s
-   PASS  clocks       16 of 16 items passed, 496 s
-   PASS  sdc          21 of 21 items passed, 496 s
-   PASS  routing      5 of 5 items passed, 561 s
-   PASS  bench        13 of 13 items passed, 1190 s
-   PASS  power        4 of 4 items passed, 1258 s
-   PASS  ir           2 of 2 items passed, 1315 s
-   PASS  coverage     3 of 3 items passed, 1330 s
-   PASS  drc          3 of 3 items passed, 1365 s
+   PASS  placement    4 of 4 items passed, 21 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  equiv        6 of 6 items passed, 78 s
+   PASS  lvs          7 of 7 items passed, 92 s
+   PASS  crossings    7 of 7 items passed, 102 s
+   PASS  grid         7 of 7 items passed, 289 s
+   PASS  rtl          6 of 6 items passed, 456 s
+   PASS  routing      5 of 5 items passed, 490 s
+   PASS  parasitics   3 of 3 items passed, 501 s
+   PASS  electrical   13 of 13 items passed, 501 s
+   PASS  slack        36 of 36 items passed, 502 s
+   PASS  corners      11 of 11 items passed, 502 s
+   PASS  power        4 of 4 items passed, 969 s
+   PASS  coverage     3 of 3 items passed, 1106 s
+   PASS  exceptions   3 of 3 items passed, 1120 s
+   PASS  constrained  19 of 19 items passed, 1120 s
+   PASS  clocks       16 of 16 items passed, 1121 s
+   PASS  sdc          21 of 21 items passed, 1121 s
+   PASS  bench        14 of 14 items passed, 1151 s
+   PASS  macros       15 of 15 items passed, 1161 s
+   PASS  ir           2 of 2 items passed, 1190 s
+   PASS  gatesim      20 of 20 items passed, 1383 s
+   PASS  drc          3 of 3 items passed, 1385 s
            note: the deck ran on 36 of the die's 130 windows; --seed draws others
            note: 15377 markers lie in 11 rules that stock blocks break too, and are not judged
-   PASS  macros       15 of 15 items passed, 1389 s
-   PASS  gatesim      18 of 18 items passed, 1446 s
-   PASS  mutants      2 of 2 items passed, 1526 s
+   PASS  mutants      2 of 2 items passed, 1443 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
-   PASS  faults       2 of 2 items passed, 4 s
+   PASS  faults       2 of 2 items passed, 3 s
    PASS  record       16 of 16 items passed, 0 s
    figures: bench_block_cycles=516 synth_cells=15352 die_area_um2=10636 core_area_um2=10413 cell_area_um2=3109.3 wire_length_um=1.2824e+05 power_mw=50.603 period_ns=1.25 setup_slack_ns=0.13322 hold_slack_ns=0.008892 timed_endpoints=26121 exceptions=5 excepted_endpoints=10170 max_delays_ns=11.25
    SIGNOFF PASS bpc_engine: 31 passed; not applicable: frozen, antenna, levels
@@ -94,38 +94,38 @@ The slice run uses the engine views and GDS that the same run built.
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      7 of 7 items passed, 1 s
-   PASS  size         2 of 2 items passed, 38 s
-   PASS  structure    6 of 6 items passed, 39 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    6 of 6 items passed, 29 s
    N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 89 s
-   PASS  equiv        6 of 6 items passed, 252 s
-   PASS  rtl          6 of 6 items passed, 254 s
-   PASS  placement    4 of 4 items passed, 282 s
-   PASS  lvs          7 of 7 items passed, 346 s
-   PASS  parasitics   3 of 3 items passed, 728 s
-   PASS  electrical   13 of 13 items passed, 728 s
-   PASS  slack        36 of 36 items passed, 729 s
-   PASS  corners      11 of 11 items passed, 729 s
-   PASS  crossings    9 of 9 items passed, 780 s
-   PASS  grid         7 of 7 items passed, 817 s
-   PASS  exceptions   3 of 3 items passed, 1136 s
-   PASS  clocks       16 of 16 items passed, 1136 s
-   PASS  constrained  19 of 19 items passed, 1136 s
-   PASS  sdc          21 of 21 items passed, 1137 s
-   PASS  coverage     3 of 3 items passed, 1506 s
-   PASS  bench        13 of 13 items passed, 1511 s
-   PASS  macros       11 of 11 items passed, 1531 s
-   PASS  power        4 of 4 items passed, 1574 s
-   PASS  routing      5 of 5 items passed, 1934 s
-   PASS  ir           2 of 2 items passed, 2010 s
-   PASS  gatesim      18 of 18 items passed, 2098 s
-   PASS  mutants      2 of 2 items passed, 3401 s
-   PASS  drc          3 of 3 items passed, 3716 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  placement    4 of 4 items passed, 203 s
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  lvs          7 of 7 items passed, 259 s
+   PASS  crossings    9 of 9 items passed, 580 s
+   PASS  rtl          6 of 6 items passed, 686 s
+   PASS  bench        14 of 14 items passed, 729 s
+   PASS  coverage     3 of 3 items passed, 734 s
+   PASS  grid         7 of 7 items passed, 786 s
+   PASS  parasitics   3 of 3 items passed, 869 s
+   PASS  electrical   13 of 13 items passed, 869 s
+   PASS  slack        36 of 36 items passed, 870 s
+   PASS  corners      11 of 11 items passed, 870 s
+   PASS  power        4 of 4 items passed, 995 s
+   PASS  routing      5 of 5 items passed, 1277 s
+   PASS  ir           2 of 2 items passed, 1305 s
+   PASS  macros       11 of 11 items passed, 1313 s
+   PASS  exceptions   3 of 3 items passed, 1454 s
+   PASS  clocks       16 of 16 items passed, 1454 s
+   PASS  constrained  19 of 19 items passed, 1454 s
+   PASS  sdc          21 of 21 items passed, 1454 s
+   PASS  gatesim      20 of 20 items passed, 1650 s
+   PASS  mutants      2 of 2 items passed, 2435 s
+   PASS  drc          3 of 3 items passed, 2675 s
            note: the deck ran on 190 of the die's 946 windows; --seed draws others
            note: 213467 markers lie in 14 rules that stock blocks break too, and are not judged
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
-   PASS  faults       6 of 6 items passed, 290 s
+   PASS  faults       6 of 6 items passed, 193 s
    PASS  record       16 of 16 items passed, 0 s
    figures: bench_block_cycles=516 synth_cells=16979 die_area_um2=88250 core_area_um2=86894 cell_area_um2=4624.8 wire_length_um=3.0892e+05 power_mw=219.34 period_ns=1.25 setup_slack_ns=0.21541 hold_slack_ns=0.011235 timed_endpoints=43334 exceptions=9 excepted_endpoints=16712 max_delays_ns=11.25
    SIGNOFF PASS bpc_slice: 32 passed; not applicable: frozen, antenna
