@@ -139,8 +139,12 @@ Both equivalence checks prove all 4826 registers, 4813 clocks and resets and
 1093 macro inputs, and fail on ``out_last`` alone. The ``rtl`` check's
 ``points.txt`` holds ``differs outputs out_last`` and five lines ``only in the
 RTL`` for ``u_match.slot_first[7]`` to ``u_match.slot_first[3]``, which the
-check notes as RTL registers without a partner and does not fail on. The cause
-of that note was not examined.
+check notes as RTL registers without a partner and does not fail on. The
+release run's ``rtl`` check holds the same five notes. The inserter reads a
+slot's first-word flag only at positions 253 to 255 of a block, where the next
+word always falls in slot 0, so synthesis removed the flags of slots 3 to 7.
+The flags of slots 1 and 2 are unread too but stay in the netlist, and why was
+not examined.
 
 Every gate-level test on the final netlist stops at frame 0 of its first case
 with a frame of 5 beats, for example:
