@@ -1,0 +1,4 @@
+# All-mode test change: a larger master for the inverter that drives the out_last port buffer, and a new buffer
+# between them. Both cells are legalized among the locked cells, and the repair runs after the route.
+eco_resize _15998_ INVx2_ASAP7_75t_R
+eco_insert_buffer net1194 {output1194/A} BUFx2_ASAP7_75t_R

@@ -1,0 +1,4 @@
+# Metal-mode guard: the spare inverter of the out_last change is named again for a resize, which must stop the stage.
+eco_connect_spare spare_g09_inv1 {A net1194 Y eco_out_last_inverted}
+eco_move_pin output1194/A eco_out_last_inverted
+eco_resize _15998_ spare_g09_inv1
