@@ -188,8 +188,9 @@ that the flow reports, macros included, or the die where named.
      - 10,636 (die)
    * - ``eco_stage``
      - slice
-     - ECO stage, metal change on the release layout, ``frozen``,
-       equivalence, timing and routing
+     - ECO stage, metal change on the release layout, whole ECO sign-off
+       (equivalence, ``rtl`` and gate-level runs fail on the change, and
+       ``levels`` finds no engine run in the build folder)
      - +215.4
      - 0
      - +11.2

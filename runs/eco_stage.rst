@@ -8,9 +8,10 @@ route and the rerouting of faults, and fill reads the ECO stage's database.
 
 The tests below start from the release layouts of both levels. They were
 copied from the build of main at commit 560ac8c, whose final DEF files are
-identical by hash to those of the release run of 6db008e. Each change ran in a
-copy made by ``make eco-copy`` (``build/eco_test``), and every run used 4
-threads. The earlier tests at the end ran on the layout of commit dc25df7,
+identical by hash to those of the release runs of 6db008e and 0a34e13. Each
+change ran in a copy made by ``make eco-copy`` (``build/eco_test``, and
+``build/eco_retest`` and its siblings for the retests), and every layout run
+used 4 threads. The earlier tests at the end ran on the layout of commit dc25df7,
 which has the same final DEF hashes (run record Sign-off from a clean
 checkout).
 
@@ -243,6 +244,226 @@ The engine is timed by its Liberty views, not flat.
      - 0
      - 0
 
+Whole sign-off run of the slice ECO
+-----------------------------------
+
+The slice ECO configuration was run whole on the copy that holds the metal
+change of ``tests/cases/eco_slice_metal.tcl``, with the release layout in
+``build/`` as the start of the ``frozen`` check (``signoff run
+signoff/bpc_slice_eco.toml -j 4 --out build/signoff/bpc_slice_eco_whole``).
+The engine in that copy is the release engine, whose final DEF and GDS are
+identical by hash to those in ``build/``. The run took 44 minutes and ended as
+follows:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bpc_slice_eco (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir, levels, record; not applicable: lock, antenna, rebuilt, faults
+
+.. list-table:: Slice ECO, whole sign-off run
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Report line or figure
+   * - ``frozen``
+     - PASS
+     - ``base_layers``: 0 changes, with 0 cells added, removed, resized or
+       moved and 3 nets rerouted
+   * - ``equiv``
+     - FAIL
+     - 1 of 140 outputs differ from the synthesised netlist: m_axis_tlast
+   * - ``rtl``
+     - FAIL
+     - 1 of 140 outputs differ from the RTL: m_axis_tlast
+   * - ``gatesim``
+     - FAIL
+     - 10 of 20 items passed. All ten tests pass on the synthesized netlist
+       and fail on the final one, from all four starts
+   * - ``power``, ``ir``
+     - ERROR
+     - the workload test=workload fails on the final netlist
+   * - ``levels``
+     - FAIL
+     - ``bpc_engine``: no run of its own has judged this GDS
+   * - ``record``
+     - ERROR
+     - runs/signoff.csv has no row for bpc_slice_eco
+   * - ``drc``
+     - PASS
+     - 0 violations, 0 wires, vias or pins of the database missing from the
+       GDS, 0 cells that differ. 213,466 markers in 14 rules that stock
+       blocks break are not judged, on 190 of the die's 946 windows
+   * - ``lvs``
+     - PASS
+     - 7 of 7 items: 0 shorts, 0 of 26,009 nets open, 0 of 328 ports without
+       their label, 0 n-wells without a tap. The kit has no LVS deck, so the
+       metal was traced to the cells' pins and the engine to its own pins
+   * - ``slack``
+     - PASS
+     - setup +215.4 ps (``func``, SS), hold +11.2 ps (``func``, FF)
+   * - ``electrical``, ``routing``
+     - PASS
+     - 0 pins over a limit, 0 router violations, 0 opens and shorts,
+       308,973 um of wire
+   * - ``bench``, ``coverage``, ``mutants``
+     - PASS
+     - 14 of 14 RTL items, 97.4% of lines and 96.7% of branches, mutants 90%
+       (27 of 30) and control mutants 95% (19 of 20)
+   * - ``design``, ``size``, ``structure``, ``crossings``, ``placement``,
+       ``macros``, ``grid``, ``corners``, ``parasitics``, ``clocks``,
+       ``sdc``, ``constrained``, ``exceptions``, ``goals``
+     - PASS
+     -
+   * - ``lock``, ``antenna``, ``rebuilt``, ``faults``
+     - N/A
+     - no locked files in this checkout, no antenna rules in the kit, and no
+       rebuilt view or planted fault listed
+
+Both the equivalence and the ``rtl`` check prove all 8208 registers, 8193
+clocks and resets and 878 macro inputs, and each ``points.txt`` holds one
+line, ``differs outputs m_axis_tlast``. Every gate-level test on the final
+netlist stops at frame 0 of its first case with a frame of one beat, for
+example:
+
+.. code-block:: text
+
+   ERROR cycle 19020: case workload_raw frame 0: 1 beats, model has 65
+   ERROR cycle 19020: frame 0 plane 0: frame too short for the descriptors
+
+The header beat of a frame carries ``m_axis_tlast`` low, so the inverted
+signal ends every frame after its first beat. The ``power`` and ``ir`` checks
+take their activity from the workload test on the final netlist and cannot run
+on a functional change. All five failures of the equivalence, ``rtl``,
+gate-level, power and IR checks therefore lie on ``m_axis_tlast`` alone.
+
+The other two failures do not come from the change. The ``record`` check needs
+a row of a ``--record`` run, and none was made. The ``levels`` check looks for
+a passing run of the engine's own configuration on the engine GDS that the
+slice takes. That GDS is the release engine's, but this build folder holds no
+run of ``signoff/bpc_engine.toml``, only the engine ECO run on the changed
+engine, so the check found none.
+
+Retests of the stage on the release layout
+------------------------------------------
+
+The hold test, the guards, the metal resize onto a spare and the ``all``-mode
+list were run again on the release engine. Each ran in a fresh ``make eco-copy
+ECO_COPY=build/eco_retest``, except the resize (``build/eco_retest_resize``)
+and the ``all``-mode list (``build/eco_retest_all``), which have copies of
+their own. In every copy make ran synthesis of the engine again, for the
+reason given above, and the netlist came out identical byte for byte, so the
+ECO stage was the first layout stage to run. The stops were made with ``make
+engine-eco``, the resize and the ``all``-mode list with ``make engine-final``.
+After each stop the copy's routed database and final DEF were unchanged by
+hash.
+
+Hold test
+~~~~~~~~~
+
+``tests/cases/eco_engine_hold.tcl`` in ``metal`` mode stopped the stage with
+the same lines and the same path as on the layout of dc25df7:
+
+.. code-block:: text
+
+   eco: change list tests/cases/eco_engine_hold.tcl, metal mode
+   eco: moved u_match.u_history.u_even.u_macro/raddr_in[5] from net1716 to _03638_
+   eco: net net1716 has no load left
+   eco: routing 2 touched nets: net1716 _03638_
+   eco: route clean, no antenna violation, 19308 cells as before
+   eco: func  ff setup    237.8 ps, hold    -10.4 ps
+   eco: shift ff setup   3392.1 ps, hold    -10.4 ps
+   eco: STOP (metal mode): func ff hold -10.4 ps, shift ff hold -10.4 ps, and only a repair in the base layers would mend that
+
+Guards
+~~~~~~
+
+Each list ``tests/cases/eco_engine_refuse_*.tcl`` ran in ``metal`` mode and
+stopped the stage before anything was saved, and make ended with an error.
+
+.. list-table:: Metal-mode lists that the stage refused
+   :header-rows: 1
+
+   * - List
+     - Change
+     - Stop line
+   * - ``master``
+     - ``eco_resize _15998_ INVx2_ASAP7_75t_R``
+     - ``eco_resize _15998_ INVx2_ASAP7_75t_R: metal mode changes no master,
+       name a free spare of the size instead``
+   * - ``new_cell``
+     - ``eco_insert_buffer net1194 {output1194/A} BUFx2_ASAP7_75t_R``
+     - ``eco_insert_buffer net1194: metal mode adds no cell, name a free spare
+       buffer instead``
+   * - ``not_spare``
+     - the same insertion through ``input1116``
+     - ``input1116 is not a spare cell (spare_*)``
+   * - ``function``
+     - ``eco_resize _15998_ spare_g09_buf2``
+     - ``eco_resize _15998_: spare spare_g09_buf2 (BUFx2_ASAP7_75t_R) has
+       another function than INVx1_ASAP7_75t_R``
+   * - ``in_use``
+     - the ``out_last`` inversion, then ``eco_resize _15998_
+       spare_g09_inv1``
+     - ``spare spare_g09_inv1 is in use or not tied, pin A``
+   * - ``drivers``
+     - ``spare_g09_buf2`` from ``_04812_`` onto ``net1194``
+     - ``net net1194 has 2 drivers``
+   * - ``flop``
+     - a ring register onto ``spare_g09_flop1``
+     - ``eco_resize u_ring_node.ring_data[2]$_DFF_P_: only combinational
+       cells move onto spares``
+
+Metal resize onto a spare
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/eco_engine_resize.tcl`` moves ``_15998_``, the inverter in front
+of the ``out_last`` port buffer, onto the larger spare inverter of group 9. The
+stage, fill, the final stage and the GDS merge ran:
+
+.. code-block:: text
+
+   eco: change list tests/cases/eco_engine_resize.tcl, metal mode
+   eco: moved _15998_ (INVx1_ASAP7_75t_R) onto spare spare_g09_inv2 (INVx2_ASAP7_75t_R), 23.0 um away
+   eco: routing 3 touched nets: _04812_ spare_g09_tie_lo net1194
+   eco: route clean, no antenna violation, 19308 cells as before
+   eco: func  ss setup    124.4 ps, hold     33.3 ps
+   eco: func  ff setup    241.9 ps, hold      9.0 ps
+   eco: shift ss setup   2778.0 ps, hold     33.3 ps
+   eco: shift ff setup   3392.5 ps, hold      9.0 ps
+
+The engine ECO configuration then judged the copy with ``--only frozen,equiv
+-D copy=build/eco_retest_resize --out build/signoff/bpc_engine_eco_resize``.
+Both checks pass. The ``frozen`` item ``base_layers`` reads 0 changes, with 0
+cells added, removed, resized or moved and 3 nets rerouted, and the
+equivalence check proves all 76 outputs, 4826 registers and 1093 macro inputs
+equal to the synthesized netlist.
+
+All-mode list
+~~~~~~~~~~~~~
+
+``tests/cases/eco_engine_all.tcl`` gives ``_15998_`` the master
+``INVx2_ASAP7_75t_R`` and drives ``output1194`` through a new
+``BUFx2_ASAP7_75t_R``. The stage, fill, the final stage and the GDS merge ran:
+
+.. code-block:: text
+
+   eco: change list tests/cases/eco_engine_all.tcl, all mode
+   eco: resized _15998_ from INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R
+   eco: buffered 1 loads of net1194 through eco_buffer_1 (BUFx2_ASAP7_75t_R) onto eco_net_1
+   eco: routing 3 touched nets: _04812_ net1194 eco_net_1
+   eco: func  ss setup    124.4 ps, hold     33.3 ps
+   eco: func  ff setup    237.8 ps, hold      9.0 ps
+   eco: shift ss setup   2776.7 ps, hold     33.3 ps
+   eco: shift ff setup   3392.2 ps, hold      9.0 ps
+
+Legalization moved the two cells 0.3 um in all, and the new buffer stands one
+row above the port buffer. The route of the touched nets ended with 6
+violations on M4 at about (51.4, 89.3) um, some 90 um from the changed cells,
+and three rounds of routing the nets at the violations again (57, 49 and 48
+nets) left none. The repair then ran in both modes, found nothing to mend and
+left the route clean. The database has 19,309 cells, one more than the
+release.
+
 Earlier tests on the layout of dc25df7
 --------------------------------------
 
@@ -292,10 +513,12 @@ Not run
 -------
 
 The router's DRT-1231 stop, for which the stage routes the named nets again,
-did not occur in any test, so that path is untested. The stage's guards, the
-metal resize onto a spare and the ``all``-mode list were last run on the
-layout of commit 08e7d0e and were not repeated, nor was the hold test. No whole sign-off run was made of
-``signoff/bpc_slice_eco.toml``, so its bench, gate-level, ``rtl``, power, IR,
-DRC and LVS checks were not run on the slice change. No ``--record`` run was
-made of either ECO configuration. The slice and engine changes were not
-combined in one copy, and the slice was not timed flat with a changed engine.
+did not occur in any test, so that path is untested. Neither were the stops on
+a route left with violations, an antenna violation or a changed cell count,
+nor those on a name that does not exist. The ``all``-mode result was judged
+by the stage alone, with no sign-off check, and why its first route left
+violations far from the change was not examined. No ``--record`` run was made
+of either ECO configuration, and the slice's ``levels`` failure was not
+mended, which needs a passing run of the engine's configuration in the same
+build folder. The slice and engine changes were not combined in one copy, and
+the slice was not timed flat with a changed engine.
