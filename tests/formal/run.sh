@@ -4,7 +4,7 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 usage() {
-    echo "usage: tests/formal/run.sh [--planted] [need_high] [candidate] [ring_write] [queue_entry] [slot_gate] [retire_pace]"
+    echo "usage: tests/formal/run.sh [--planted] [need_high] [candidate] [ring_write] [queue_entry] [slot_gate] [retire_pace] [match_lead]"
     exit 2
 }
 
@@ -14,11 +14,11 @@ proofs=""
 for argument in "$@"; do
     case $argument in
         --planted) task=planted ;;
-        need_high | candidate | ring_write | queue_entry | slot_gate | retire_pace) proofs="$proofs $argument" ;;
+        need_high | candidate | ring_write | queue_entry | slot_gate | retire_pace | match_lead) proofs="$proofs $argument" ;;
         *) usage ;;
     esac
 done
-proofs=${proofs:-need_high candidate ring_write queue_entry slot_gate retire_pace}
+proofs=${proofs:-need_high candidate ring_write queue_entry slot_gate retire_pace match_lead}
 limit=${FORMAL_TIMEOUT:-3600}
 FORMAL_DIR=${FORMAL_DIR:-build/formal}
 export FORMAL_DIR
@@ -66,6 +66,18 @@ plant() {
         return 1
     fi
     diff "$source" "$target" | grep '^>' | sed "s|^> *|  $target: |"
+}
+
+# Copy the input FIFO without its own concurrent assertion, which the slang
+# front end cannot read
+strip_link_check() {
+    target=$1/bpc_eng_link_rx.sv
+    sed '/^  \/\/ Check that a beat taken/,/^    |-> .*);$/d' rtl/engine/bpc_eng_link_rx.sv > "$target"
+    removed=$(diff rtl/engine/bpc_eng_link_rx.sv "$target" | grep -c '^<' || true)
+    if [ "$removed" -ne 4 ]; then
+        echo "the input FIFO check of rtl/engine/bpc_eng_link_rx.sv was not found"
+        return 1
+    fi
 }
 
 # Write the mutant or the planted difference of one proof into its folder
@@ -118,8 +130,18 @@ prepare() {
             plant rtl/engine/bpc_eng_token_writer.sv "$2/bpc_eng_token_writer.sv" \
                 "s/assign retire = !match_lead\[7\] \&\& match_lead != 8'd0 \&\& !insert_lead\[7\];/assign retire = !match_lead[7] \&\& 1'b1 \&\& !insert_lead[7];/" || return 1
             ;;
+        match_lead-mutant)
+            echo "  no copy: the proof runs on the unchanged match side"
+            ;;
+        match_lead-planted)
+            plant rtl/engine/bpc_eng_matcher.sv "$2/bpc_eng_matcher.sv" \
+                "s/assign loaded = last_lag\[7\];/assign loaded = 1'b1;/" || return 1
+            ;;
     esac
     case $1 in
+        match_lead)
+            strip_link_check "$2" || return 1
+            ;;
         ring_write)
             derive rtl/slice/bpc_ring.sv "$2/bpc_ring_mutant.sv" bpc_ring \
                 "s/^\( *\)bpc_ring_handshake u_handshake (/\1bpc_ring_handshake_mutant u_handshake (/" || return 1
