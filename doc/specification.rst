@@ -839,11 +839,13 @@ Every mutant that the sign-off draw leaves alive is answered below. The draw
 with ``COMPARE_BYTES`` at 16 leaves the same survivors, with the same numbers
 and changes, as the draw before it. All five are proved equivalent by the
 proofs in ``tests/formal`` (``tests/formal/run.sh``, whose planted differences
-each fail). The proof of ``need_high`` rests on one stated, unproved assumption
-about the matcher. The proof of engine 23 assumes two rules on how the match
+each fail). The proof of ``need_high`` assumes that the matcher's word never runs
+ahead of the lookahead's fill, and the proof ``match_lead`` proves this on the
+unchanged match side. The proof of engine 23 assumes two rules on how the match
 side paces its tokens against retired words, and the proof ``retire_pace``
-proves both on the unchanged match side. That proof relies on a compare step
-of at least 9 bytes, so it holds at widths of 9 to 16 and was not run below.
+proves both on the unchanged match side. Both proofs of the match side rely on a compare
+step of at least 9 bytes, so they hold at widths of 9 to 16 and were not run
+below.
 The bench could not have killed these five, because none of them changes an
 output.
 
