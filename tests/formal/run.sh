@@ -139,7 +139,7 @@ prepare() {
             ;;
     esac
     case $1 in
-        match_lead)
+        match_lead | retire_pace | queue_entry)
             strip_link_check "$2" || return 1
             ;;
         ring_write)
