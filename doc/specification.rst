@@ -839,7 +839,7 @@ Every mutant that the sign-off draw leaves alive is answered below. The draw
 with ``COMPARE_BYTES`` at 16 leaves the same survivors, with the same numbers
 and changes, as the draw before it. All five are proved equivalent by the
 proofs in ``tests/formal`` (``tests/formal/run.sh``, whose planted differences
-each fail). The proof of ``need_high`` assumes that the matcher's word never runs
+each fail, all seven run on the release 1.0 RTL). The proof of ``need_high`` assumes that the matcher's word never runs
 ahead of the lookahead's fill, and the proof ``match_lead`` proves this on the
 unchanged match side. The proof of engine 23 assumes two rules on how the match
 side paces its tokens against retired words, and the proof ``retire_pace``
@@ -852,8 +852,8 @@ output.
 =============  ==============================================  ==========================================
 Mutant         Change                                          Answer
 =============  ==============================================  ==========================================
-slice 2        ``need_high`` of the inserter with bit 1 of     equivalent, proof ``need_high``, with
-               ``insert_seq`` stuck at 0                       its assumption
+slice 2        ``need_high`` of the inserter with bit 1 of     equivalent, proof ``need_high``, whose
+               ``insert_seq`` stuck at 0                       assumption ``match_lead`` proves
 slice 13       the cost unit copies ``total`` and              equivalent, proof ``candidate``
                ``candidate`` on every length entry
 slice 95       the core side of the ring handshake repeats     equivalent, proof ``ring_write``
