@@ -141,6 +141,33 @@ def read_report(level, build):
     }
 
 
+STEP_ROW = re.compile(r"^(\S+) +(PASS|FAIL|OPEN|NOT RUN) +(\S+)  ?(.*)$")
+
+
+def read_summary(path):
+    """Return the header line, the step rows and the last line of the summary of make signoff.
+
+    The summary is written again after every step, so while the run goes on it holds the steps before the
+    package, and its last line says that the run is in progress. A line that is not of the summary's form
+    is an error.
+    """
+    lines = open(path).read().splitlines()
+    if len(lines) < 5 or lines[1] != "" or lines[2].split() != ["step", "result", "time", "note"]:
+        raise ValueError(f"{path} does not begin with a header line and the step table")
+    rows = []
+    index = 3
+    while index < len(lines) and lines[index] != "":
+        match = STEP_ROW.match(lines[index])
+        if not match:
+            raise ValueError(f"{path}, line {index + 1}, is not a step row: {lines[index]!r}")
+        rows.append({"step": match[1], "result": match[2], "time": match[3], "note": match[4].strip()})
+        index += 1
+    tail = [line for line in lines[index:] if line.strip()]
+    if not tail or not tail[-1].startswith("sign-off: "):
+        raise ValueError(f"{path} has no last line 'sign-off: ...'")
+    return lines[0].strip(), rows, tail[-1]
+
+
 def fail(out, reason):
     """Remove an earlier package, so that no stale folder passes for this one, and return the failure."""
     if os.path.isdir(out):
@@ -198,6 +225,14 @@ def main():
         commit, changed = git_state()
     except ValueError as error:
         errors.append(str(error))
+    summary = f"{build}/signoff/summary.txt"
+    if os.path.isfile(summary):
+        try:
+            run_line, steps, state = read_summary(summary)
+        except ValueError as error:
+            errors.append(str(error))
+    else:
+        run_line, steps, state = f"none, {summary} does not exist", [], "none"
     for error in errors:
         print(f"handoff: {error}")
     if errors:
@@ -226,8 +261,9 @@ def main():
             print(f"handoff: {level}/{name} from {source}")
 
     # Write the manifest as JSON and as text
-    summary = f"{build}/signoff/summary.txt"
-    run_line = open(summary).readline().strip() if os.path.isfile(summary) else f"none, {summary} does not exist"
+    passed = sum(step["result"] == "PASS" for step in steps)
+    steps_line = f"{len(steps)} steps in the summary, {passed} passed" + \
+        ("" if passed == len(steps) else f", {len(steps) - passed} not passed")
     for run in runs.values():
         del run["inputs"]
     manifest = {
@@ -236,6 +272,8 @@ def main():
         "clean": not changed,
         "changed_files": len(changed),
         "signoff_run": run_line,
+        "signoff_state": state,
+        "signoff_steps": steps,
         "levels": runs,
         "files": files,
     }
@@ -250,11 +288,17 @@ def main():
         f"commit       {commit}" + ("" if not changed else f", {len(changed)} files changed or untracked"),
         f"tree         {'clean' if not changed else 'not clean'}",
         f"sign-off run {run_line}",
+        f"run state    {state}",
+        f"steps        {steps_line}",
         "",
         f"{'level':<12} {'verdict':<8} {'run date':<22} date from",
     ]
     for level, run in runs.items():
         lines.append(f"{level:<12} {run['verdict']:<8} {run['date']:<22} {run['date_source']}")
+    if steps:
+        lines += ["", f"{'step':<18} {'result':<8} {'time':>8}  note"]
+        for step in steps:
+            lines.append(f"{step['step']:<18} {step['result']:<8} {step['time']:>8}  {step['note']}".rstrip())
     lines += ["", f"{'file':<36} {'bytes':>11}  sha256", ]
     for entry in files:
         lines.append(f"{entry['file']:<36} {entry['bytes']:>11}  {entry['sha256']}")
@@ -264,6 +308,7 @@ def main():
     with open(f"{out}/MANIFEST.txt", "w") as file:
         file.write("\n".join(lines) + "\n")
 
+    print(f"handoff: {steps_line}; {state}")
     print(f"handoff: PASS, {len(files)} files in {out}, manifest {out}/MANIFEST.txt")
     return 0
 

@@ -14,7 +14,8 @@ dry_run=0
 
 declare -A result note seconds made
 steps=()
-# Start the summary with the run's header line, which the hand-off manifest names before the summary is complete
+# Start the summary with the run's header line. The summary is written again after every step, so that the hand-off
+# manifest can name the run and the results of the steps before it.
 header="Sign-off on commit $(git rev-parse --short HEAD 2> /dev/null || echo unknown), $(date '+%Y-%m-%d %H:%M'), $threads threads, sign-off flags: ${flags[*]:-none}"
 if [ $dry_run = 0 ]; then
     mkdir -p "$logs"
@@ -27,6 +28,39 @@ duration() {
     printf '%d:%02d:%02d' $(($1 / 3600)) $(($1 % 3600 / 60)) $(($1 % 60))
 }
 
+# Write the summary: the header, a row for each step so far, and the last line, which says whether the run is
+# complete: final or partial
+write_summary() {
+    local name time failed=0 not_run=0 open=0
+    {
+        echo "$header"
+        echo
+        printf '%-18s %-8s %8s  %s\n' step result time note
+        for name in "${steps[@]}"; do
+            time=-
+            [ -n "${seconds[$name]:-}" ] && time=$(duration ${seconds[$name]})
+            printf '%-18s %-8s %8s  %s\n' "$name" "${result[$name]}" "$time" "${note[$name]}"
+            case ${result[$name]} in
+                FAIL) failed=$((failed + 1)) ;;
+                "NOT RUN") not_run=$((not_run + 1)) ;;
+                OPEN) open=$((open + 1)) ;;
+            esac
+        done
+        echo
+        if [ "$1" = partial ]; then
+            echo "sign-off: in progress, ${#steps[@]} steps done, $failed failed, $open open, $not_run not run"
+            return
+        fi
+        [ "${result[handoff]:-}" = PASS ] && echo "hand-off: build/handoff, files and verdicts in build/handoff/MANIFEST.txt"
+        if [ $((failed + not_run + open)) = 0 ]; then
+            echo "sign-off: PASS, all ${#steps[@]} steps passed"
+        else
+            echo "sign-off: FAIL, $failed failed, $open open, $not_run not run of ${#steps[@]} steps; logs in $logs"
+        fi
+    } > "$out/summary.txt"
+    [ "$1" = final ] && [ $((failed + not_run + open)) = 0 ]
+}
+
 # Note a step as not run when a step it needs has not given its output
 blocked() {
     local name=$1 need
@@ -35,6 +69,7 @@ blocked() {
             result[$name]="NOT RUN"
             note[$name]="needs $need"
             echo "sign-off: $name not run, it needs $need"
+            [ $dry_run = 1 ] || write_summary partial
             return 0
         fi
     done
@@ -69,6 +104,7 @@ step() {
     fi
     seconds[$name]=$((SECONDS - start))
     echo "sign-off: $name ${result[$name]} in $(duration ${seconds[$name]})${note[$name]:+ (${note[$name]})}"
+    write_summary partial
 }
 
 # Run the sign-off command on one level after the steps it needs: name, needs, level.
@@ -121,6 +157,7 @@ PY
         esac
     fi
     echo "sign-off: $name ${result[$name]} in $(duration ${seconds[$name]}) (${note[$name]})"
+    write_summary partial
 }
 
 # Build the engine to GDS and its views from the routed database, and sign it off
@@ -159,32 +196,9 @@ step handoff "engine-signoff slice-signoff" make handoff
 
 [ $dry_run = 1 ] && exit 0
 
-# Write the summary
-failed=0
-not_run=0
-open=0
-{
-    echo "$header"
-    echo
-    printf '%-18s %-8s %8s  %s\n' step result time note
-    for name in "${steps[@]}"; do
-        time=-
-        [ -n "${seconds[$name]:-}" ] && time=$(duration ${seconds[$name]})
-        printf '%-18s %-8s %8s  %s\n' "$name" "${result[$name]}" "$time" "${note[$name]}"
-        case ${result[$name]} in
-            FAIL) failed=$((failed + 1)) ;;
-            "NOT RUN") not_run=$((not_run + 1)) ;;
-            OPEN) open=$((open + 1)) ;;
-        esac
-    done
-    echo
-    [ "${result[handoff]:-}" = PASS ] && echo "hand-off: build/handoff, files and verdicts in build/handoff/MANIFEST.txt"
-    if [ $((failed + not_run + open)) = 0 ]; then
-        echo "sign-off: PASS, all ${#steps[@]} steps passed"
-    else
-        echo "sign-off: FAIL, $failed failed, $open open, $not_run not run of ${#steps[@]} steps; logs in $logs"
-    fi
-} > "$out/summary.txt"
+# Write the complete summary, and pass only when every step passed
+write_summary final
+status=$?
 echo
 cat "$out/summary.txt"
-[ $((failed + not_run + open)) = 0 ]
+exit $status
