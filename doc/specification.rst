@@ -739,6 +739,24 @@ The last case is a change that needs a repair, which only the base layers
 could give. You then choose other spares, such as a delay cell next to the
 endpoint, or make the change in ``all`` mode.
 
+In both modes the stage also stops when a procedure names an instance or a
+net that the layout does not hold, or when the router ends with an error.
+When the router ends on a pin without an access point, the stage removes the
+wires of the nets that its message names, or of every signal net when it
+names none, and routes again, and it stops after the third such end.
+
+``make eco-tests`` runs every change list of ``tests/cases/eco_expect.txt``
+on a copy of both routed levels in ``build/eco_tests``, the slice's list
+first, and compares each with its expected outcome. A pass must end with exit
+status 0, the stage's database written and no stop line; a stop must end with
+an error, a stop line that contains the expected text, no database written,
+and the routed database and final DEF unchanged. A list that the stage did
+not apply, a time-out after 30 minutes and a missing list are misses. The
+lists cover the functional metal changes of both levels, the metal resize onto
+a spare, the ``all``-mode list, the hold stop, ten refused lists, and planted
+faults at the router and the antenna count. ``make signoff`` runs it as its
+step ``eco-tests``.
+
 In ``all`` mode the change list comes first. New and resized cells are
 legalized among the locked cells of the release, the touched nets and those of
 moved cells are routed, and the closing repair then runs on the whole design.

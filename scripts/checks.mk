@@ -153,3 +153,9 @@ step-paths: $(ENGINE_BUILD)/$(STEP_STAGE).odb
 	  > $(ENGINE_BUILD)/logs/step_paths_$(STEP_STAGE).log 2>&1 || status=1; \
 	  grep '^step:' $(ENGINE_BUILD)/logs/step_paths_$(STEP_STAGE).log || { tail -n 5 $(ENGINE_BUILD)/logs/step_paths_$(STEP_STAGE).log; status=1; }; \
 	  exit $${status:-0}
+
+# Regression of the ECO stage: every change list of the expectations file on a copy of the routed layouts
+ECO_EXPECT ?= tests/cases/eco_expect.txt
+.PHONY: eco-tests
+eco-tests:
+	@THREADS=$(THREADS) scripts/eco_tests.sh $(ECO_EXPECT)

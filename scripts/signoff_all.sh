@@ -191,6 +191,9 @@ step scan-engine "engine-layout" make scan-shift-engine
 step scan-slice "engine-layout slice-layout" make scan-shift-slice
 step reset-x "" make reset-check
 
+# Run every ECO change list of the tests on a copy of both routed levels
+step eco-tests "engine-layout slice-layout" make eco-tests THREADS=$threads
+
 # Package the signed layouts and their views for chip integration
 step handoff "engine-signoff slice-signoff" make handoff
 
