@@ -384,8 +384,12 @@ views come from. It lists every file with its size and SHA-256, the commit of
 the checkout that built the package and whether its tree was clean, the
 header line of the ``make signoff`` summary (commit, start time, threads and
 sign-off flags), and each level's sign-off verdict and run date. The package
-is built before the summary is complete, so the manifest does not hold the
-run's final result. The sign-off report holds no date, so the date is the
+is built before the summary is complete, so the manifest lists the results of
+the steps that came before it, with the summary's last line at that time
+(``sign-off: in progress, ...``). The package step's own result and the run's
+final line are in ``build/signoff/summary.txt`` alone. The release 1.0
+package was built before the manifest listed the steps, so it holds the
+header line and the verdicts alone. The sign-off report holds no date, so the date is the
 time at which the run wrote its report (for the release 1.0 run, 2026-12-23
 08:50 UTC for the engine and 09:40 UTC for the slice, both SIGNOFF PASS, on
 commit 0a34e13 with a clean tree).

@@ -509,16 +509,133 @@ memories need 50 ps of hold, and the stage stopped in a fresh copy:
 The metal test was run again in the same copy after the stop, and its ``eco:``
 lines matched the first run's.
 
+Regression of the stage
+-----------------------
+
+``make eco-tests`` (``scripts/eco_tests.sh``) runs every list of
+``tests/cases/eco_expect.txt`` in a fresh copy, ``build/eco_tests``, and
+judges each by the stage's exit status, its ``eco:`` lines, whether it wrote
+its database, and, for a stop, the hashes of the routed database and final DEF
+before and after. It was first run on 2026-12-23 from 13:23 UTC with 4
+threads, on the build of main whose final DEF files are those of the release
+run of 0a34e13 by hash, with the lists and the script that commit 7b86668
+holds:
+
+.. code-block:: text
+
+   bpc_slice  eco_slice_metal                        metal pass    19 s  as expected
+   bpc_engine eco_engine_metal                       metal pass    22 s  as expected
+   bpc_engine eco_engine_resize                      metal pass    22 s  as expected
+   bpc_engine eco_engine_all                         all   pass    22 s  as expected
+   bpc_engine eco_engine_hold                        metal stop    22 s  as expected
+   bpc_engine eco_engine_refuse_master               metal stop    19 s  as expected
+   ...
+   bpc_engine eco_engine_fault_antenna               metal stop    20 s  as expected
+
+   eco tests: PASS, all 20 lists as expected; logs in build/eco_tests/build/eco_tests
+
+Every ``eco:`` line of the lists that ran before matched the lines recorded
+above. The new lists ended so:
+
+.. code-block:: text
+
+   eco_engine_fault_pin_access
+   eco: routing 3 touched nets: _04812_ spare_g09_tie_lo net1194
+   eco: DRT-1231, routing 1 nets again
+   eco: route clean, no antenna violation, 19308 cells as before
+   eco: func  ff setup    241.9 ps, hold      9.0 ps
+
+   eco_engine_fault_pin_access_always
+   eco: DRT-1231, routing 1 nets again
+   eco: DRT-1231, routing 1 nets again
+   eco: DRT-1231, routing 1 nets again
+   eco: STOP (metal mode): the router stopped three times on pins without access
+
+   eco_engine_fault_router
+   eco: STOP (metal mode): the router failed: planted by the test: the router ended with an error
+
+   eco_engine_fault_route_left
+   eco: round 1, routing 77 nets again
+   ...
+   eco: round 5, routing 77 nets again
+   eco: STOP (metal mode): the route is left with violations, see build/bpc_engine/reports/eco_drc.rpt
+
+   eco_engine_fault_antenna
+   eco: STOP (metal mode): 2 antenna violations, which only new diodes would cure
+
+   eco_engine_refuse_cell_count
+   eco: STOP (metal mode): the cell count went from 19308 to 19309
+
+   eco_engine_refuse_no_instance
+   eco: STOP (metal mode): no instance _15998_x
+
+   eco_engine_refuse_no_net
+   eco: STOP (metal mode): no net net1194_x
+
+The router faults are planted in the change lists, which rename the
+metal-mode router procedure or the antenna count and put a stand-in in its
+place, so they test the stage's handling of those ends and not the router.
+The retry after a pin without access ran the real router on the named net and
+gave the resize's timing. The first form of ``eco_engine_refuse_cell_count``
+placed its extra inverter on top of a spare, and the stage stopped on the
+route's violations instead of the cell count. The list now legalizes the
+cell first.
+
+The same script with ``tests/cases/eco_expect_planted.txt`` (``make
+eco-tests ECO_EXPECT=tests/cases/eco_expect_planted.txt``, in
+``build/eco_tests_planted``) failed with exit status 1, as it must:
+
+.. code-block:: text
+
+   bpc_engine eco_engine_resize                      metal stop    24 s  MISSED: the stage passed
+   bpc_engine eco_engine_refuse_master               metal pass    20 s  MISSED: exit status 2: eco: STOP (metal mode): eco_resize _15998_ INVx2_ASAP7_75t_R: metal mode changes no master, name a free spare of the size instead
+   bpc_engine eco_engine_no_such_list                metal pass     - s  MISSED: no list tests/cases/eco_engine_no_such_list.tcl
+
+   eco tests: FAIL, 3 of 3 lists not as expected; logs in build/eco_tests_planted/build/eco_tests
+
+Violations after the all-mode list's first route
+------------------------------------------------
+
+The six violations that the ``all``-mode list's first route left are not the
+change's. The engine's detailed routing stage itself ends with violations:
+in the release build, its log (``build/bpc_engine/logs/detail_route.log``)
+ends with 40 violations after its five rounds of routing the nets at the
+violations again (18, 32, 33, 23, 25 and 40 left after each call), prints
+``route left with violations`` and saves the routed database with them. Its
+report ``build/bpc_engine/reports/route_drc.rpt`` places all 40 on M4 and V4
+at the facing edges of the two chain banks of the inserter, between y = 89.3
+and 104.0 um: 11 shorts, 11 metal spacings, 11 end-of-line spacings, 3
+end-of-line keep-outs and 4 cut spacings. Bank 0 (orientation MY) spans x =
+24.952 to 33.312 um and bank 1 (R0) x = 51.336 to 59.696 um, and the
+violations lie at x = 33.21 to 33.26 and 51.31 to 51.44 um. Their other
+sources are the memory instance's obstruction and its M4 supply bars, which
+begin 0.048 um from the pin edge. The nets are the write data that drives one
+bit into four columns of both banks (``_06608_`` drives ``wdata_in[11]``,
+``[27]``, ``[43]`` and ``[59]`` of each bank, pins 2.304 um apart along the
+edge, and ``_06598_`` likewise), a read data bit and a read address bit.
+
+The ECO stage starts from that database. In the release flow with no change
+list, its route after the repair ends with 6 violations after 18 rounds, and
+three rounds of routing the nets at them again (57, 49 and 48 nets) leave
+none. The ``all``-mode list's first route shows the same: 6 violations at
+about (51.4, 89.3) um, which is bank 1's pin edge where the detailed routing
+report has violations on ``_05102_`` and ``_05105_``, and the same three
+rounds of 57, 49 and 48 nets. The final layouts pass the sign-off DRC, and
+the slice's detailed routing stage ends clean.
+
+Why the ECO stage's rounds clear what the detailed routing stage's rounds do
+not was not examined. The cure belongs to the floorplan of the chain banks or
+to the router's access to those pins, and either would change the release
+layout, so none was tried.
+
 Not run
 -------
 
-The router's DRT-1231 stop, for which the stage routes the named nets again,
-did not occur in any test, so that path is untested. Neither were the stops on
-a route left with violations, an antenna violation or a changed cell count,
-nor those on a name that does not exist. The ``all``-mode result was judged
-by the stage alone, with no sign-off check, and why its first route left
-violations far from the change was not examined. No ``--record`` run was made
-of either ECO configuration, and the slice's ``levels`` failure was not
-mended, which needs a passing run of the engine's configuration in the same
-build folder. The slice and engine changes were not combined in one copy, and
-the slice was not timed flat with a changed engine.
+The planted router faults stand in for the router's ends, so no real pin
+without an access point was met, and the retry that routes every signal net
+when the message names none was not run. The ``all``-mode result was judged
+by the stage alone, with no sign-off check. No ``--record`` run was made of
+either ECO configuration, and the slice's ``levels`` failure was not mended,
+which needs a passing run of the engine's configuration in the same build
+folder. The slice and engine changes were not combined in one copy, and the
+slice was not timed flat with a changed engine.
