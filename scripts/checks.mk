@@ -159,3 +159,13 @@ ECO_EXPECT ?= tests/cases/eco_expect.txt
 .PHONY: eco-tests
 eco-tests:
 	@THREADS=$(THREADS) scripts/eco_tests.sh $(ECO_EXPECT)
+
+# Trial of the engine's detailed routing with other router options on its global route; nothing is saved
+ROUTE_TRIAL_OPTIONS ?=
+.PHONY: route-trial
+route-trial: $(ENGINE_BUILD)/global_route.odb
+	@mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports
+	@$(ENGINE_ENV) ROUTE_TRIAL_OPTIONS="$(ROUTE_TRIAL_OPTIONS)" ROUTE_TRIAL_REPORT=$(ENGINE_BUILD)/reports/route_trial.rpt \
+	  $(PNR_BATCH) scripts/route_trial.tcl > $(ENGINE_BUILD)/logs/route_trial.log 2>&1 || status=1; \
+	  grep '^trial:' $(ENGINE_BUILD)/logs/route_trial.log || { tail -n 5 $(ENGINE_BUILD)/logs/route_trial.log; status=1; }; \
+	  exit $${status:-0}
