@@ -623,10 +623,22 @@ report has violations on ``_05102_`` and ``_05105_``, and the same three
 rounds of 57, 49 and 48 nets. The final layouts pass the sign-off DRC, and
 the slice's detailed routing stage ends clean.
 
+``make route-trial`` reruns the detailed routing stage from its global route
+in a scratch copy with other router options, saving nothing. With no option it
+gave the stage's counts exactly (18 left after the first call, then 92, 105,
+109, 104 and 80 nets routed again with 32, 33, 23, 25 and 40 left). With the
+iteration limit at 64 instead of 20, and with vias kept inside the pins on M4
+(``-droute_end_iter 64``, ``-via_in_pin_bottom_layer M4
+-via_in_pin_top_layer M4``), the counts were the same, because the first call
+ends after 7 rounds on violations that the router reports as fixed in place:
+"violations at obstructions, pins or supply wires do not move". A setting of
+the router's own did no better (``tools/``, Log excerpts). The trials ran on
+2026-12-23 with 4 threads on the release build's copy in ``build/eco_tests``.
+
 Why the ECO stage's rounds clear what the detailed routing stage's rounds do
-not was not examined. The cure belongs to the floorplan of the chain banks or
-to the router's access to those pins, and either would change the release
-layout, so none was tried.
+not was not examined further. The cure belongs to the floorplan of the chain
+banks, whose pins lie 0.024 um from the memories' M4 supply bars, and would
+change the release layout, so none was tried on it.
 
 Not run
 -------
