@@ -244,8 +244,10 @@ sign-off results are those of the whole runs named in the README.
        buffers of three sizes and two delay cells (ECO stage, Spare cells).
      - metal-mode change list on a copy with the ``frozen`` and equivalence
        checks, and a hold-breaking change list that must stop the stage
-       (ECO stage on both levels)
-     - metal change routed clean and met timing, ``frozen`` passed with no cell changed, equivalence failed at ``out_last`` alone; the hold change stopped the stage at -10.4 ps
+       (ECO stage on both levels); ``make eco-tests``, a step of ``make
+       signoff``, runs both with 18 other lists against their expected
+       outcomes (ECO stage on both levels, Regression of the stage)
+     - metal change routed clean and met timing, ``frozen`` passed with no cell changed, equivalence failed at ``out_last`` alone; the hold change stopped the stage at -10.4 ps; all 20 lists as expected in ``make signoff`` on 7b86668
    * - R23
      - Spare flops with every input tied and outputs open have no clock and
        lie on no chain, which breaks full scan.

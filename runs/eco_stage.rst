@@ -572,6 +572,11 @@ above. The new lists ended so:
    eco_engine_refuse_no_net
    eco: STOP (metal mode): no net net1194_x
 
+``make signoff`` on a clean clone of commit 7b86668 ran the same script as its
+step ``eco-tests`` on the layouts that it had just built, from 14:41 UTC on
+2026-12-23, and all 20 lists ended as expected in 6 minutes 58 seconds (run
+record Sign-off from a clean checkout, After release 1.0).
+
 The router faults are planted in the change lists, which rename the
 metal-mode router procedure or the antenna count and put a stand-in in its
 place, so they test the stage's handling of those ends and not the router.

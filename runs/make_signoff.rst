@@ -1,6 +1,62 @@
 Sign-off from a clean checkout
 ==============================
 
+After release 1.0: commit 7b86668
+---------------------------------
+
+``make signoff THREADS=4`` was run on a fresh clone of commit 7b86668, with
+``build/`` pointing at an empty folder and the default flags, ``--release``.
+The commit adds the ECO regression (``make eco-tests``) as a step before the
+package, writes the summary after every step, and has the hand-off manifest
+list the steps before the package. The RTL, testbench, constraints, layout
+stages and sign-off configurations are those of the release commit 0a34e13.
+
+The run started at 13:30 UTC on 2026-12-23 and took 78 minutes. All 22 steps
+passed:
+
+.. code-block:: text
+
+   engine-signoff     PASS      0:21:09  SIGNOFF PASS
+   slice-signoff      PASS      0:44:31  SIGNOFF PASS
+   ...
+   reset-x            PASS      0:00:01
+   eco-tests          PASS      0:06:58
+   handoff            PASS      0:00:02
+
+   sign-off: PASS, all 22 steps passed
+
+Both levels signed off, the engine with 30 checks passed and 4 not
+applicable, the slice with 31 passed and 3 not applicable. The ``lock``
+check was not applicable at both levels, because the clone stood where the
+locked limits are not beside it. In the release run it passed. ``signoff
+lock`` in the main checkout passed on the same day, with the same limits
+files. Every other check passed as in the release run, ``record`` among them.
+
+The final DEF files equal those of the release run by hash at both levels,
+and so do all 21 hand-off files other than the two GDS files. The GDS files
+differ in the write times that GDS records. ``scripts/gds_compare.py``,
+which compares two GDS files by cells, shapes and instances with the layout
+database's own comparison, read both levels' GDS files as the same as the
+release run's (157 cells in the engine's, 206 in the slice's). It reads the
+engine GDS of the metal resize test (run record ECO stage on both levels,
+Metal resize onto a spare) as different from the release's, and stops with
+exit status 2 on a file that is no GDS. Every figure is therefore that of the release run.
+
+The ECO step ran all 20 lists of ``tests/cases/eco_expect.txt`` on a copy of
+both levels, each as expected. The manifest (SHA-256 of ``MANIFEST.txt``
+328403fb3dbdc00bc4b972c0a01d0192fc9c14337c1e317877d8400988ef946d) now reads,
+before its file list:
+
+.. code-block:: text
+
+   commit       7b866685564ed70e2e96349ce342be250e21752d
+   tree         clean
+   sign-off run Sign-off on commit 7b86668, 2026-12-23 13:30, 4 threads, sign-off flags: --release
+   run state    sign-off: in progress, 21 steps done, 0 failed, 0 open, 0 not run
+   steps        21 steps in the summary, 21 passed
+
+followed by the two levels' verdicts and the 21 step rows.
+
 Release 1.0
 -----------
 
