@@ -343,6 +343,28 @@ slice takes. That GDS is the release engine's, but this build folder holds no
 run of ``signoff/bpc_engine.toml``, only the engine ECO run on the changed
 engine, so the check found none.
 
+The run was made again in the build of ``make signoff`` on a clean clone of
+commit 7b86668, whose ``build/signoff/bpc_engine`` holds that run's passing
+engine sign-off. ``make eco-copy ECO_COPY=build/eco_slice`` and, inside the
+copy, ``make slice-final SLICE_ECO_MODE=metal
+SLICE_ECO_CHANGES=tests/cases/eco_slice_metal.tcl THREADS=4`` made the same
+change with the same ``eco:`` lines. ``signoff run
+signoff/bpc_slice_eco.toml -D copy=build/eco_slice -j 4 --out
+build/signoff/bpc_slice_eco_whole`` then took 46 minutes, from 15:15 UTC on
+2026-12-23:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL bpc_slice_eco (not signed off): 24 passed; failed: gatesim, equiv, rtl, power, ir, record; not applicable: lock, antenna, rebuilt, faults
+
+``levels`` now passes, and every other check ends as in the first run:
+``frozen``, ``drc`` and ``lvs`` pass, and the five failures on
+``m_axis_tlast`` and ``record``'s missing row remain. The same check run alone
+(``--only levels``) from the build of main failed, because that build's
+engine sign-off run predates the dispatch assertions and the check names the
+RTL files changed since.
+
 Retests of the stage on the release layout
 ------------------------------------------
 
@@ -652,7 +674,5 @@ The planted router faults stand in for the router's ends, so no real pin
 without an access point was met, and the retry that routes every signal net
 when the message names none was not run. The ``all``-mode result was judged
 by the stage alone, with no sign-off check. No ``--record`` run was made of
-either ECO configuration, and the slice's ``levels`` failure was not mended,
-which needs a passing run of the engine's configuration in the same build
-folder. The slice and engine changes were not combined in one copy, and the
+either ECO configuration. The slice and engine changes were not combined in one copy, and the
 slice was not timed flat with a changed engine.
