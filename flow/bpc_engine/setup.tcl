@@ -75,3 +75,12 @@ set filler_cells {}
 foreach flavor $threshold_flavors {
   lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+
+# Floorplan, row (release 1.0) or quad. The quad's settings replace the outline and memory spacing above.
+set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "row"}]
+if {$floorplan ni {row quad}} {
+  error "floorplan must be row or quad, not '$floorplan'"
+}
+if {[file exists flow/bpc_engine/$floorplan/setup.tcl]} {
+  source flow/bpc_engine/$floorplan/setup.tcl
+}

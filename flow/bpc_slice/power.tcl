@@ -19,9 +19,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 3.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch_m7 -offset 2.5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $strap_pitch_top -offset $strap_offset_top
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $strap_pitch_top -offset $strap_offset_top -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -27,6 +27,11 @@ set link_band 24.0
 # the staging read data and the gathered payloads cross the strip as 64-bit beats, not as whole words.
 set link_patterns {u_dispatch.u_tx%d.in_* u_dispatch.u_tx%d.u_out_gate* u_collect.u_rx%d.out_ready*}
 
+# pitches of the upper straps, M7 and the bump layers M8 and M9
+set strap_pitch_m7 5.4
+set strap_pitch_top 10.0
+set strap_offset_top 3.0
+
 # placement and scan
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
@@ -76,4 +81,13 @@ set pin_spacing 10
 set filler_cells {}
 foreach flavor $threshold_flavors {
   lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# Floorplan, row (release 1.0) or quad. The quad's settings replace the outline and spacing above.
+set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "row"}]
+if {$floorplan ni {row quad}} {
+  error "floorplan must be row or quad, not '$floorplan'"
+}
+if {[file exists flow/bpc_slice/$floorplan/setup.tcl]} {
+  source flow/bpc_slice/$floorplan/setup.tcl
 }

@@ -242,10 +242,12 @@ proc choose_spare_sites {count patterns cover pitch halo} {
   }
   puts "spares: [llength $flops] flops of [join $patterns {, }], [llength $candidates] candidate sites"
 
-  # Cover the flops of the named units first
-  lassign [greedy_cover $candidates $flops $cover $pitch {} $count] chosen left
-  if {$left > 0} {
-    error "spares: $left flops of the named units are out of reach of $count groups"
+  # Cover the flops of the named units first. The greedy choice may take more sites than it keeps, because it drops
+  # the sites that later ones make redundant, so it is not held to the count until then.
+  lassign [greedy_cover $candidates $flops $cover $pitch {} [llength $candidates]] chosen left
+  if {$left > 0 || [llength $chosen] > $count} {
+    error "spares: $left flops of the named units are out of reach, and [llength $chosen] groups are needed for the\
+      rest, of $count groups"
   }
   set covering [llength $chosen]
 

@@ -1,0 +1,102 @@
+# Slice macros, fences and pins of the quad floorplan, sourced by the floorplan stage
+#
+# Two rows of two engines face each other across the top strip: the north row in R0 and the south row in R180,
+# so that every engine's link, clock, reset and scan pins face the strip. The ring runs u_engine0 to u_engine3
+# north-west, north-east, south-east, south-west, each hop across the channel or the strip's east end.
+
+# Round a y down to a whole number of M4 pitches, which puts an SRAM's pins on the M4 tracks
+proc align_pin_row {y} {
+  return [expr {floor(round($y * 1000) / 48) * 48 / 1000.0}]
+}
+
+# Place the engines around the strip
+lassign [master_size bpc_engine] engine_width engine_height
+set west_x [expr {$core_left + $side_column}]
+set east_x [expr {$west_x + $engine_width + $engine_channel}]
+set south_y $core_bottom
+set north_y [expr {$core_bottom + $engine_height + $strip_height}]
+set strip_bottom [expr {$south_y + $engine_height}]
+set strip_top $north_y
+set engine_places [dict create \
+  u_engine0 [list $west_x $north_y R0] \
+  u_engine1 [list $east_x $north_y R0] \
+  u_engine2 [list $east_x $south_y R180] \
+  u_engine3 [list $west_x $south_y R180]]
+set engines {}
+dict for {name place} $engine_places {
+  lassign $place x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  lappend engines $name
+}
+
+# Stand the staging SRAM in the west column and the output SRAM in the east column, each centred on the strip
+# with its pins facing the engines. The gap between an SRAM and the engines holds no rows and carries its wires.
+set staging [find_macros fakeram7_256x256 *staging*]
+set output [find_macros fakeram7_256x256 *output*]
+lassign [master_size fakeram7_256x256] sram_width sram_height
+set sram_y [align_pin_row [expr {($strip_bottom + $strip_top - $sram_height) / 2}]]
+place_macro -macro_name $staging -location [list [align_pin_column $core_left $sram_width MY] $sram_y] -orientation MY
+set x [align_pin_column [expr {$core_right - $sram_width}] $sram_width R0 -1]
+place_macro -macro_name $output -location [list $x $sram_y] -orientation R0
+
+# Fix the macros in place
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    puts "macro [$inst getName] at [$inst getLocation] [$inst getOrient], box [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]"
+  }
+}
+puts [format "quad: strip %.3f to %.3f um, columns %.3f um, channel %.3f um" $strip_bottom $strip_top $side_column \
+  $engine_channel]
+
+# Fence the registers on each engine's link ports into a band of the strip against its own pins
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach engine $engines {
+  set index [string index $engine end]
+  set box [[$block findInst $engine] getBBox]
+  if {[lindex [dict get $engine_places $engine] 2] eq "R0"} {
+    set top [expr {$strip_top - $macro_halo}]
+    set bottom [expr {$top - $link_band}]
+  } else {
+    set bottom [expr {$strip_bottom + $macro_halo}]
+    set top [expr {$bottom + $link_band}]
+  }
+  set region [odb::dbRegion_create $block link_$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [expr {round($bottom * $unit)}] [$box xMax] [expr {round($top * $unit)}]
+  set group [odb::dbGroup_create $region link_$index]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $link_patterns {
+      if {[string match [format $pattern $index] [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  puts "fence link_$index: $members cells"
+}
+
+# Cut the rows around the macros and place the taps.
+# The wide side halo leaves the channel and the gaps beside the SRAMs without rows, so they carry wires only.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $engine_halo_x \
+  -halo_width_y $macro_halo
+
+# Bring the clock and core reset in at the south-west corner
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_x 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$clock_pin_x + 0.5}] 0] -force_to_die_boundary
+
+# Put the ring beside the clock and scan along the south edge.
+# The input stream enters the west edge above the staging SRAM, by the input logic that writes it, and the output
+# stream leaves the east edge below the output SRAM, by the output logic that reads it.
+set_io_pin_constraint -pin_names [get_ports ring_*] -region bottom:3-14
+set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:14-[expr {$die_width - 14}]
+set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:[expr {$sram_y + $sram_height + 2}]-[expr {$die_height - 2}]
+set_io_pin_constraint -pin_names [get_ports {s_axis_tdata*}] -group -order
+set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:2-[expr {$sram_y - 2}]
+set_io_pin_constraint -pin_names [get_ports {m_axis_tdata*}] -group -order
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing -min_distance_in_tracks
