@@ -50,23 +50,24 @@ help:
 	@echo "targets: synth-engine synth-slice equiv-engine check-rtl check-early check-placed check-slvt ci"
 	@echo "layout: engine-floorplan engine-power engine-place engine-abstract"
 	@echo "sign-off: signoff (both levels to GDS, both sign-off runs, flat, scan and reset checks)"
+	@echo "floorplan: FLOORPLAN=row (default) or FLOORPLAN=quad on any layout or sign-off target"
 
 # synthesis
 synth-engine: $(ENGINE_NETLIST)
 synth-slice: $(SLICE_NETLIST)
 synth: synth-engine synth-slice
 
-$(ENGINE_BUILD)/synth.stamp: FORCE
+$(ENGINE_SYNTH_DIR)/synth.stamp: FORCE
 	$(call refresh_stamp,$(ENGINE_FILES) $(ENGINE_SDC) tools/synth.tcl,$(SYNTH_VERSION) $(ENGINE_MACRO_LIBS))
 
-$(ENGINE_BUILD)/synth.v: $(ENGINE_BUILD)/synth.stamp
-	$(call run_synthesis,bpc_engine,$(ENGINE_BUILD),$(ENGINE_FILES),$(ENGINE_SDC),$(ENGINE_MACRO_LIBS),)
+$(ENGINE_SYNTH_DIR)/synth.v: $(ENGINE_SYNTH_DIR)/synth.stamp
+	$(call run_synthesis,bpc_engine,$(ENGINE_SYNTH_DIR),$(ENGINE_FILES),$(ENGINE_SDC),$(ENGINE_MACRO_LIBS),)
 
-$(SLICE_BUILD)/synth.stamp: FORCE
+$(SLICE_SYNTH_DIR)/synth.stamp: FORCE
 	$(call refresh_stamp,$(SLICE_FILES) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_VERSION) $(SLICE_MACRO_LIBS))
 
-$(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.stamp
-	$(call run_synthesis,bpc_slice,$(SLICE_BUILD),$(SLICE_FILES),$(SLICE_SDC),$(SLICE_MACRO_LIBS),bpc_engine)
+$(SLICE_SYNTH_DIR)/synth.v: $(SLICE_SYNTH_DIR)/synth.stamp
+	$(call run_synthesis,bpc_slice,$(SLICE_SYNTH_DIR),$(SLICE_FILES),$(SLICE_SDC),$(SLICE_MACRO_LIBS),bpc_engine)
 
 # equivalence of an engine netlist with its RTL, the synthesized one unless EQUIV_NETLIST names another
 EQUIV_NETLIST ?= $(ENGINE_NETLIST)
@@ -113,7 +114,21 @@ check-slvt:
 SIGNOFF_FLAGS ?= --release
 
 signoff:
-	+@THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
+	+@FLOORPLAN=$(FLOORPLAN) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh \
+	  $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
+
+# Build folder, sign-off configurations, variant options and run names of the floorplan, one NAME=VALUE a line
+.PHONY: floorplan-settings
+floorplan-settings:
+	@echo "FLOORPLAN=$(FLOORPLAN)"
+	@echo "BUILD_ROOT=$(BUILD_ROOT)"
+	@echo "ENGINE_CONFIG=$(ENGINE_CONFIG)"
+	@echo "SLICE_CONFIG=$(SLICE_CONFIG)"
+	@echo "SIGNOFF_VARIANT=$(SIGNOFF_VARIANT)"
+	@echo "SIGNOFF_OUT=$(SIGNOFF_OUT)"
+	@echo "ENGINE_RUN=$(ENGINE_RUN)"
+	@echo "SLICE_RUN=$(SLICE_RUN)"
+	@echo "VIEWS_DIR=$(VIEWS_DIR)"
 
 # continuous integration
 ci:

@@ -3,21 +3,57 @@
 # The ECO procedures are read by the ECO stages alone, so a change to them reruns no earlier stage.
 ECO_PROCS := flow/common/eco.tcl
 
-ENGINE_BUILD := build/bpc_engine
-ENGINE_NETLIST ?= $(ENGINE_BUILD)/synth.v
+# Floorplan: row (release 1.0, the default) or quad (the derivative). Both share the netlists, which synthesis
+# writes under build/, and each has its own layout folders, so that both can stand side by side.
+FLOORPLAN ?= row
+ifeq ($(FLOORPLAN),row)
+BUILD_ROOT := build
+else ifeq ($(FLOORPLAN),quad)
+BUILD_ROOT := build/quad
+else
+$(error FLOORPLAN must be row or quad, not '$(FLOORPLAN)')
+endif
+
+# Each level's sign-off configuration takes the floorplan as a variant. The row variant keeps the release names,
+# views and ECO expectations, and the quad's runs are named bpc_engine-quad and bpc_slice-quad.
+ENGINE_CONFIG := signoff/bpc_engine.toml
+ifeq ($(FLOORPLAN),row)
+VIEWS_DIR := views
+SIGNOFF_VARIANT :=
+SLICE_CONFIG := signoff/bpc_slice.toml
+ENGINE_RUN := bpc_engine
+SLICE_RUN := bpc_slice
+else
+VIEWS_DIR := views/$(FLOORPLAN)
+SIGNOFF_VARIANT := -D variant=-$(FLOORPLAN) -D floorplan=$(FLOORPLAN) -D build=$(BUILD_ROOT) -D views=$(VIEWS_DIR)
+SLICE_CONFIG := signoff/bpc_slice_$(FLOORPLAN).toml
+ENGINE_RUN := bpc_engine-$(FLOORPLAN)
+SLICE_RUN := bpc_slice-$(FLOORPLAN)
+ECO_EXPECT ?= tests/cases/eco_expect_$(FLOORPLAN).txt
+endif
+SIGNOFF_OUT := $(BUILD_ROOT)/signoff
+
+# A stamp of the quad names its floorplan; a row stamp is written as before the floorplans were two.
+FLOORPLAN_TAG := $(if $(filter row,$(FLOORPLAN)),, floorplan $(FLOORPLAN))
+
+ENGINE_SYNTH_DIR := build/bpc_engine
+SLICE_SYNTH_DIR := build/bpc_slice
+ENGINE_BUILD := $(BUILD_ROOT)/bpc_engine
+ENGINE_NETLIST ?= $(ENGINE_SYNTH_DIR)/synth.v
 ENGINE_SDC := constraints/bpc_engine.sdc
-ENGINE_SETUP := flow/bpc_engine/setup.tcl $(filter-out $(ECO_PROCS),$(wildcard flow/common/*.tcl)) tools/layout_hooks.tcl
-ENGINE_ENV := BUILD_DIR=$(ENGINE_BUILD) NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC)
+ENGINE_SETUP := flow/bpc_engine/setup.tcl $(wildcard flow/bpc_engine/$(FLOORPLAN)/*.tcl) \
+  $(filter-out $(ECO_PROCS),$(wildcard flow/common/*.tcl)) tools/layout_hooks.tcl
+ENGINE_ENV := BUILD_DIR=$(ENGINE_BUILD) NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) FLOORPLAN=$(FLOORPLAN)
 
 # Rewrite a stage's stamp from the content of its inputs, so that a stage reruns only when they change
 define stage_stamp
-	$(call refresh_stamp,$(filter-out FORCE,$^),$(PNR_VERSION))
+	$(call refresh_stamp,$(filter-out FORCE,$^),$(PNR_VERSION)$(FLOORPLAN_TAG))
 endef
 
 # Rewrite an ECO stage's stamp from its inputs, the change list among them, and its mode
 define eco_stamp
 	@case "$(1)" in metal | all) ;; *) echo "ECO mode must be metal or all, not '$(1)'"; exit 1 ;; esac
-	$(call refresh_stamp,$(filter-out FORCE,$^),$(PNR_VERSION) ECO mode $(1))
+	$(call refresh_stamp,$(filter-out FORCE,$^),$(PNR_VERSION) ECO mode $(1)$(FLOORPLAN_TAG))
 endef
 
 # Run one stage script, keep its log and show the end of it on a failure
@@ -158,11 +194,14 @@ $(ENGINE_BUILD)/export.stamp: flow/bpc_engine/export.tcl $(ENGINE_BUILD)/final.o
 $(ENGINE_BUILD)/bpc_engine.spef: $(ENGINE_BUILD)/export.stamp
 	$(call run_stage,flow/bpc_engine/export.tcl,$(ENGINE_BUILD)/logs/export.log,$(ENGINE_ENV))
 
-SLICE_BUILD := build/bpc_slice
-SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
+# STRIP_ROWS builds a quad slice with another strip height in a folder of its own, for a study of the strip
+SLICE_BUILD := $(BUILD_ROOT)/bpc_slice$(if $(STRIP_ROWS),_strip$(STRIP_ROWS))
+SLICE_NETLIST ?= $(SLICE_SYNTH_DIR)/synth.v
 SLICE_SDC := constraints/bpc_slice.sdc
-SLICE_SETUP := flow/bpc_slice/setup.tcl $(filter-out $(ECO_PROCS),$(wildcard flow/common/*.tcl)) tools/layout_hooks.tcl
-SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) ENGINE_DIR=$(ENGINE_BUILD)
+SLICE_SETUP := flow/bpc_slice/setup.tcl $(wildcard flow/bpc_slice/$(FLOORPLAN)/*.tcl) \
+  $(filter-out $(ECO_PROCS),$(wildcard flow/common/*.tcl)) tools/layout_hooks.tcl
+SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) ENGINE_DIR=$(ENGINE_BUILD) \
+  FLOORPLAN=$(FLOORPLAN) $(if $(STRIP_ROWS),STRIP_ROWS=$(STRIP_ROWS))
 
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-power: $(SLICE_BUILD)/power.odb
@@ -282,19 +321,22 @@ check-floorplan-slice: $(SLICE_BUILD)/$(CHECK_STAGE).odb
 	@$(SLICE_ENV) CHECK_LEVEL=bpc_slice CHECK_STAGE=$(CHECK_STAGE) $(PNR_BATCH) scripts/check_floorplan.tcl \
 	  > $(SLICE_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; grep '^check:\|^floorplan check' $(SLICE_BUILD)/logs/check_floorplan.log; exit $$status
 
-# Pictures of the routed levels
+# Pictures of the routed levels, named after the floorplan unless it is the row
 PICTURE_ENV := QT_QPA_PLATFORM=offscreen
+PICTURE_NAME := $(if $(filter row,$(FLOORPLAN)),,_$(FLOORPLAN))
+ENGINE_PICTURE := doc/images/bpc_engine$(PICTURE_NAME)
+SLICE_PICTURE := doc/images/bpc_slice$(PICTURE_NAME)
 ENGINE_LEFS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(ENGINE_BUILD)/bpc_engine.lef
 
-images: doc/images/bpc_engine.png doc/images/bpc_slice.png
+images: $(ENGINE_PICTURE).png $(SLICE_PICTURE).png
 
-doc/images/bpc_engine.png: $(ENGINE_BUILD)/final.odb flow/common/picture.tcl
+$(ENGINE_PICTURE).png: $(ENGINE_BUILD)/final.odb flow/common/picture.tcl
 	@echo "picture: $@"
 	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.1 PICTURE=$@ PICTURE_DEF=$(ENGINE_BUILD)/final.def PICTURE_LEFS="$(ENGINE_LEFS)" \
 	  openroad -exit -no_init flow/common/picture.tcl > $(ENGINE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(ENGINE_BUILD)/logs/picture.log; false)
 
-doc/images/bpc_slice.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
+$(SLICE_PICTURE).png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
 	@echo "picture: $@"
 	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.25 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_LEFS="$(SLICE_LEFS)" \
 	  openroad -exit -no_init flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(SLICE_BUILD)/logs/picture.log; false)
@@ -302,15 +344,15 @@ doc/images/bpc_slice.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
 # Pictures of the routed levels with the spare groups marked
 .PHONY: spare-images
 
-spare-images: doc/images/bpc_engine_spares.png doc/images/bpc_slice_spares.png
+spare-images: $(ENGINE_PICTURE)_spares.png $(SLICE_PICTURE)_spares.png
 
-doc/images/bpc_engine_spares.png: $(ENGINE_BUILD)/final.odb flow/common/picture.tcl
+$(ENGINE_PICTURE)_spares.png: $(ENGINE_BUILD)/final.odb flow/common/picture.tcl
 	@echo "picture: $@"
 	@$(PICTURE_ENV) PICTURE_SPARES=1 PICTURE_RESOLUTION=0.1 PICTURE=$@ PICTURE_DEF=$(ENGINE_BUILD)/final.def \
 	  PICTURE_LEFS="$(ENGINE_LEFS)" openroad -gui -exit -no_init flow/common/picture.tcl \
 	  > $(ENGINE_BUILD)/logs/picture_spares.log 2>&1 || (tail -n 20 $(ENGINE_BUILD)/logs/picture_spares.log; false)
 
-doc/images/bpc_slice_spares.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
+$(SLICE_PICTURE)_spares.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
 	@echo "picture: $@"
 	@$(PICTURE_ENV) PICTURE_SPARES=1 PICTURE_RESOLUTION=0.25 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/final.def \
 	  PICTURE_LEFS="$(SLICE_LEFS)" openroad -gui -exit -no_init flow/common/picture.tcl \
@@ -318,12 +360,16 @@ doc/images/bpc_slice_spares.png: $(SLICE_BUILD)/final.odb flow/common/picture.tc
 
 # Copy of the project and its builds in which to run an ECO, so that the release layouts stay in build/ as the
 # start of the frozen check. Stamps name the files by their paths, so the copy keeps the same ones.
-ECO_COPY ?= build/eco_test
+ECO_COPY ?= $(BUILD_ROOT)/eco_test
 
 .PHONY: eco-copy
 
 # A level without a build folder is left out of the copy, and with no level built there is nothing to change.
 ECO_LEVELS := $(ENGINE_BUILD) $(SLICE_BUILD)
+
+# The quad's levels read the netlists in build/, which go into the copy with their stamps, so that make in the
+# copy does not synthesize them again. A row level holds its own netlist.
+ECO_NETLISTS := $(if $(filter row,$(FLOORPLAN)),,$(wildcard $(ENGINE_SYNTH_DIR)/synth.* $(SLICE_SYNTH_DIR)/synth.*))
 
 eco-copy:
 	@levels="$(wildcard $(ECO_LEVELS))"; \
@@ -332,6 +378,6 @@ eco-copy:
 	for level in $(ECO_LEVELS); do \
 	  [ -d $$level ] || echo "ECO copy: $$level is not built and is left out"; \
 	done; \
-	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)/build && \
+	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)/$(BUILD_ROOT) && \
 	git ls-files -z --cached --others --exclude-standard | rsync -a --from0 --files-from=- ./ $(ECO_COPY)/ && \
-	cp -a $$levels $(ECO_COPY)/build/
+	cp -a $$levels $(ECO_COPY)/$(BUILD_ROOT)/$(if $(ECO_NETLISTS), && cp -a --parents $(ECO_NETLISTS) $(ECO_COPY)/)

@@ -1,27 +1,35 @@
 #!/usr/bin/env bash
-# Regression of the ECO stage: every change list of an expectations file, run on a copy of the routed layouts in
-# build/, each judged by the stage's exit status, its log, its output database and the unchanged base.
+# Regression of the ECO stage: every change list of an expectations file, run on a copy of the routed layouts of
+# the floorplan that FLOORPLAN names (row by default), each judged by the stage's exit status, its log, its output
+# database and the unchanged base.
 # Usage: scripts/eco_tests.sh [expectations], by default tests/cases/eco_expect.txt
 set -uo pipefail
 cd "$(dirname "$0")/.."
-
-expect=$(realpath "${1:-tests/cases/eco_expect.txt}")
-copy=${ECO_COPY:-build/eco_tests}
-threads=${THREADS:-4}
-limit=${ECO_TEST_SECONDS:-1800}
-logs=$copy/build/eco_tests
 
 fail() {
     echo "eco tests: FAIL, $1"
     exit 1
 }
+
+floorplan=${FLOORPLAN:-row}
+build_root=$(env -u MAKEFLAGS -u MFLAGS make --no-print-directory -s floorplan-settings FLOORPLAN="$floorplan" \
+    | sed -n 's/^BUILD_ROOT=//p')
+[ -n "$build_root" ] || fail "make gives no build folder for the floorplan '$floorplan'"
+expect=$(realpath "${1:-tests/cases/eco_expect.txt}")
+copy=${ECO_COPY:-$build_root/eco_tests}
+threads=${THREADS:-4}
+limit=${ECO_TEST_SECONDS:-1800}
+logs=$copy/build/eco_tests
+
 [ -f "$expect" ] || fail "no expectations file $expect"
-make --no-print-directory eco-copy ECO_COPY="$copy" || fail "the copy $copy could not be made"
+echo "eco tests: floorplan $floorplan, lists of $expect"
+make --no-print-directory eco-copy FLOORPLAN="$floorplan" ECO_COPY="$copy" || fail "the copy $copy could not be made"
 mkdir -p "$logs"
 
 # Hash the layout that a stop must leave as it was
 base_of() {
-    sha256sum "$copy/build/$1/detail_route.odb" "$copy/build/$1/final.def" 2> /dev/null | awk '{print $1}' | tr '\n' ' '
+    sha256sum "$copy/$build_root/$1/detail_route.odb" "$copy/$build_root/$1/final.def" 2> /dev/null \
+        | awk '{print $1}' | tr '\n' ' '
 }
 
 cases=0
@@ -40,17 +48,23 @@ while read -r level list mode outcome text; do
         fail "$expect gives mode '$mode' and outcome '$outcome' for $list" ;;
     esac
     changes=tests/cases/$list.tcl
-    stage_log=$copy/build/$level/logs/eco.log
+    layout=$copy/$build_root/$level
+    stage_log=$layout/logs/eco.log
     log=$logs/$list.log
     why=""
     if [ ! -f "$copy/$changes" ]; then
         why="no list $changes"
+    elif [ ! -f "$layout/detail_route.odb" ]; then
+        # Judge no list on a level that is not routed, because make would build the whole level in the copy.
+        why="$level is not routed in $build_root"
     else
         before=$(base_of $level)
         rm -f "$stage_log"
         start=$SECONDS
-        timeout "$limit" make --no-print-directory -C "$copy" $target ${variable}_ECO_MODE=$mode \
-            ${variable}_ECO_CHANGES=$changes THREADS=$threads > "$log.make" 2>&1
+        # Take the routed database as it is, so that a flow script changed since the build reruns no earlier stage.
+        timeout "$limit" make --no-print-directory -C "$copy" -o $build_root/$level/detail_route.odb $target \
+            FLOORPLAN=$floorplan ${variable}_ECO_MODE=$mode ${variable}_ECO_CHANGES=$changes THREADS=$threads \
+            > "$log.make" 2>&1
         status=$?
         seconds=$((SECONDS - start))
         [ -f "$stage_log" ] && cp "$stage_log" "$log"
@@ -65,7 +79,7 @@ while read -r level list mode outcome text; do
                 why="exit status $status${stop_line:+: $stop_line}"
             elif [ -n "$stop_line" ]; then
                 why="a stop line and exit status 0"
-            elif [ ! -f "$copy/build/$level/eco.odb" ]; then
+            elif [ ! -f "$layout/eco.odb" ]; then
                 why="no eco.odb"
             elif [ -n "$text" ] && ! grep -q "^$(printf '%s' "$text" | sed 's/[][\.*^$/]/\\&/g')" "$log"; then
                 why="no line beginning '$text'"
@@ -77,7 +91,7 @@ while read -r level list mode outcome text; do
                 why="exit status $status without a stop line"
             elif [[ "$stop_line" != *"$text"* ]]; then
                 why="stopped otherwise: $stop_line"
-            elif [ -f "$copy/build/$level/eco.odb" ]; then
+            elif [ -f "$layout/eco.odb" ]; then
                 why="eco.odb was written"
             elif [ "$before" != "$after" ]; then
                 why="the routed database or final DEF changed"

@@ -1,7 +1,6 @@
 # Hand-off package and committed views
 
-HANDOFF_DIR := build/handoff
-VIEWS_DIR := views
+HANDOFF_DIR := $(BUILD_ROOT)/handoff
 
 # pin assignment of each routed level, made with its other views
 engine-views: $(ENGINE_BUILD)/bpc_engine_pins.csv
@@ -17,24 +16,26 @@ $(SLICE_BUILD)/bpc_slice_pins.csv: $(SLICE_BUILD)/final.odb scripts/pin_assignme
 
 .PHONY: handoff views-commit
 
-# Package the signed layouts of both levels. Nothing is rebuilt here, so a missing view fails the target.
+# Package the signed layouts of both levels of the floorplan. Nothing is rebuilt here, so a missing view fails
+# the target.
 handoff:
-	@python3 scripts/handoff.py --build build --out $(HANDOFF_DIR)
+	@python3 scripts/handoff.py --build $(BUILD_ROOT) --out $(HANDOFF_DIR) --floorplan $(FLOORPLAN) \
+	  --run bpc_engine=$(ENGINE_RUN) --run bpc_slice=$(SLICE_RUN)
 
-# Copy the small text views of both levels into the repository
-COMMITTED_VIEWS := bpc_engine/bpc_engine.lef $(foreach corner,ss tt ff,bpc_engine/bpc_engine_$(corner).lib) \
-  bpc_engine/bpc_engine_func.sdc bpc_engine/bpc_engine_shift.sdc bpc_engine/bpc_engine_pins.csv \
-  bpc_slice/bpc_slice.lef $(foreach corner,ss tt ff,bpc_slice/bpc_slice_$(corner).lib) \
-  bpc_slice/bpc_slice_func.sdc bpc_slice/bpc_slice_shift.sdc bpc_slice/bpc_slice_pins.csv
+# Copy the small text views of both levels into the repository, or of the levels that VIEW_LEVELS names
+VIEW_LEVELS ?= bpc_engine bpc_slice
+COMMITTED_VIEWS := $(foreach level,$(VIEW_LEVELS),$(level)/$(level).lef \
+  $(foreach corner,ss tt ff,$(level)/$(level)_$(corner).lib) \
+  $(level)/$(level)_func.sdc $(level)/$(level)_shift.sdc $(level)/$(level)_pins.csv)
 
 views-commit:
 	@status=0; \
 	for view in $(COMMITTED_VIEWS); do \
-	  test -f build/$$view || { echo "views: missing build/$$view"; status=1; }; \
+	  test -f $(BUILD_ROOT)/$$view || { echo "views: missing $(BUILD_ROOT)/$$view"; status=1; }; \
 	done; \
-	if [ $$status != 0 ]; then echo "views: FAIL, nothing copied"; exit 1; fi; \
+	if [ -z "$(COMMITTED_VIEWS)" ] || [ $$status != 0 ]; then echo "views: FAIL, nothing copied"; exit 1; fi; \
 	for view in $(COMMITTED_VIEWS); do \
 	  mkdir -p $(VIEWS_DIR)/$$(dirname $$view); \
-	  cp build/$$view $(VIEWS_DIR)/$$view; \
+	  cp $(BUILD_ROOT)/$$view $(VIEWS_DIR)/$$view; \
 	  echo "views: $(VIEWS_DIR)/$$view"; \
 	done

@@ -109,13 +109,15 @@ def git_state():
     return commit, changed
 
 
-def read_report(level, build):
+def read_report(level, build, name):
     """Return the verdict and run date of a level's sign-off report, with the source of the date."""
     path = f"{build}/signoff/{level}/report.json"
     report = json.load(open(path))
     verdict = report.get("verdict")
     if not verdict:
         raise ValueError(f"{path} has no verdict")
+    if report.get("name") != name:
+        raise ValueError(f"{path} is of the run {report.get('name')}, not {name}")
     dates = {key: value for key, value in report.items() if "date" in key.lower() and value}
     if dates:
         key = sorted(dates)[0]
@@ -179,12 +181,22 @@ def fail(out, reason):
 
 def main():
     parser = argparse.ArgumentParser(description="Build the hand-off folder from the signed layouts.")
-    parser.add_argument("--build", default="build")
+    parser.add_argument("--build", default="build", help="build folder of the floorplan's levels")
     parser.add_argument("--out", default="build/handoff")
+    parser.add_argument("--floorplan", default="row")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="name of a level's sign-off run, by default the level's own")
     options = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     build = options.build.rstrip("/")
     out = options.out.rstrip("/")
+    names = {level: level for level in LEVELS}
+    for entry in options.run:
+        level, _, name = entry.partition("=")
+        if level not in LEVELS or not name:
+            print(f"handoff: FAIL, --run {entry} is not LEVEL=NAME for a level of {', '.join(LEVELS)}")
+            return 1
+        names[level] = name
     if not os.path.realpath(out).startswith(os.path.realpath(build) + os.sep):
         print(f"handoff: FAIL, the output folder {out} must lie inside {build}, because it is emptied first")
         return 1
@@ -209,13 +221,13 @@ def main():
     runs = {}
     for level in LEVELS:
         try:
-            runs[level] = read_report(level, build)
+            runs[level] = read_report(level, build, names[level])
         except (ValueError, KeyError, json.JSONDecodeError) as error:
             errors.append(str(error))
             continue
-        print(f"handoff: {level} SIGNOFF {runs[level]['verdict']}, run of {runs[level]['date']}")
+        print(f"handoff: {names[level]} SIGNOFF {runs[level]['verdict']}, run of {runs[level]['date']}")
         for signed in (f"{build}/{level}/final.gds", f"{build}/{level}/final.def"):
-            key = "build/" + os.path.relpath(signed, build)
+            key = os.path.relpath(signed)
             recorded = runs[level]["inputs"].get(key)
             if recorded is None:
                 errors.append(f"{runs[level]['report']} does not list {key} among its inputs")
@@ -266,8 +278,14 @@ def main():
         ("" if passed == len(steps) else f", {len(steps) - passed} not passed")
     for run in runs.values():
         del run["inputs"]
+    # A row manifest keeps the form of release 1.0, which named neither the floorplan nor the runs.
+    other_floorplan = options.floorplan != "row"
+    if other_floorplan:
+        for level, run in runs.items():
+            runs[level] = {"run": names[level], **run}
     manifest = {
         "design": "bpc_slice with four bpc_engine copies",
+        **({"floorplan": options.floorplan} if other_floorplan else {}),
         "commit": commit,
         "clean": not changed,
         "changed_files": len(changed),
@@ -285,6 +303,10 @@ def main():
         "# generated-by: scripts/handoff.py",
         "Turbot-BPC hand-off",
         "",
+    ]
+    if other_floorplan:
+        lines.append(f"floorplan    {options.floorplan}, runs {', '.join(names[level] for level in LEVELS)}")
+    lines += [
         f"commit       {commit}" + ("" if not changed else f", {len(changed)} files changed or untracked"),
         f"tree         {'clean' if not changed else 'not clean'}",
         f"sign-off run {run_line}",

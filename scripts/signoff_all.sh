@@ -7,16 +7,37 @@ threads=${THREADS:-4}
 # The release bars by default. A run that writes runs/signoff.csv anew takes SIGNOFF_FLAGS=--record, because a
 # release compares its figures with that record and can't write it.
 read -r -a flags <<< "${SIGNOFF_FLAGS---release}"
-out=build/signoff
-logs=$out/logs
 dry_run=0
 [ "${1:-}" = "--dry-run" ] && dry_run=1
+
+# Take the floorplan's build folder, sign-off configurations and variant options from make. The settings are
+# read with make's flags cleared, because under make -n the inner make would only print its commands.
+floorplan=${FLOORPLAN:-row}
+if ! settings=$(env -u MAKEFLAGS -u MFLAGS make --no-print-directory -s floorplan-settings FLOORPLAN="$floorplan"); then
+    echo "sign-off: FAIL, make gives no settings for the floorplan '$floorplan'"
+    exit 1
+fi
+declare -A setting
+while IFS='=' read -r key value; do
+    setting[$key]=$value
+done <<< "$settings"
+for key in BUILD_ROOT ENGINE_CONFIG SLICE_CONFIG SIGNOFF_OUT; do
+    if [ -z "${setting[$key]:-}" ]; then
+        echo "sign-off: FAIL, make gives no $key for the floorplan '$floorplan'"
+        exit 1
+    fi
+done
+build_root=${setting[BUILD_ROOT]}
+read -r -a variant <<< "${setting[SIGNOFF_VARIANT]:-}"
+out=${setting[SIGNOFF_OUT]}
+logs=$out/logs
 
 declare -A result note seconds made
 steps=()
 # Start the summary with the run's header line. The summary is written again after every step, so that the hand-off
 # manifest can name the run and the results of the steps before it.
 header="Sign-off on commit $(git rev-parse --short HEAD 2> /dev/null || echo unknown), $(date '+%Y-%m-%d %H:%M'), $threads threads, sign-off flags: ${flags[*]:-none}"
+[ "$floorplan" = row ] || header="$header, floorplan $floorplan"
 if [ $dry_run = 0 ]; then
     mkdir -p "$logs"
     rm -f "$logs"/*.log
@@ -51,7 +72,7 @@ write_summary() {
             echo "sign-off: in progress, ${#steps[@]} steps done, $failed failed, $open open, $not_run not run"
             return
         fi
-        [ "${result[handoff]:-}" = PASS ] && echo "hand-off: build/handoff, files and verdicts in build/handoff/MANIFEST.txt"
+        [ "${result[handoff]:-}" = PASS ] && echo "hand-off: $build_root/handoff, files and verdicts in $build_root/handoff/MANIFEST.txt"
         if [ $((failed + not_run + open)) = 0 ]; then
             echo "sign-off: PASS, all ${#steps[@]} steps passed"
         else
@@ -107,23 +128,23 @@ step() {
     write_summary partial
 }
 
-# Run the sign-off command on one level after the steps it needs: name, needs, level.
+# Run the sign-off command on one level after the steps it needs: name, needs, level, configuration.
 # Only exit status 0 with the verdict PASS in the run's report.json passes. A run that wrote its report
 # still lets the flat checks read its netlist and parasitics, even when it failed.
 signoff_step() {
-    local name=$1 needs=$2 level=$3
+    local name=$1 needs=$2 level=$3 config=$4
     local run=$out/$level
     steps+=("$name")
     blocked "$name" "$needs" && return
     if [ $dry_run = 1 ]; then
-        echo "$name: signoff run signoff/$level.toml ${flags[*]} --out $run -j $threads"
+        echo "$name: signoff run $config ${variant[*]:+${variant[*]} }${flags[*]} --out $run -j $threads"
         made[$name]=1
         return
     fi
     echo "sign-off: $name started at $(date +%H:%M:%S)"
     local start=$SECONDS log=$logs/$name.log status=0 verdict
     rm -f "$run/report.json"
-    signoff run "signoff/$level.toml" "${flags[@]}" --out "$run" -j "$threads" > "$log" 2>&1 || status=$?
+    signoff run "$config" "${variant[@]}" "${flags[@]}" --out "$run" -j "$threads" > "$log" 2>&1 || status=$?
     seconds[$name]=$((SECONDS - start))
 
     # Read the verdict and the checks that did not pass
@@ -161,41 +182,42 @@ PY
 }
 
 # Build the engine to GDS and its views from the routed database, and sign it off
-step engine-synthesis "" make synth-engine THREADS=$threads
-step slice-synthesis "" make synth-slice THREADS=$threads
-step engine-layout "engine-synthesis" make engine-final THREADS=$threads
-step engine-views "engine-layout" make engine-views ENGINE_VIEW_STAGE=final THREADS=$threads
-signoff_step engine-signoff "engine-layout" bpc_engine
+step engine-synthesis "" make synth-engine FLOORPLAN=$floorplan THREADS=$threads
+step slice-synthesis "" make synth-slice FLOORPLAN=$floorplan THREADS=$threads
+step engine-layout "engine-synthesis" make engine-final FLOORPLAN=$floorplan THREADS=$threads
+step engine-views "engine-layout" make engine-views FLOORPLAN=$floorplan ENGINE_VIEW_STAGE=final THREADS=$threads
+signoff_step engine-signoff "engine-layout" bpc_engine "${setting[ENGINE_CONFIG]}"
 
 # Build the slice to GDS on the routed engine's views, and sign it off
-step slice-layout "slice-synthesis engine-views" make slice-final ENGINE_VIEW_STAGE=final THREADS=$threads
-step slice-views "slice-layout" make slice-views ENGINE_VIEW_STAGE=final THREADS=$threads
-signoff_step slice-signoff "slice-layout" bpc_slice
+step slice-layout "slice-synthesis engine-views" make slice-final FLOORPLAN=$floorplan ENGINE_VIEW_STAGE=final THREADS=$threads
+step slice-views "slice-layout" make slice-views FLOORPLAN=$floorplan ENGINE_VIEW_STAGE=final THREADS=$threads
+signoff_step slice-signoff "slice-layout" bpc_slice "${setting[SLICE_CONFIG]}"
 
 # Time the slice flat on the netlists and extraction of both sign-off runs
 flat="FLAT_SIGNOFF_DIR=$out FLAT_STAGE=final FLAT_TOP=bpc_slice"
-step flat-timing "engine-signoff slice-signoff" make flat-timing $flat THREADS=$threads
-step engine-contexts "engine-signoff slice-signoff" make check-context $flat THREADS=$threads
-step context-fault "engine-signoff slice-signoff" env FLAT_SIGNOFF_DIR=$out THREADS=$threads sh scripts/context_fault.sh
-step clock-tree "engine-signoff slice-signoff" make clock-report $flat THREADS=$threads
+step flat-timing "engine-signoff slice-signoff" make flat-timing FLOORPLAN=$floorplan $flat THREADS=$threads
+step engine-contexts "engine-signoff slice-signoff" make check-context FLOORPLAN=$floorplan $flat THREADS=$threads
+step context-fault "engine-signoff slice-signoff" env FLOORPLAN=$floorplan FLAT_SIGNOFF_DIR=$out THREADS=$threads \
+    sh scripts/context_fault.sh
+step clock-tree "engine-signoff slice-signoff" make clock-report FLOORPLAN=$floorplan $flat THREADS=$threads
 step ir-split "engine-signoff slice-signoff" make ir-split IR_ENGINE_RUN=$out/bpc_engine IR_SLICE_RUN=$out/bpc_slice
 
 # Check the routed databases and netlists, and the reset in four states
-step step-paths "engine-layout" make step-paths STEP_STAGE=final THREADS=$threads
-step slvt-share "engine-layout slice-layout" make check-slvt CHECK_STAGE=final
+step step-paths "engine-layout" make step-paths FLOORPLAN=$floorplan STEP_STAGE=final THREADS=$threads
+step slvt-share "engine-layout slice-layout" make check-slvt FLOORPLAN=$floorplan CHECK_STAGE=final
 # Judge the engine's floorplan on its placed database, because its utilization target is a placement figure
 # and the routed database also counts repair buffers and fill.
-step floorplan-engine "engine-layout" make check-floorplan CHECK_STAGE=detail_place THREADS=$threads
-step floorplan-slice "slice-layout" make check-floorplan-slice CHECK_STAGE=final THREADS=$threads
-step scan-engine "engine-layout" make scan-shift-engine
-step scan-slice "engine-layout slice-layout" make scan-shift-slice
+step floorplan-engine "engine-layout" make check-floorplan FLOORPLAN=$floorplan CHECK_STAGE=detail_place THREADS=$threads
+step floorplan-slice "slice-layout" make check-floorplan-slice FLOORPLAN=$floorplan CHECK_STAGE=final THREADS=$threads
+step scan-engine "engine-layout" make scan-shift-engine FLOORPLAN=$floorplan
+step scan-slice "engine-layout slice-layout" make scan-shift-slice FLOORPLAN=$floorplan
 step reset-x "" make reset-check
 
 # Run every ECO change list of the tests on a copy of both routed levels
-step eco-tests "engine-layout slice-layout" make eco-tests THREADS=$threads
+step eco-tests "engine-layout slice-layout" make eco-tests FLOORPLAN=$floorplan THREADS=$threads
 
 # Package the signed layouts and their views for chip integration
-step handoff "engine-signoff slice-signoff" make handoff
+step handoff "engine-signoff slice-signoff" make handoff FLOORPLAN=$floorplan
 
 [ $dry_run = 1 ] && exit 0
 

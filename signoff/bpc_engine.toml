@@ -1,32 +1,39 @@
 # Plane engine sign-off
 include = "signoff/bpc_engine.limits.toml"
 design = "designs/bpc_engine.json"
+name = "bpc_engine$variant"
 
-# layout to judge, another stage by -D layout=...
+# Floorplan, row by default. make gives the quad's values (-D variant=-quad -D floorplan=quad -D build=build/quad
+# -D views=views/quad). The netlist is synthesized once for both, so it stays in build/.
+# The layout to judge is the final one, another stage by -D layout=...
 [vars]
-layout = "build/bpc_engine/final.def"
+variant = ""
+floorplan = "row"
+build = "build"
+views = "views"
+layout = "$build/bpc_engine/final.def"
 
 [files]
 synth = "build/bpc_engine/synth.v"
 def = "$layout"
-gds = "build/bpc_engine/final.gds"
+gds = "$build/bpc_engine/final.gds"
 
 # committed text views, equal to the ones this run's layout gave
 [[rebuilt]]
-committed = "views/bpc_engine/*.lef"
-built = "build/bpc_engine/bpc_engine.lef"
+committed = "$views/bpc_engine/*.lef"
+built = "$build/bpc_engine/bpc_engine.lef"
 
 [[rebuilt]]
-committed = "views/bpc_engine/*.lib"
-built = "build/bpc_engine/bpc_engine_*.lib"
+committed = "$views/bpc_engine/*.lib"
+built = "$build/bpc_engine/bpc_engine_*.lib"
 
 [[rebuilt]]
-committed = "views/bpc_engine/*.sdc"
-built = "build/bpc_engine/bpc_engine_*.sdc"
+committed = "$views/bpc_engine/*.sdc"
+built = "$build/bpc_engine/bpc_engine_*.sdc"
 
 [[rebuilt]]
-committed = "views/bpc_engine/*_pins.csv"
-built = "build/bpc_engine/bpc_engine_pins.csv"
+committed = "$views/bpc_engine/*_pins.csv"
+built = "$build/bpc_engine/bpc_engine_pins.csv"
 
 [[mode]]
 name = "func"
@@ -122,17 +129,17 @@ reason = "scan flops are swapped in and stitched after the floorplan, and scan_o
 # planted faults
 [[fault]]
 name = "turned_history_bank"
-build = "tests/faults/turn_macro.sh"
-command = "make -s -o build/bpc_engine/detail_place.odb check-floorplan"
+build = "tests/faults/turn_macro.sh $floorplan"
+command = "make -s -o $build/bpc_engine/detail_place.odb check-floorplan FLOORPLAN=$floorplan"
 says = "is R0, not MY"
-needs = ["build/bpc_engine/detail_place.odb"]
+needs = ["$build/bpc_engine/detail_place.odb"]
 
 [[fault]]
 name = "spares_in_one_corner"
-build = "tests/faults/move_spares.sh"
-command = "make -s -o build/bpc_engine/detail_place.odb check-floorplan"
+build = "tests/faults/move_spares.sh $floorplan"
+command = "make -s -o $build/bpc_engine/detail_place.odb check-floorplan FLOORPLAN=$floorplan"
 says = "out of reach of the spare groups"
-needs = ["build/bpc_engine/detail_place.odb"]
+needs = ["$build/bpc_engine/detail_place.odb"]
 
 # link framing
 [[allow]]
