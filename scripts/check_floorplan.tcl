@@ -19,8 +19,18 @@ if {$level eq "bpc_engine"} {
   set channel_limit 12.0
 }
 
+# Targets of the quad slice
+# Side columns of about 40 um follow from a 2:1 outline with a strip of 24 to 30 um.
+if {$level eq "bpc_slice" && $floorplan eq "quad"} {
+  set area_limit 70000.0
+  set strip_low 24.0
+  set strip_high 30.0
+  set column_low 36.0
+  set column_high 44.0
+}
+
 read_db $build_dir/$stage.odb
-puts "check: $level at $stage"
+puts "check: $level at $stage[expr {$floorplan eq "row" ? "" : ", $floorplan floorplan"}]"
 
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -521,33 +531,105 @@ set touch 0.1
 
 if {$level eq "bpc_engine"} {
 
-  # Check the west column: pins face east, flush with the west edge
-  foreach name [concat [find_macros fakeregfile_64x64] [find_macros fakeregfile_128x64 *head*]] {
-    check_orientation $name MY
-    if {abs([lindex [macro_box $name] 0] - $core_left) > $touch} {
-      fail "macro $name is not on the west edge"
-    }
-  }
+  # Check the memories of the floorplan
+  if {$floorplan eq "row"} {
 
-  # Check the chain banks: on the north edge, facing each other
-  lassign [find_macros fakeregfile_128x64 *chain*] west_bank east_bank
-  check_orientation $west_bank MY
-  check_orientation $east_bank R0
-  foreach name [list $west_bank $east_bank] {
-    if {abs([lindex [macro_box $name] 3] - $core_top) > $touch} {
-      fail "chain bank $name is not on the north edge"
+    # Check the west column: pins face east, flush with the west edge
+    foreach name [concat [find_macros fakeregfile_64x64] [find_macros fakeregfile_128x64 *head*]] {
+      check_orientation $name MY
+      if {abs([lindex [macro_box $name] 0] - $core_left) > $touch} {
+        fail "macro $name is not on the west edge"
+      }
     }
-  }
-  if {[lindex [macro_box $west_bank] 2] >= [lindex [macro_box $east_bank] 0]} {
-    fail "chain banks $west_bank and $east_bank do not face each other"
-  }
 
-  # Check the east column: pins face west, flush with the east edge
-  foreach name [concat [find_macros fakeregfile_128x64 *token*] [find_macros fakeram_256x64]] {
-    check_orientation $name R0
-    if {abs([lindex [macro_box $name] 2] - $core_right) > $touch} {
-      fail "macro $name is not on the east edge"
+    # Check the chain banks: on the north edge, facing each other
+    lassign [find_macros fakeregfile_128x64 *chain*] west_bank east_bank
+    check_orientation $west_bank MY
+    check_orientation $east_bank R0
+    foreach name [list $west_bank $east_bank] {
+      if {abs([lindex [macro_box $name] 3] - $core_top) > $touch} {
+        fail "chain bank $name is not on the north edge"
+      }
     }
+    if {[lindex [macro_box $west_bank] 2] >= [lindex [macro_box $east_bank] 0]} {
+      fail "chain banks $west_bank and $east_bank do not face each other"
+    }
+
+    # Check the east column: pins face west, flush with the east edge
+    foreach name [concat [find_macros fakeregfile_128x64 *token*] [find_macros fakeram_256x64]] {
+      check_orientation $name R0
+      if {abs([lindex [macro_box $name] 2] - $core_right) > $touch} {
+        fail "macro $name is not on the east edge"
+      }
+    }
+    set ring_high 1e9
+
+  } else {
+
+    # Check the west column: head table over history bank 0, pins east, flush with the west edge
+    set head_table [find_macros fakeregfile_128x64 *head*]
+    lassign [find_macros fakeregfile_64x64] west_bank north_bank
+    foreach name [list $head_table $west_bank] {
+      check_orientation $name MY
+      if {abs([lindex [macro_box $name] 0] - $core_left) > $touch} {
+        fail "macro $name is not on the west edge"
+      }
+    }
+    if {abs([lindex [macro_box $head_table] 3] - $core_top) > $touch} {
+      fail "head table $head_table is not in the north-west corner"
+    }
+    if {[lindex [macro_box $west_bank] 3] > [lindex [macro_box $head_table] 1]} {
+      fail "history bank $west_bank is not below the head table"
+    }
+
+    # Check the north edge from west to east: history bank 1 with pins west, the chain banks facing each other
+    # and the code table with pins east
+    lassign [find_macros fakeregfile_128x64 *chain*] west_chain east_chain
+    set code_table [find_macros fakeram_256x64]
+    set previous $head_table
+    foreach {name orientation} [list $north_bank R0 $west_chain MY $east_chain R0 $code_table MY] {
+      check_orientation $name $orientation
+      if {abs([lindex [macro_box $name] 3] - $core_top) > $touch} {
+        fail "macro $name is not on the north edge"
+      }
+      if {[lindex [macro_box $name] 0] <= [lindex [macro_box $previous] 2]} {
+        fail "macro $name is not east of $previous"
+      }
+      set previous $name
+    }
+
+    # Check the east column: token buffer 1 over token buffer 0, pins west, flush with the east edge
+    lassign [find_macros fakeregfile_128x64 *token*] low_buffer high_buffer
+    foreach name [list $high_buffer $low_buffer] {
+      check_orientation $name R0
+      if {abs([lindex [macro_box $name] 2] - $core_right) > $touch} {
+        fail "macro $name is not on the east edge"
+      }
+      if {[lindex [macro_box $name] 0] <= [lindex [macro_box $code_table] 2]} {
+        fail "macro $name is not east of $code_table"
+      }
+    }
+    if {abs([lindex [macro_box $high_buffer] 3] - $core_top) > $touch} {
+      fail "token buffer $high_buffer is not in the north-east corner"
+    }
+    if {[lindex [macro_box $low_buffer] 3] > [lindex [macro_box $high_buffer] 1]} {
+      fail "token buffer $low_buffer is not below $high_buffer"
+    }
+
+    # Check that every memory's pins sit on M4 tracks
+    set m4_pitch 0.048
+    set pitch [expr {round($m4_pitch * $unit)}]
+    foreach macro $macros {
+      set y [lindex [$macro getLocation] 1]
+      if {$y % $pitch} {
+        fail [format "macro %s stands at y %.3f um, not a whole number of M4 pitches (%.3f um)" \
+          [$macro getName] [um $y] $m4_pitch]
+      }
+    }
+    puts "check: [llength $macros] memories along the north and short edges, on M4 pitches"
+
+    # Bound the ring ports to the low end of the short edges, below their memories
+    set ring_high [expr {min([lindex [macro_box $west_bank] 1], [lindex [macro_box $low_buffer] 1])}]
   }
 
   # Check the pin sides
@@ -556,8 +638,8 @@ if {$level eq "bpc_engine"} {
   foreach pattern {clk rst_n ring_clk ring_rst_n scan_*} {
     check_pins $pattern south
   }
-  check_pins ring_in_* west
-  check_pins ring_out_* east
+  check_pins ring_in_* west -1 $ring_high
+  check_pins ring_out_* east -1 $ring_high
 
   # Check that the ring ports line up across the engine
   foreach port {valid data[0] data[1] data[2] data[3] data[4] data[5] data[6] data[7]} {
@@ -578,88 +660,252 @@ if {$level eq "bpc_engine"} {
     fail [format "outline aspect %.3f is not 2:1" $aspect]
   }
 
-  # Check the engines: R0, in a row along the north edge, with channels of at most 12 um
-  set engines [find_macros bpc_engine]
-  set previous ""
-  foreach name $engines {
-    check_orientation $name R0
-    lassign [macro_box $name] left bottom right top
-    if {abs($top - $core_top) > $touch} {
-      fail "engine $name is not on the north edge"
+  if {$floorplan eq "row"} {
+
+    # Check the engines: R0, in a row along the north edge, with channels of at most 12 um
+    set engines [find_macros bpc_engine]
+    set previous ""
+    foreach name $engines {
+      check_orientation $name R0
+      lassign [macro_box $name] left bottom right top
+      if {abs($top - $core_top) > $touch} {
+        fail "engine $name is not on the north edge"
+      }
+      if {$previous ne ""} {
+        lassign [macro_box $previous] previous_left previous_bottom previous_right
+        set channel [expr {$left - $previous_right}]
+        puts [format "check: channel %s to %s %.3f um" $previous $name $channel]
+        if {$channel > $channel_limit + 1e-6 || $bottom != $previous_bottom} {
+          fail [format "channel between %s and %s is %.3f um or out of line" $previous $name $channel]
+        }
+      }
+      set previous $name
     }
-    if {$previous ne ""} {
-      lassign [macro_box $previous] previous_left previous_bottom previous_right
-      set channel [expr {$left - $previous_right}]
-      puts [format "check: channel %s to %s %.3f um" $previous $name $channel]
-      if {$channel > $channel_limit + 1e-6 || $bottom != $previous_bottom} {
-        fail [format "channel between %s and %s is %.3f um or out of line" $previous $name $channel]
+
+    # Check that the channels hold no cells
+    set engine_bottom [lindex [macro_box [lindex $engines 0]] 1]
+    foreach west [lrange $engines 0 end-1] east [lrange $engines 1 end] {
+      set left [lindex [macro_box $west] 2]
+      set right [lindex [macro_box $east] 0]
+      set crowded 0
+      foreach inst $cells {
+        set box [$inst getBBox]
+        if {[um [$box xMax]] > $left && [um [$box xMin]] < $right && [um [$box yMax]] > $engine_bottom} {
+          incr crowded
+        }
+      }
+      if {$crowded} {
+        fail "$crowded cells lie in the channel between $west and $east"
       }
     }
-    set previous $name
-  }
 
-  # Check that the channels hold no cells
-  set engine_bottom [lindex [macro_box [lindex $engines 0]] 1]
-  foreach west [lrange $engines 0 end-1] east [lrange $engines 1 end] {
-    set left [lindex [macro_box $west] 2]
-    set right [lindex [macro_box $east] 0]
-    set crowded 0
-    foreach inst $cells {
-      set box [$inst getBBox]
-      if {[um [$box xMax]] > $left && [um [$box xMin]] < $right && [um [$box yMax]] > $engine_bottom} {
-        incr crowded
+    # Check the SRAMs: not turned, at the strip's west and east ends
+    set staging [find_macros fakeram7_256x256 *staging*]
+    set output [find_macros fakeram7_256x256 *output*]
+    foreach name [list $staging $output] {
+      check_orientation $name {R0 MY}
+      if {[lindex [macro_box $name] 3] > $engine_bottom} {
+        fail "SRAM $name is not in the strip"
       }
     }
-    if {$crowded} {
-      fail "$crowded cells lie in the channel between $west and $east"
+    if {[lindex [macro_box $staging] 0] > $core_left + $stream_column + $touch} {
+      fail "staging SRAM is not at the strip's west end"
     }
-  }
-
-  # Check the SRAMs: not turned, at the strip's west and east ends
-  set staging [find_macros fakeram7_256x256 *staging*]
-  set output [find_macros fakeram7_256x256 *output*]
-  foreach name [list $staging $output] {
-    check_orientation $name {R0 MY}
-    if {[lindex [macro_box $name] 3] > $engine_bottom} {
-      fail "SRAM $name is not in the strip"
+    if {[lindex [macro_box $output] 2] < $core_right - $stream_column - $touch} {
+      fail "output SRAM is not at the strip's east end"
     }
-  }
-  if {[lindex [macro_box $staging] 0] > $core_left + $stream_column + $touch} {
-    fail "staging SRAM is not at the strip's west end"
-  }
-  if {[lindex [macro_box $output] 2] < $core_right - $stream_column - $touch} {
-    fail "output SRAM is not at the strip's east end"
-  }
 
-  # Check the pin sides
-  check_pins clk south 0 10
-  check_pins rst_n south 0 10
-  check_pins ring_* south 0 20
-  check_pins scan_* south
-  check_pins s_axis_* west 0 $engine_bottom
-  check_pins m_axis_* east 0 $engine_bottom
+    # Check the pin sides
+    check_pins clk south 0 10
+    check_pins rst_n south 0 10
+    check_pins ring_* south 0 20
+    check_pins scan_* south
+    check_pins s_axis_* west 0 $engine_bottom
+    check_pins m_axis_* east 0 $engine_bottom
 
-  # Check that each engine's link cells lie below it
-  foreach name $engines {
-    set index [lsearch $engines $name]
-    lassign [macro_box $name] left bottom right top
-    set members 0
-    set strays 0
-    foreach inst $cells {
-      foreach pattern $link_patterns {
-        if {[string match [format $pattern $index] [$inst getName]]} {
-          incr members
-          lassign [$inst getLocation] x y
-          if {[um $x] < $left || [um $x] > $right || [um $y] > $bottom} {
-            incr strays
+    # Check that each engine's link cells lie below it
+    foreach name $engines {
+      set index [lsearch $engines $name]
+      lassign [macro_box $name] left bottom right top
+      set members 0
+      set strays 0
+      foreach inst $cells {
+        foreach pattern $link_patterns {
+          if {[string match [format $pattern $index] [$inst getName]]} {
+            incr members
+            lassign [$inst getLocation] x y
+            if {[um $x] < $left || [um $x] > $right || [um $y] > $bottom} {
+              incr strays
+            }
           }
         }
       }
+      if {$members == 0 || $strays} {
+        fail "link cells of $name: $members found, $strays not below it"
+      }
+      puts "check: $members link cells below $name"
     }
-    if {$members == 0 || $strays} {
-      fail "link cells of $name: $members found, $strays not below it"
+
+  } else {
+
+    # Check the die area
+    set area [expr {$die_width * $die_height}]
+    puts [format "check: die area %.0f um2, at most %.0f" $area $area_limit]
+    if {$area > $area_limit} {
+      fail [format "die area %.0f um2 is over %.0f um2" $area $area_limit]
     }
-    puts "check: $members link cells below $name"
+
+    # Check the engines: two rows of two, in ring order north-west, north-east, south-east, south-west
+    set engines [find_macros bpc_engine]
+    set places {u_engine0 {north west R0} u_engine1 {north east R0} u_engine2 {south east R180} u_engine3 {south west R180}}
+    if {$engines ne [dict keys $places]} {
+      fail "engines [join $engines {, }], not [join [dict keys $places] {, }]"
+      puts "floorplan check: FAIL ($failures)"
+      exit 1
+    }
+    set centre_x [expr {$die_width / 2}]
+    set centre_y [expr {$die_height / 2}]
+    dict for {name place} $places {
+      lassign $place row column orientation
+      check_orientation $name $orientation
+      lassign [macro_box $name] left bottom right top
+      set found_row [expr {($bottom + $top) / 2 > $centre_y ? "north" : "south"}]
+      set found_column [expr {($left + $right) / 2 > $centre_x ? "east" : "west"}]
+      if {$found_row ne $row || $found_column ne $column} {
+        fail "engine $name is in the $found_row-$found_column quarter, not the $row-$column one"
+      } else {
+        puts "check: engine $name in the $row-$column quarter, [[$block findInst $name] getOrient]"
+      }
+      set engine_box($row,$column) [list $left $bottom $right $top]
+    }
+    foreach {first second} {north,west north,east south,west south,east} {
+      if {abs([lindex $engine_box($first) 1] - [lindex $engine_box($second) 1]) > $touch} {
+        fail "engines of the [lindex [split $first ,] 0] row are not level"
+      }
+    }
+    foreach {first second} {north,west south,west north,east south,east} {
+      if {abs([lindex $engine_box($first) 0] - [lindex $engine_box($second) 0]) > $touch} {
+        fail "engines of the [lindex [split $first ,] 1] column are not in line"
+      }
+    }
+    foreach column {west east} {
+      if {abs([lindex $engine_box(north,$column) 3] - $core_top) > $touch} {
+        fail "north-$column engine is not on the north edge"
+      }
+      if {abs([lindex $engine_box(south,$column) 1] - $core_bottom) > $touch} {
+        fail "south-$column engine is not on the south edge"
+      }
+    }
+
+    # Check the plain channel between the engine columns in each row: at most 12 um, without rows or cells
+    foreach row {north south} {
+      lassign $engine_box($row,west) - channel_bottom channel_left channel_top
+      set channel_right [lindex $engine_box($row,east) 0]
+      set channel [expr {$channel_right - $channel_left}]
+      puts [format "check: channel between the %s engines %.3f um" $row $channel]
+      if {$channel > $channel_limit + 1e-6 || $channel <= 0} {
+        fail [format "channel between the %s engines is %.3f um, not above 0 and at most %.0f um" $row $channel $channel_limit]
+      }
+      set rows 0
+      foreach site_row [$block getRows] {
+        set row_box [$site_row getBBox]
+        if {[um [$row_box xMax]] > $channel_left && [um [$row_box xMin]] < $channel_right
+            && [um [$row_box yMax]] > $channel_bottom && [um [$row_box yMin]] < $channel_top} {
+          incr rows
+        }
+      }
+      set crowded 0
+      foreach inst $cells {
+        set cell_box [$inst getBBox]
+        if {[um [$cell_box xMax]] > $channel_left && [um [$cell_box xMin]] < $channel_right
+            && [um [$cell_box yMax]] > $channel_bottom && [um [$cell_box yMin]] < $channel_top} {
+          incr crowded
+        }
+      }
+      if {$rows || $crowded} {
+        fail "channel between the $row engines holds $rows rows and $crowded cells"
+      }
+    }
+
+    # Check the strip between the rows
+    set strip_bottom [expr {max([lindex $engine_box(south,west) 3], [lindex $engine_box(south,east) 3])}]
+    set strip_top [expr {min([lindex $engine_box(north,west) 1], [lindex $engine_box(north,east) 1])}]
+    set strip [expr {$strip_top - $strip_bottom}]
+    puts [format "check: strip %.3f um high, from %.3f to %.3f um" $strip $strip_bottom $strip_top]
+    if {$strip < $strip_low || $strip > $strip_high} {
+      fail [format "strip is %.3f um high, not %.0f to %.0f um" $strip $strip_low $strip_high]
+    }
+
+    # Check the side columns
+    set engines_left [expr {min([lindex $engine_box(north,west) 0], [lindex $engine_box(south,west) 0])}]
+    set engines_right [expr {max([lindex $engine_box(north,east) 2], [lindex $engine_box(south,east) 2])}]
+    foreach side {west east} width [list [expr {$engines_left - $core_left}] [expr {$core_right - $engines_right}]] {
+      puts [format "check: %s column %.3f um wide" $side $width]
+      if {$width < $column_low || $width > $column_high} {
+        fail [format "%s column is %.3f um wide, not %.0f to %.0f um" $side $width $column_low $column_high]
+      }
+    }
+
+    # Check the SRAMs: staging in the west column (MY), output in the east column (R0), each across the strip
+    set staging [find_macros fakeram7_256x256 *staging*]
+    set output [find_macros fakeram7_256x256 *output*]
+    check_orientation $staging MY
+    check_orientation $output R0
+    lassign [macro_box $staging] left bottom right top
+    if {$left < $core_left - $touch || $right > $engines_left} {
+      fail "staging SRAM is not in the west column"
+    }
+    if {$bottom > $strip_bottom || $top < $strip_top} {
+      fail "staging SRAM does not stand across the strip"
+    }
+    lassign [macro_box $output] left bottom right top
+    if {$right > $core_right + $touch || $left < $engines_right} {
+      fail "output SRAM is not in the east column"
+    }
+    if {$bottom > $strip_bottom || $top < $strip_top} {
+      fail "output SRAM does not stand across the strip"
+    }
+
+    # Check the pin sides
+    check_pins clk south 0 10
+    check_pins rst_n south 0 10
+    check_pins ring_* south 0 20
+    check_pins scan_* south
+    check_pins s_axis_* west
+    check_pins m_axis_* east
+
+    # Check that each engine's link cells lie in the strip, in the band against its own pins
+    set band [expr {$macro_halo + $link_band}]
+    foreach name $engines {
+      set index [lsearch $engines $name]
+      lassign [macro_box $name] left bottom right top
+      if {[lindex [dict get $places $name] 0] eq "north"} {
+        set low [expr {$bottom - $band}]
+        set high $bottom
+      } else {
+        set low $top
+        set high [expr {$top + $band}]
+      }
+      set members 0
+      set strays 0
+      foreach inst $cells {
+        foreach pattern $link_patterns {
+          if {[string match [format $pattern $index] [$inst getName]]} {
+            incr members
+            set cell_box [$inst getBBox]
+            if {[um [$cell_box xMin]] < $left - $touch || [um [$cell_box xMax]] > $right + $touch
+                || [um [$cell_box yMin]] < $low - $touch || [um [$cell_box yMax]] > $high + $touch} {
+              incr strays
+            }
+          }
+        }
+      }
+      if {$members == 0 || $strays} {
+        fail [format "link cells of %s: %d found, %d outside the %.1f um band against its pins" $name $members $strays $band]
+      } else {
+        puts [format "check: %d link cells of %s within %.1f um of its pins" $members $name $band]
+      }
+    }
   }
 }
 

@@ -1,10 +1,10 @@
 # Flat checks across both levels
 
-FLAT_BUILD := build/sta
+FLAT_BUILD := $(BUILD_ROOT)/sta
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 
-# A whole sign-off run leaves each level's netlist and extraction in build/signoff/<level>.
+# A whole sign-off run leaves each level's netlist and extraction in $(SIGNOFF_OUT)/<level>.
 # flat-parasitics writes the same files into a folder of their own, so that no sign-off report is emptied.
 FLAT_SIGNOFF_DIR ?= $(FLAT_BUILD)/signoff
 
@@ -48,9 +48,9 @@ endef
 # extraction of both finished levels, one sign-off run at a time
 flat-parasitics:
 	@echo "flat: extracting bpc_engine into $(FLAT_SIGNOFF_DIR)/bpc_engine"
-	signoff run signoff/bpc_engine.toml --only parasitics --out $(FLAT_SIGNOFF_DIR)/bpc_engine -j $(THREADS)
+	signoff run $(ENGINE_CONFIG) $(SIGNOFF_VARIANT) --only parasitics --out $(FLAT_SIGNOFF_DIR)/bpc_engine -j $(THREADS)
 	@echo "flat: extracting bpc_slice into $(FLAT_SIGNOFF_DIR)/bpc_slice"
-	signoff run signoff/bpc_slice.toml --only parasitics --out $(FLAT_SIGNOFF_DIR)/bpc_slice -j $(THREADS)
+	signoff run $(SLICE_CONFIG) $(SIGNOFF_VARIANT) --only parasitics --out $(FLAT_SIGNOFF_DIR)/bpc_slice -j $(THREADS)
 
 # estimated parasitics of an unrouted slice stage
 # The stage database is only read, never remade here, because it belongs to the layout flow.
@@ -117,8 +117,8 @@ check-context: $(FLAT_INPUTS)
 	exit $$status
 
 # static drop of each rail, split between the levels, from whole sign-off runs
-IR_ENGINE_RUN ?= build/signoff/bpc_engine
-IR_SLICE_RUN ?= build/signoff/bpc_slice
+IR_ENGINE_RUN ?= $(SIGNOFF_OUT)/bpc_engine
+IR_SLICE_RUN ?= $(SIGNOFF_OUT)/bpc_slice
 
 ir-split:
 	@python3 scripts/ir_split.py --engine $(IR_ENGINE_RUN) --slice $(IR_SLICE_RUN)
@@ -131,7 +131,8 @@ flat-checks:
 	exit $$status
 
 # scan shift through every chain of the routed netlists
-SCAN_ENV := ENGINE_NETLIST=$(ENGINE_BUILD)/final.v SLICE_NETLIST=$(SLICE_BUILD)/final.v
+SCAN_ENV := ENGINE_NETLIST=$(ENGINE_BUILD)/final.v SLICE_NETLIST=$(SLICE_BUILD)/final.v \
+  SCAN_WORK=$(BUILD_ROOT)/scan_shift
 
 scan-shift-engine:
 	@$(SCAN_ENV) sh scripts/scan_shift.sh bpc_engine

@@ -3,8 +3,20 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/sta/fault
-minimum=${CONTEXT_FAULT_MINIMUM:-40}
+# Take the floorplan's folders from the flow settings, row by default
+floorplan=${FLOORPLAN:-row}
+folders=$(printf 'print:\n\t@echo $(BUILD_ROOT) $(SIGNOFF_OUT)\n' | make --no-print-directory -s -f flow/flow.mk -f - print \
+    FLOORPLAN=$floorplan) || { echo "context fault: FAIL, no folders for the floorplan '$floorplan'"; exit 1; }
+set -- $folders
+out=$1/sta/fault
+signoff_out=${FLAT_SIGNOFF_DIR:-$2}
+
+# Pick a minimum above every link input's hold figure of the floorplan. The quad's link inputs keep more than
+# 45 ps at FF, so the row's 40 ps would not make the check fail there.
+case $floorplan in
+    quad) minimum=${CONTEXT_FAULT_MINIMUM:-200} ;;
+    *) minimum=${CONTEXT_FAULT_MINIMUM:-40} ;;
+esac
 mkdir -p $out
 
 # Raise the hold minimum of the engine's link inputs in a copy of its constraints
@@ -17,7 +29,7 @@ echo "context fault: link input hold minimum raised from 0 to $minimum ps in $ou
 
 # Run the check in func at FF on the same extraction, and expect it to fail on the link inputs alone
 status=0
-make -s check-context FLAT_BUILD=$out FLAT_SIGNOFF_DIR=${FLAT_SIGNOFF_DIR:-build/signoff} CONTEXT_MODES=func \
+make -s check-context FLOORPLAN=$floorplan FLAT_BUILD=$out FLAT_SIGNOFF_DIR=$signoff_out CONTEXT_MODES=func \
     CONTEXT_CORNERS=FF CONTEXT_ENGINE_SDC=$out/bpc_engine.sdc THREADS=${THREADS:-4} > $out/check.log 2>&1 || status=$?
 grep -E '^context: (func FF (over|within)|FAIL|PASS)' $out/check.log
 if [ $status -ne 0 ] && grep -q '^context: func FF over budget in .*link inputs' $out/check.log \

@@ -99,6 +99,7 @@ def main():
         slice_limit = limit_of("bpc_slice")
         total_limit = arguments.total if arguments.total is not None else engine_limit + slice_limit
         print(f"ir split: limits {engine_limit:g}% engine, {slice_limit:g}% top, {total_limit:g}% total per rail")
+        print(f"ir split: engine run {arguments.engine}, slice run {arguments.slice}")
         engine_top, engine_drops = drops_of(arguments.engine)
         _, slice_drops = drops_of(arguments.slice)
         if engine_drops.keys() != slice_drops.keys():

@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 level=${1:-bpc_engine}
 engine_netlist=${ENGINE_NETLIST:-build/bpc_engine/final.v}
 slice_netlist=${SLICE_NETLIST:-build/bpc_slice/final.v}
-work=build/scan_shift/$level
-mkdir -p "$work"
+work=${SCAN_WORK:-build/scan_shift}/$level
+mkdir -p "$work" build/scan_shift
 
 # Pick the netlists, chain count and testbench define of the level
 case $level in
@@ -36,7 +36,7 @@ if [ -z "${SIM:-}" ]; then
 fi
 [ -n "$SIM" ] || { echo "no simulator set in tools/tools.mk"; exit 1; }
 
-# Build functional cell models from the kit's Liberty, all three threshold flavors
+# Build functional cell models from the kit's Liberty, all three threshold flavors, once for both floorplans
 cells=build/scan_shift/cells.v
 if [ ! -s "$cells" ]; then
     echo "scan: cell models from Liberty"

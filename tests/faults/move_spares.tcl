@@ -3,7 +3,7 @@
 source flow/common/stage.tcl
 
 # Move every spare cell of the placed engine to the south-west corner of the core, far from the named units
-set odb_file build/bpc_engine/$::env(CHECK_STAGE).odb
+set odb_file $::env(BUILD_DIR)/$::env(CHECK_STAGE).odb
 read_db $odb_file
 set block [ord::get_db_block]
 set core [$block getCoreArea]

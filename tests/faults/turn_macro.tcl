@@ -3,7 +3,7 @@
 source flow/common/stage.tcl
 
 # Turn the first history bank from MY to R0, so that its pins face the west edge
-set odb_file build/bpc_engine/$::env(CHECK_STAGE).odb
+set odb_file $::env(BUILD_DIR)/$::env(CHECK_STAGE).odb
 read_db $odb_file
 set name [lindex [find_macros fakeregfile_64x64] 0]
 set inst [[ord::get_db_block] findInst $name]
