@@ -341,6 +341,17 @@ $(SLICE_PICTURE).png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
 	@$(PICTURE_ENV) PICTURE_RESOLUTION=0.25 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_LEFS="$(SLICE_LEFS)" \
 	  openroad -exit -no_init flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1 || (tail -n 20 $(SLICE_BUILD)/logs/picture.log; false)
 
+# Routing congestion of the slice's first global route, drawn over the placed cells. The picture tool routes the
+# tree stage's DEF again, with the level's layers.
+.PHONY: congestion-image
+congestion-image: $(SLICE_PICTURE)_congestion.png
+
+$(SLICE_PICTURE)_congestion.png: $(SLICE_BUILD)/clock_tree.odb flow/common/congestion_picture.tcl
+	@echo "picture: $@"
+	@$(PICTURE_ENV) $(SLICE_ENV) LEVEL=bpc_slice PICTURE_RESOLUTION=0.25 PICTURE=$@ PICTURE_DEF=$(SLICE_BUILD)/clock_tree.def \
+	  openroad -gui -exit -no_init -threads $(THREADS) flow/common/congestion_picture.tcl \
+	  > $(SLICE_BUILD)/logs/congestion_picture.log 2>&1 || (tail -n 20 $(SLICE_BUILD)/logs/congestion_picture.log; false)
+
 # Pictures of the routed levels with the spare groups marked
 .PHONY: spare-images
 

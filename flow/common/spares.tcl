@@ -237,10 +237,47 @@ proc choose_spare_sites {count patterns cover pitch halo} {
     lappend logic [list $x $y $cells]
   }
   set flops {}
+  set registers [dict create]
   foreach inst [unit_flops $patterns] {
     lappend flops [list {*}[dict get $positions $inst] 1]
+    regsub {\$_.*$} [$inst getName] {} register
+    regsub {\\?\[[0-9]+\\?\]$} $register {} register
+    dict lappend registers $register [dict get $positions $inst]
   }
   puts "spares: [llength $flops] flops of [join $patterns {, }], [llength $candidates] candidate sites"
+
+  # Cover the centre of each register group too where the level asks for it, because a group that the placer
+  # splits between two places has its centre between them
+  # A centre that no site can reach (over a macro) is left out and counted.
+  if {[info exists ::spare_cover_registers] && $::spare_cover_registers} {
+    set covered 0
+    set beyond {}
+    dict for {register points} $registers {
+      set sum_x 0
+      set sum_y 0
+      foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+      }
+      set x [expr {$sum_x / [llength $points]}]
+      set y [expr {$sum_y / [llength $points]}]
+      set reachable 0
+      foreach candidate $candidates {
+        if {abs([lindex $candidate 2] - $x) + abs([lindex $candidate 3] - $y) <= $cover} {
+          set reachable 1
+          break
+        }
+      }
+      if {$reachable} {
+        lappend flops [list $x $y 1]
+        incr covered
+      } else {
+        lappend beyond $register
+      }
+    }
+    puts "spares: the centres of $covered register groups are covered too, [llength $beyond] lie beyond every site:\
+      [join $beyond {, }]"
+  }
 
   # Cover the flops of the named units first. The greedy choice may take more sites than it keeps, because it drops
   # the sites that later ones make redundant, so it is not held to the count until then.
