@@ -170,3 +170,23 @@ route-trial: $(ENGINE_BUILD)/global_route.odb
 	  $(PNR_BATCH) scripts/route_trial.tcl > $(ENGINE_BUILD)/logs/route_trial.log 2>&1 || status=1; \
 	  grep '^trial:' $(ENGINE_BUILD)/logs/route_trial.log || { tail -n 5 $(ENGINE_BUILD)/logs/route_trial.log; status=1; }; \
 	  exit $${status:-0}
+
+# Static drop estimate of the placed slice before routing, with the top's cell powers of a sign-off power report
+# and fixed figures for the engines and SRAMs. It is a comparison between floorplans, not a sign-off figure.
+IR_ESTIMATE_STAGE ?= global_route
+IR_POWER_REPORT ?= build/signoff/bpc_slice/power/instances.tsv
+IR_ENGINE_MW ?= 50.6
+IR_SRAM_MW ?= 5.0
+IR_ESTIMATE_DIR := $(SLICE_BUILD)/ir_estimate
+
+.PHONY: ir-estimate
+ir-estimate: $(SLICE_BUILD)/$(IR_ESTIMATE_STAGE).odb
+	@test -f $(IR_POWER_REPORT) || { echo "ir estimate: FAIL, $(IR_POWER_REPORT) does not exist"; false; }
+	@mkdir -p $(IR_ESTIMATE_DIR) $(SLICE_BUILD)/logs
+	@echo "ir estimate: bpc_slice at $(IR_ESTIMATE_STAGE), $(FLOORPLAN) floorplan"
+	@$(SLICE_ENV) IR_STAGE=$(IR_ESTIMATE_STAGE) IR_POWER_REPORT=$(IR_POWER_REPORT) IR_ENGINE_MW=$(IR_ENGINE_MW) \
+	  IR_SRAM_MW=$(IR_SRAM_MW) IR_DIR=$(IR_ESTIMATE_DIR) $(PNR_BATCH) scripts/ir_estimate.tcl \
+	  > $(SLICE_BUILD)/logs/ir_estimate.log 2>&1 || { tail -n 5 $(SLICE_BUILD)/logs/ir_estimate.log; false; }
+	@grep '^ir estimate:' $(SLICE_BUILD)/logs/ir_estimate.log
+	@test $$(grep -c '^ir estimate: .* drop' $(SLICE_BUILD)/logs/ir_estimate.log) = 2 || \
+	  { echo "ir estimate: FAIL, no drop read for both rails"; false; }
