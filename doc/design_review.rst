@@ -8,6 +8,8 @@ changed plan was reviewed in the same way, which gave R8, revisited and R16
 to R19. The plan's additions for release 1.0 (spare cells, the ECO stage,
 the engine budgets in context, the dispatch latency and the hand-off) were
 reviewed against the requirements and the plan alone, which gave R20 to R23.
+The quad floorplan, a derivative of release 1.0, was reviewed in the same way,
+which gave R24 to R26.
 The plan was fixed for every row, and the specification and the interface
 specification describe the fixed design.
 
@@ -259,6 +261,44 @@ sign-off results are those of the whole runs named in the README.
        spare flops counted in the traced lengths, and the floorplan check's
        spare items
      - passed, 22 spare flops in the engine's chains and 122 in the slice's
+   * - R24
+     - A plain 12 um channel between the engine rows, with every top register
+       in the side columns, must carry 600 to 700 wires at its west mouth
+       against 187 M6 and 250 M4 tracks, and a wire spilled to M4 over 266 um
+       of plain channel has 272 ps of RC and no repeater.
+     - high
+     - The space between the engine rows is a top strip, 108 rows (29.16 um)
+       from the global route's congestion, that holds each engine's link
+       registers fenced against its pins and the top's pipelines and
+       repeaters. The plain channel is only the one between the engine
+       columns, and the south row is R180 with the ring going round the four
+       engines (Quad floorplan).
+     - global route of the quad slice at four strip heights with its
+       congestion map (runs, Quad floorplan), and the quad floorplan check of
+       the channel and strip
+     - global route without overflow; detailed routing clean; channel
+       11.97 um and strip 29.16 um pass; the spare reach of one register
+       group and one engine budget in context are open
+   * - R25
+     - The quad draws the row's power from about 22% less area through the
+       same 50 um bump pitch, so the top's drop would reach about 2.9% of its
+       2.5% share.
+     - medium
+     - Denser M7 to M9 straps in the quad's top grid (M7 on 4.32 um, M8 and
+       M9 on 5.4 um), and the drop estimated on the placed quad before
+       routing (``make ir-estimate``).
+     - the estimate before routing, then the IR split of the quad's whole
+       sign-off runs
+     - estimate run (runs, Quad floorplan); the split of whole runs is open
+   * - R26
+     - The draft's engine of 127 by 84 um is 10,668 um2, above the locked
+       engine die area goal of 10,637 um2, and 84 um is not a whole number of
+       rows.
+     - low
+     - The quad engine is 284 rows by 2,513 sites, 136.782 by 77.76 um
+       (10,636.2 um2), and the slice is derived from it.
+     - the goals check of the quad engine's whole sign-off run
+     - passed, die area 10,636 um2, SIGNOFF PASS for ``bpc_engine-quad``
    * - C1
      - With idle defined as staging empty, a host that sets hold while blocks
        wait in staging never sees idle and waits forever. A slice that did go

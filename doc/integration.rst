@@ -59,6 +59,47 @@ at the same offset from the bump grid, so the drop figures below hold for all
 for the 263 stream wires of the two slices beside it at every other track.
 Four rows of four slices at that pitch take 1,770.12 by 960.06 um.
 
+Placing quad slices
+-------------------
+
+The quad floorplan (``FLOORPLAN=quad``) is a second layout of the same slice,
+373.68 by 186.84 um, with the engines in two rows of two around a top strip
+and an SRAM in a column at each short edge. Its ports, clocks, modes and
+function are those of the row slice, and its figures in this section come
+from its last layout, which is not yet signed off (README, section Release
+1.1). Place every quad slice in R0, for the same reasons as the row slice.
+
+=====================  ===============  ========  ============================
+Pins                   Edge             Layer     Place (um from the origin)
+=====================  ===============  ========  ============================
+``s_axis_*``           west             M4        y = 137.532 to 175.260
+``m_axis_*``           east             M4        y = 11.964 to 49.404
+``clk``                south            M5        x = 1.980
+``rst_n``              south            M5        x = 2.508
+``ring_*``             south            M5        x = 8.508 to 13.980
+``scan_*``             south            M5        x = 14.268 to 342.300
+=====================  ===============  ========  ============================
+
+The stream pins stand 0.288 um (six M4 tracks) apart, the others as in the row
+slice. The input stream enters above the staging SRAM and the output stream
+leaves below the output SRAM, so the two streams of neighbouring slices in a
+row of slices meet at different heights.
+
+The quad's M9 supply straps are on a 5.4 um pitch, VSS at x = 2.58 + 5.4k and
+VDD at x = 5.28 + 5.4k (k = 0..68), 1.6 um wide, over the whole height. Its
+M8 straps have the same pitch and M7 straps a 4.32 um pitch. The bumps keep
+the row's 50 um pattern, VDD at (25 + 50i, 25 + 50j) and VSS at
+(50 + 50i, 50 + 50j) um from the slice's origin, which gives 28 VDD and 21 VSS
+bumps on the quad's outline. Each bump feeds the M9 straps whose centres lie
+under its 16 um pad, at five points each. A slice pitch that is a multiple of
+50 um in both directions keeps every slice at the same offset from the bumps,
+for example 400 by 200 um.
+
+The quad's views are its own: ``views/quad/bpc_slice`` (LEF, Liberty at SS, TT
+and FF, the SDC of each mode and the pin assignment) and the engine's views in
+``views/quad/bpc_engine``. ``make handoff FLOORPLAN=quad`` packages them with
+the quad's GDS, netlist, SPEF and DEF.
+
 Power
 -----
 

@@ -516,6 +516,115 @@ release run's layout (Release 1.0 in the README).
 The slice with its 17 spare groups marked, from the same run. The groups
 follow the top's logic under the engine row and beside the two SRAMs.
 
+Quad floorplan
+--------------
+
+The quad floorplan is a second outline of the same RTL, constraints and
+testbench, built with ``FLOORPLAN=quad`` beside the release 1.0 floorplan
+(``row``, the default). The row floorplan's top strip is as high as a
+256x256 SRAM while the top's cells fill about 15% of it, and the quad
+recovers that area. Its slice is 373.68 by 186.84 um (69,818 um2), 21% below
+the row's 88,250 um2, against a goal of at most 70,000 um2.
+
+The engines stand in two rows of two on either side of a top strip, the north
+row in R0 and the south row in R180, so that every engine's link, clock, reset
+and scan pins face the strip. ``u_engine0`` to ``u_engine3`` stand north-west,
+north-east, south-east and south-west, so that each ring hop crosses the
+channel between the engine columns or the strip's east end. A side column runs
+along each short edge: the west one holds the staging SRAM (MY, pins east) and
+the input logic, the east one the output SRAM (R0, pins west) and the output
+logic. Both SRAMs stand across the strip.
+
+===================================  =========================================  ===========
+Dimension                            Derivation                                 Result
+===================================  =========================================  ===========
+engine core                          284 rows by 2,513 sites                    135.702 by
+                                                                                76.68 um
+engine outline                       core + two margins of 0.54                 136.782 by
+                                                                                77.76 um
+engine area                          within the die area goal of 10,637 um2     10,636.2 um2
+strip                                108 rows, set from the global route's      29.16 um
+                                     congestion (runs, Quad floorplan)
+channel between the engine columns   as in row, no rows                         11.97 um
+side columns                         2:1 gives the strip + 13.824               42.984 um
+slice core                           684 rows by 6,880 sites                    371.52 by
+                                                                                184.68 um
+slice outline                        core + two margins of 1.08                 373.68 by
+                                                                                186.84 um
+===================================  =========================================  ===========
+
+With a strip of s, the core is 2 x 77.76 + s high and 2 x 136.782 + 11.988 +
+2c wide, so the 2:1 outline gives columns of c = s + 13.824 um. A strip of n
+rows takes 576 + n rows and 5,800 + 10n sites. The plan's estimate of a
+135 by 78 um engine holds. Its columns of about 40 um and a strip of 24 to
+30 um are tied together by the 2:1 outline, and the largest strip whose
+outline stays within 70,000 um2 is 108 rows.
+
+The engine keeps the row engine's core area in a wide, low outline. Its
+memories stand along the north edge and the two short edges with their pin
+edges facing logic, and its pins keep the row engine's order.
+
+===================  ==================================================  ===========
+Macros               Place                                               Orientation
+===================  ==================================================  ===========
+head table           west edge, over history bank 0                      MY
+history bank 0       west edge, below the head table                     MY
+history bank 1       north edge, pins facing the west column             R0
+chain banks 0, 1     north edge, facing each other across the walker     MY, R0
+code table           north edge, pins facing the east column             MY
+token buffers 1, 0   east edge, top and bottom of the column             R0
+===================  ==================================================  ===========
+
+Two pin edges that face each other share a band of logic 22 um wide, and two
+edges without pins stand 4 um apart. Every memory's y is a whole number of M4
+pitches (0.048 um), which centres its pins on M4 tracks. The row engine's
+chain banks stand 0.036 um off the tracks, and its detailed routing stage ends
+with violations at their pin edges, while the quad engine's ends clean.
+
+In the strip, each engine's transmitter and receiver registers are fenced in a
+band 10 um deep against its own pins, the transmitter over the half of the
+engine that holds the link inputs and the receiver over the other half. The
+quad fences more of each than the row. The transmitter's held word is fenced
+with it, so the staging read data crosses the strip as one 256-bit bus to the
+four transmitters, and the receiver's payload state and payload queue are
+fenced with its ``out_ready``. The gathered words stay beside the output SRAM.
+Left free, the held words and the payload state went to the SRAMs in the
+columns, and the east engines' ``in_ready`` and the south-west engine's
+``out_valid`` then reached their registers 30 to 79 ps over the 850 ps
+budget. The register that drives the four engines' ``rst_n`` is fenced at
+the centre of the strip.
+
+The gaps between the SRAMs and the engines hold rows, for the buffers of the
+SRAM pins that face them, while the channel between the engine columns holds
+none. Left without rows, the gaps made the repair on the routed slice string
+up to 16 buffers on one write data net above the output SRAM.
+
+======================  =================================================================
+Side                    Ports
+======================  =================================================================
+west, above the         ``s_axis_*``, six tracks apart
+staging SRAM
+east, below the         ``m_axis_*``, six tracks apart
+output SRAM
+south, west corner      ``clk``, ``rst_n``
+south, beside clk       ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+south                   ``scan_en``, ``scan_in``, ``scan_out``
+======================  =================================================================
+
+The clock enters at the southwest corner. The tree builder takes it north in
+the west column and east along the strip, and the four engine clock pins stand
+in the middle of the engines' strip edges, about 75 um each side of the
+strip's centre. The insertion and skew budgets are those of the row floorplan.
+
+The quad draws the row's power from 21% less area through the same 50 um bump
+pitch, so its top grid has denser straps: M7 on a 4.32 um pitch (5.4 in row),
+and M8 and M9 on 5.4 um (10 in row), where VDD and VSS alternate 2.7 um
+apart, which leaves the 1.0 um that wide straps need between them. The split of
+the 3% drop, 0.5% in the engine and 2.5% at the top, stays. The top takes 22
+spare groups (352 cells) in place of 17, because its flops spread along the
+strip and both columns, and the groups are placed to reach each register
+group's centre as well as each flop.
+
 Clock tree
 ----------
 

@@ -158,6 +158,24 @@ that the flow reports, macros included, or the die where named.
      - 0
      - 0
      - 10,636 and 88,250 (die)
+   * - ``quad_floorplan``
+     - engine (quad)
+     - whole sign-off with ``--record``
+     - +183.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 10,636 (die)
+   * - ``quad_floorplan``
+     - slice (quad)
+     - ECO stage, flow figures; strip set at global route from four heights
+     - +114.9
+     - 0
+     - +7.4
+     - 0 (2.0% above 100% in the first routes)
+     - 0
+     - 69,818 (die)
    * - ``make_signoff`` (release 1.0)
      - engine
      - whole sign-off with the release bars from a clean checkout

@@ -13,6 +13,20 @@ bpc_engine,setup_slack_ns,0.133224
 bpc_engine,synth_cells,15352
 bpc_engine,timed_endpoints,26121
 bpc_engine,wire_length_um,128239
+bpc_engine-quad,bench_block_cycles,516
+bpc_engine-quad,cell_area_um2,3117.19
+bpc_engine-quad,core_area_um2,10405.6
+bpc_engine-quad,die_area_um2,10636.2
+bpc_engine-quad,excepted_endpoints,10170
+bpc_engine-quad,exceptions,5
+bpc_engine-quad,hold_slack_ns,0.009589
+bpc_engine-quad,max_delays_ns,11.25
+bpc_engine-quad,period_ns,1.25
+bpc_engine-quad,power_mw,50.6056
+bpc_engine-quad,setup_slack_ns,0.183663
+bpc_engine-quad,synth_cells,15352
+bpc_engine-quad,timed_endpoints,26121
+bpc_engine-quad,wire_length_um,127951
 bpc_slice,bench_block_cycles,516
 bpc_slice,cell_area_um2,4624.78
 bpc_slice,core_area_um2,86893.9

@@ -1,0 +1,226 @@
+Quad floorplan
+==============
+
+The quad floorplan is the row floorplan folded in half: the engines stand in
+two rows of two around a top strip, with the SRAMs in a column at each end. It
+keeps the netlists, constraints and bench of release 1.0. This record gives
+the runs that set its sizes and fences, in the order they were made. All runs
+are at 4 threads unless they say otherwise.
+
+Engine
+------
+
+The quad engine has 284 rows and 2,513 sites, 136.782 by 77.760 um
+(10,636.2 um2), the row engine's core area in a wide, low outline. Its first
+floorplan was kept. The memories stand along the north edge and the short
+edges with their pin edges facing logic, and every memory's y is a whole
+number of M4 pitches, so that its pins are centred on M4 tracks. In the row
+engine the chain banks stand 0.036 um off the M4 tracks (y = 84.66 um), and
+there the detailed routing stage ends with 40 violations at their pin edges.
+
+The quad engine's detailed routing stage ends clean on its own, in its first
+call: 1,903, 361, 72, 27, 11 and then 0 violations in the router's
+iterations, and ``route clean`` in the log
+(``build/quad/bpc_engine/logs/detail_route.log``). The same result came at 8
+and at 4 threads. The flow's slack after the stage was +175.6 ps setup and
++9.8 ps hold.
+
+Its whole sign-off run with ``--record`` (``signoff run signoff/bpc_engine.toml
+-D variant=-quad ...``) gave SIGNOFF PASS with 30 checks passed and 4 not
+applicable, and wrote the ``bpc_engine-quad`` rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   figures: bench_block_cycles=516 synth_cells=15352 die_area_um2=10636 core_area_um2=10406
+     cell_area_um2=3117.2 wire_length_um=1.2795e+05 power_mw=50.606 period_ns=1.25
+     setup_slack_ns=0.18366 hold_slack_ns=0.009589
+   SIGNOFF PASS bpc_engine-quad: 30 passed; not applicable: frozen, antenna, levels, record
+
+Strip height from congestion
+----------------------------
+
+With the engine fixed, a 2:1 outline ties the side columns to the strip. A
+strip of s gives columns of s + 13.824 um, and a strip of n rows takes 576 + n
+rows and 5,800 + 10 n sites. The strip was set from the global route of the
+slice at each height (``make slice-groute FLOORPLAN=quad STRIP_ROWS=n``, each
+in its own build folder), on the final quad engine and with 20 spare groups.
+
+.. list-table:: Quad slice at global route, first routes and after the repair
+   :header-rows: 1
+
+   * - Strip
+     - Outline (um2)
+     - First-route overflow
+     - Above 100%
+     - Wire length (um)
+     - Setup, hold before repair (ps)
+     - Setup, hold after (ps)
+   * - 96 rows, 25.92 um
+     - 67,418
+     - 102,977 tracks on 29,641 edges
+     - 2.5% of the die
+     - 575,571
+     - -57.4, -67.4
+     - +4.0, +4.2
+   * - 102 rows, 27.54 um
+     - 68,613
+     - 33,242 tracks on 10,885 edges
+     - 1.0%
+     - 485,947
+     - +44.9, -26.3
+     - +132.5, +9.8
+   * - 108 rows, 29.16 um
+     - 69,818
+     - 24,490 tracks on 7,208 edges
+     - 0.6%
+     - 445,927
+     - +35.8, -2.5
+     - +30.4, +10.6
+   * - 111 rows, 29.97 um
+     - 70,425
+     - 17,056 tracks on 5,154 edges
+     - 0.6%
+     - 441,107
+     - +8.0, -0.6
+     - +97.8, +9.3
+
+Congestion falls steadily with the strip, and every run's final route had no
+overflow. The tightest places were the mouths of the gaps between each SRAM
+and the engines, where the SRAM's 523 pins fan out, and the middle of the
+strip. The 111-row strip is over the 70,000 um2 goal, so the strip is 108
+rows (29.16 um), with columns of 42.984 um, in an outline of 373.68 by
+186.84 um. A strip of 90 rows (24.30 um) stopped in global placement, because
+112 flops of the top's units were out of reach of any site for a spare group.
+The slack after the repair does not follow the strip, and was not used to
+choose it.
+
+Spare groups
+------------
+
+In the quad the top's flops spread along the strip and both columns, and the
+release count of 17 groups did not reach them. The site choice also stopped
+when its greedy pass had taken as many sites as the count, before it dropped
+the sites that later ones made redundant. It now takes sites until every flop
+is reached, drops the redundant ones and then holds the result to the count,
+which gives the row the same sites as before. The quad's first layouts took 20 groups.
+
+The floorplan check also judges each register group by its centre, and a
+group that the placer splits between two places has its centre between them.
+The collect units' gathered words were split between the strip and the east
+column, 33 to 37 um from the nearest group with every flop within 26 um. The
+site choice can now also cover the centre of every register group whose
+centre some site can reach (``spare_cover_registers``, set for the quad
+only). With the fences below, 21 to 23 of the groups were needed for that at
+different layouts, so the quad takes 24 groups (384 cells, about 1.4% of the
+top's cells). In the last layout one centre lies beyond every site: the
+128-bit ``u_output.header_data`` register stands above and below the output
+SRAM, its centre over the SRAM, 36.2 um from the nearest group, with every
+flop within 27.0 um. The floorplan check fails on it, and it is open.
+
+Fences and rows
+---------------
+
+The first routed quad slice met timing in the flow (+55.6 ps setup, +11.0 ps
+hold after detailed routing, clean in the first call) but missed three of the
+engine's budgets in context (``make check-context`` on a sign-off extraction
+of that layout):
+
+.. code-block:: text
+
+   func SS u_engine1 link outputs setup 885.6 ps at u_engine1/in_ready, budget 850, margin -35.6
+   func SS u_engine2 link outputs setup 928.7 ps at u_engine2/in_ready, budget 850, margin -78.7
+   func FF u_engine1 link outputs hold  -6.9 ps at u_engine1/out_data[42], budget 0
+
+The four transmitters' 256-bit held words had gone to the staging SRAM in the
+south-west column, and each east engine's ``in_ready`` selected the next beat
+there and came back to the output register under the engine. Fencing the held
+words with the transmitter fixed both setup misses. The next layouts showed
+the same pattern on the other side and one more cause:
+
+.. code-block:: text
+
+   func SS u_engine1 link inputs setup 744.6 ps at u_engine1/rst_n, budget 625, margin -119.6
+   func SS u_engine2 link inputs setup 742.9 ps at u_engine2/rst_n, budget 625, margin -117.9
+   func SS u_engine3 link outputs setup 879.9 ps at u_engine3/out_valid, budget 850, margin -29.9
+
+The register that drives the four engines' ``rst_n`` now stands in a small
+fence at the centre of the strip, and the receiver's payload state and payload
+queue are fenced with its ``out_ready``. Each engine's fence is split in two
+halves, the transmitter's over the link inputs and the receiver's over the
+link outputs, because a fence the width of the engine let the transmitter's
+beat select run 60 um along it. A hold margin of 15 ps in place of 5 ps was
+tried for the link outputs' hold and taken out again, because it added delay
+cells to the output SRAM's inputs.
+
+Two further faults showed only in the ECO stage, which repairs on the
+extracted routes. The gaps between the SRAMs and the engines had no rows, so
+the buffers of the SRAM pins facing them could not stand there. The repair
+strung up to 16 buffers on one write data net above the output SRAM, and the
+stage ended at -100.8 ps setup after +155.5 ps at detailed routing. With rows
+in the gaps, and the channel between the engine columns still without rows,
+the stage ends at +114.9 ps setup and +7.4 ps hold. Placing the engines on
+their pin grid also moved the north-east engine 0.030 um east, which made the
+north channel 12.018 um; the floorplan stage now steps an east engine back
+by its pin grid until the channel is at most 11.988 um (11.970 um).
+
+In the last layout, the detailed routing stage ends clean in its first call,
+and one budget in context is still missed:
+
+.. code-block:: text
+
+   context: func SS u_engine3 link outputs setup 877.7 ps at u_engine3/out_valid, budget 850, margin -27.7, over budget
+   context: func FF u_engine1 link outputs hold 4.9 ps at u_engine1/out_data[1], budget 0, margin 4.9
+
+``out_valid`` of the south-west engine enables the gather registers, which
+stand beside the output SRAM at the far end of the strip. It is open.
+
+IR estimate before routing
+--------------------------
+
+``make ir-estimate`` solves each rail's static drop on the slice's global
+route database, fed from the bumps as 16 um sources on the top straps, with
+the top cells' powers of the release 1.0 sign-off power report by instance
+name, 50.6 mW for each engine and 5 mW for each SRAM. It reads the drop at the
+instance pins, so an engine's own drop is left out. Cells that the report does
+not name (other repair buffers, the quad's spare cells) take the report's
+mean. It is a comparison between the floorplans, not a sign-off figure, and a
+missing power report fails it.
+
+.. list-table:: Top's drop estimated at global route
+   :header-rows: 1
+
+   * - Floorplan
+     - Power (mW)
+     - VDD
+     - VSS
+     - Sign-off top share, VDD and VSS
+   * - row, release 1.0 layout
+     - 214.7
+     - 1.23%
+     - 1.07%
+     - 2.18% and 1.81% (release run)
+   * - quad, last layout
+     - 214.5
+     - 0.35%
+     - 0.93%
+     - not yet run
+
+The estimate reads the row's drop at about 0.57 times the sign-off figure.
+Scaled by that, the quad's top would drop about 0.6% on VDD and 1.6% on VSS,
+against its 2.5% share. The quad's VSS has 21 bumps and its VDD 28, because
+the VSS bumps start 50 um in.
+
+The row floorplan
+-----------------
+
+The layout scripts of the row moved into files of their own, the spare site
+choice changed as above, and the power grid's pitches became settings. A
+rebuild of the row at 4 threads after each of these changes gave the release
+1.0 final DEF files again:
+
+.. code-block:: text
+
+   836ad3a7eafef55a9257d7dff1a510430c6e941e317444a378720452bde8007e  build/bpc_engine/final.def
+   1b8ec6453bd9a303eb214561409f7d2a67aee1852ca973376e825eb1a8f2295a  build/bpc_slice/final.def
+
+These are the hashes of the release 1.0 run's final DEF files.
