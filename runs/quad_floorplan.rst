@@ -172,7 +172,31 @@ and one budget in context is still missed:
    context: func FF u_engine1 link outputs hold 4.9 ps at u_engine1/out_data[1], budget 0, margin 4.9
 
 ``out_valid`` of the south-west engine enables the gather registers, which
-stand beside the output SRAM at the far end of the strip. It is open.
+stand beside the output SRAM at the far end of the strip. It is open. A trial
+in a scratch copy fenced all four receivers' gather registers in the strip's
+east end, 110 um of the strip between the link bands. Its first global route
+overflowed by 154,302 tracks on 43,431 edges, and still by 61,213 after the
+extra iterations, because the gathered words then run along the strip to the
+SRAM as 4 x 256 wires, and the trial was dropped.
+
+GDS of the south engines
+------------------------
+
+The first whole sign-off run of the quad slice failed ``lvs``:
+
+.. code-block:: text
+
+   fail gds/cells: 4 cells differ between the GDS and the database: u_engine2 (bpc_engine) is not at its
+     place in the GDS, u_engine3 (bpc_engine) is not at its place in the GDS, only the GDS has a bpc_engine
+     at 192.858 1.080 um, only the GDS has a bpc_engine at 44.106 1.080 um
+
+The DEF reader of the GDS merge puts the origin of a macro in S (R180) at the
+DEF location, which is the macro's lower-left corner once it is turned, so
+both south engines lay one outline down and to the left. The merge now moves
+every macro in S by its LEF size, and prints how many it moved (2 in the quad,
+0 in the row). The run was stopped and started again on the mended GDS. The
+row's GDS files, merged again, hold the same layout as release 1.0's
+(``scripts/gds_compare.py``: SAME at both levels).
 
 IR estimate before routing
 --------------------------
