@@ -282,6 +282,24 @@ proc choose_spare_sites {count patterns cover pitch halo} {
   # Cover the flops of the named units first. The greedy choice may take more sites than it keeps, because it drops
   # the sites that later ones make redundant, so it is not held to the count until then.
   lassign [greedy_cover $candidates $flops $cover $pitch {} [llength $candidates]] chosen left
+  if {$left > 0} {
+    # Name the flops that no site reaches, with their places
+    set unit [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set named 0
+    foreach inst [unit_flops $patterns] {
+      lassign [dict get $positions $inst] x y
+      set reached 0
+      foreach candidate $candidates {
+        if {abs([lindex $candidate 2] - $x) + abs([lindex $candidate 3] - $y) <= $cover} {
+          set reached 1
+          break
+        }
+      }
+      if {!$reached && [incr named] <= 10} {
+        puts [format "spares: no site reaches %s at %.1f %.1f um" [$inst getName] [expr {$x / $unit}] [expr {$y / $unit}]]
+      }
+    }
+  }
   if {$left > 0 || [llength $chosen] > $count} {
     error "spares: $left flops of the named units are out of reach, and [llength $chosen] groups are needed for the\
       rest, of $count groups"
