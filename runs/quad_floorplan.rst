@@ -179,6 +179,118 @@ overflowed by 154,302 tracks on 43,431 edges, and still by 61,213 after the
 extra iterations, because the gathered words then run along the strip to the
 SRAM as 4 x 256 wires, and the trial was dropped.
 
+Budgets and spare reach
+-----------------------
+
+A rebuild of the quad layouts from the committed files into an empty build
+folder (``make engine-views slice-views FLOORPLAN=quad THREADS=4``) gave the
+same layouts: final DEF SHA-256 b999677e...312c (engine) and
+4b486524...2e25 (slice), the same again after the spare site choice's change
+below, and hand-off views equal to the committed ones in ``views/quad``.
+
+On that layout two project checks failed: ``make check-context``, with
+``out_valid`` of ``u_engine3`` 877.7 ps against its 850 ps budget (margin
+-27.7 ps), and ``make check-floorplan-slice``, with the frame header register
+``u_output.header_data`` 36.6 um from the nearest spare group. The critical
+path runs from ``out_valid`` through the receiver's beat logic in its link
+band and then 280 um east through 11 buffers, about 540 ps, to the enable of
+a gather clock gate beside the output SRAM (``ICGx4``, 73.6 ps of setup). The
+flat path keeps 160 ps of slack, because the engine itself uses less of the
+cycle than its budget allows, so the repair leaves it alone. The header's
+flops stood below the output SRAM by the output queue, but a few went to the
+payload heads in the strip and to the info queue in the west column, and the
+group's centre fell over the south-east engine.
+
+Each trial below ran from it in a scratch copy, with the stages from
+the floorplan on at 4 threads, and was judged at global route and by the two
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - gather clock gates fenced in each receiver's band, with the header
+       fenced below the output SRAM, 24 spare groups
+     - global route failed: 98,592 tracks over 115% at its end, up to 274%
+       at the gaps beside the two SRAMs
+   * - gather clock gates fenced alone, 28 spare groups
+     - the global placement moved the output queue and the info queue from
+       below the output SRAM into the strip; wire length 725,872 um against
+       520,768; 27 groups needed
+   * - the output unit's stream side (header, queues, stream registers)
+       fenced below the output SRAM
+     - global route failed: up to 1,314% at the corner between the
+       south-east engine and the SRAM, 21.7% of the die above 100%; the
+       same with the gate fences added
+   * - the header alone fenced below the output SRAM, against the engine's
+       halo
+     - four header flops at the fence's corner, 332.5 um by 1 to 4 um, out of
+       every spare site's reach
+   * - setup uncertainty raised by 230 ps at the gather gates' clock pins in
+       the layout stages
+     - the uncertainty reached the gated flops too: ``out_data`` of
+       ``u_engine3`` 1,016 ps in context (-166 ps)
+   * - maximum delay of 1,020 ps to the gather gates' enables in the layout
+       stages
+     - ``out_valid`` within budget, but ``out_data[5]`` of ``u_engine3``
+       854.9 ps (-4.9) and the scan outputs of ``u_engine1`` and
+       ``u_engine3`` 655.4 and 672.0 ps against 625 (-30.4, -47.0)
+   * - header fenced 6 um clear of the engine's halo and 10 um above the
+       core's edge, 26 spare groups, and a site at the nearest free place for
+       a register group centre that no site reaches
+     - floorplan check passes (farthest group 28.0 um, farthest flop 26.6
+       um); every setup budget met (least margin 47.6 ps), two hold budgets
+       missed: ``out_data[0]`` of ``u_engine1`` -19.2 ps and ``out_data[6]``
+       of ``u_engine2`` -5.5 ps
+   * - the last, with a maximum and a minimum delay on every engine port on
+       ``clk`` from the budgets (margin 15 ps) in the layout stages
+     - worst setup -133.4 ps at global route, from ``scan_out[1]`` of
+       ``u_engine1`` to the slice's ``scan_out[5]``; stopped in the ECO stage
+   * - the header fence, with a minimum delay on the link outputs from
+       their hold budgets from the clock tree stage on
+     - 517 hold buffers at the clock tree crowded the gap between the
+       north-east engine and the output SRAM; the global route's first routes
+       overflowed by 105,529 tracks and its repair added 41,048 buffers;
+       stopped
+   * - the header fence, with that minimum delay only in the ECO stage's
+       repair on the routed layout
+     - the routed layout before the ECO stage had 3,409 pins at or over
+       their slew and load limits (41 in the last layout), from detours
+       around the first routes' overflow of 106,154 tracks; the ECO stage's
+       repair was in its 16th round after 25 minutes, at +19.1 ps setup and
+       +5.8 ps hold with 1,832 such pins, and was stopped
+
+None of these is in the flow. That layout stays the quad's last layout,
+with both checks failing as stated. The report of a path delay limit counts
+clock latency, uncertainty and reconvergence pessimism as the period's check
+does (``report_checks`` on the flat slice), so a limit can hold the top's
+share of an engine budget exactly; what the trials lacked is room for the
+repair's buffers at the east end of the strip. The next attempt is a
+floorplan one: give the receivers' gathered words and the output queue rows
+of their own at the east end, clear of the SRAM's pin gap, so that the
+placement stops moving the output unit between layouts.
+
+The spare site choice now names the flops that no site reaches when it stops,
+which located the four header flops of the fourth trial.
+
+ECO change lists of the quad
+----------------------------
+
+The ECO change lists that name cells or nets that the layout flow numbers
+have quad twins, written on the last quad layouts: the engine's ``out_last``
+leaves through ``output1346`` (net ``net1346``, nearest free spare inverter
+``spare_g08_inv1``), and the slice's ``m_axis_tlast`` through ``output8658``
+(net ``net3099``, ``spare_g19_inv1``). The first quad hold list moved write
+address bit 5 of the token buffer's second memory onto the
+``assembly_word[5]`` register, past one gate and its hold buffer; hold at FF
+stayed +0.3 ps and the stage passed, so ``make eco-tests`` reported it as
+missed. The list now moves that pin onto the slot register
+``g_slot[2].slot_data_q[47]`` beside the memory, which misses hold by 7.1 ps
+at FF and stops the stage as expected. ``make eco-tests FLOORPLAN=quad
+THREADS=4`` then ran all 20 lists of ``tests/cases/eco_expect_quad.txt`` as
+expected, on a copy of the rebuilt layouts above.
+
 GDS of the south engines
 ------------------------
 
