@@ -256,20 +256,19 @@ checks.
    * - the header fence, with that minimum delay only in the ECO stage's
        repair on the routed layout
      - the routed layout before the ECO stage had 3,409 pins at or over
-       their slew and load limits (41 in the last layout), from detours
-       around the first routes' overflow of 106,154 tracks; the ECO stage's
-       repair was in its 16th round after 25 minutes, at +19.1 ps setup and
-       +5.8 ps hold with 1,832 such pins, and was stopped
+       their slew and load limits in func (41 in the last layout), and the
+       first routes had overflowed by 106,154 tracks; the ECO stage's repair
+       was in its 16th round after 25 minutes, at +19.1 ps setup and +5.8 ps
+       hold with 1,832 such pins, and was stopped. The cause of the limit
+       misses was not traced
 
 None of these is in the flow. That layout stays the quad's last layout,
 with both checks failing as stated. The report of a path delay limit counts
 clock latency, uncertainty and reconvergence pessimism as the period's check
 does (``report_checks`` on the flat slice), so a limit can hold the top's
-share of an engine budget exactly; what the trials lacked is room for the
-repair's buffers at the east end of the strip. The next attempt is a
-floorplan one: give the receivers' gathered words and the output queue rows
-of their own at the east end, clear of the SRAM's pin gap, so that the
-placement stops moving the output unit between layouts.
+share of an engine budget exactly. Two of the trials that added repair work
+at the east end of the strip overflowed there, and the placement of the
+output unit moved between layouts with small changes elsewhere.
 
 The spare site choice now names the flops that no site reaches when it stops,
 which located the four header flops of the fourth trial.
