@@ -198,7 +198,7 @@ $(ENGINE_BUILD)/bpc_engine.spef: $(ENGINE_BUILD)/export.stamp
 SLICE_BUILD := $(BUILD_ROOT)/bpc_slice$(if $(STRIP_ROWS),_strip$(STRIP_ROWS))
 SLICE_NETLIST ?= $(SLICE_SYNTH_DIR)/synth.v
 SLICE_SDC := constraints/bpc_slice.sdc
-SLICE_SETUP := flow/bpc_slice/setup.tcl $(wildcard flow/bpc_slice/$(FLOORPLAN)/*.tcl) \
+SLICE_SETUP := flow/bpc_slice/setup.tcl $(wildcard flow/bpc_slice/$(FLOORPLAN)/*.tcl flow/bpc_slice/$(FLOORPLAN)/*.sdc) \
   $(filter-out $(ECO_PROCS),$(wildcard flow/common/*.tcl)) tools/layout_hooks.tcl
 SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) ENGINE_DIR=$(ENGINE_BUILD) \
   FLOORPLAN=$(FLOORPLAN) $(if $(STRIP_ROWS),STRIP_ROWS=$(STRIP_ROWS))

@@ -18,7 +18,7 @@ foreach mode {func shift} {
     unset_case_analysis [get_ports scan_en]
   }
   set ::BPC_MODE $mode
-  read_sdc $sdc_file
+  read_sdc [expr {[info exists view_sdc_file] ? $view_sdc_file : $sdc_file}]
   write_sdc $build_dir/${design}_$mode.sdc
   mark_view $build_dir/${design}_$mode.sdc "constraints of mode $mode"
   puts "wrote $build_dir/${design}_$mode.sdc"

@@ -10,6 +10,11 @@ set stage $::env(VIEW_STAGE)
 set ::env(BPC_PORT_DRIVERS) 0
 
 # Propagate the clocks once the tree is built, so that the view carries the slice's insertion delay
+# Write the view from the slice's own constraints
+if {[info exists ::view_sdc_file]} {
+  set ::sdc_file $::view_sdc_file
+}
+
 set ::clock_tree_built [expr {$stage ni {global_place detail_place}}]
 load_stage $stage $corner
 if {$stage in {detail_route fill final}} {

@@ -177,7 +177,23 @@ place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$clo
 # The input stream enters the west edge above the staging SRAM, by the input logic that writes it, and the output
 # stream leaves the east edge below the output SRAM, by the output logic that reads it.
 set_io_pin_constraint -pin_names [get_ports ring_*] -region bottom:3-14
-set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:14-[expr {$die_width - 14}]
+# The engines' own scan ports (bits 0 to 15) stand at the south mouth of the channel between the engine columns,
+# which every engine's strip edge reaches, so that the north engines' scan wires run straight down the channel. Left
+# anywhere on the south edge, u_engine1's scan_out[0] reached the slice's scan port around the south engines 29.8 ps
+# over its 625 ps budget.
+set engine_scan_ports {}
+set other_scan_ports {}
+foreach port [get_ports scan_*] {
+  if {[regexp {^scan_(in|out)\[([0-9]+)\]$} [get_full_name $port] -> direction bit] && $bit < 16} {
+    lappend engine_scan_ports $port
+  } else {
+    lappend other_scan_ports $port
+  }
+}
+set channel_middle [expr {([[[$block findInst u_engine0] getBBox] xMax] + [[[$block findInst u_engine1] getBBox] xMin]) /
+  2.0 / $unit}]
+set_io_pin_constraint -pin_names $engine_scan_ports -region bottom:[expr {$channel_middle - 14}]-[expr {$channel_middle + 14}]
+set_io_pin_constraint -pin_names $other_scan_ports -region bottom:14-[expr {$die_width - 14}]
 set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:[expr {$sram_y + $sram_height + 2}]-[expr {$die_height - 2}]
 set_io_pin_constraint -pin_names [get_ports {s_axis_tdata*}] -group -order
 set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:2-[expr {$sram_y - 2}]

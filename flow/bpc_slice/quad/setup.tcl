@@ -1,5 +1,11 @@
 # Slice settings of the quad floorplan, read after the row settings in flow/bpc_slice/setup.tcl
 
+# The layout stages read the slice's constraints with the quad's guard on the engines' link budgets
+# (flow/bpc_slice/quad/layout.sdc); the exported constraints and the timing views are written from the slice's
+# constraints alone
+set view_sdc_file $sdc_file
+set sdc_file flow/bpc_slice/quad/layout.sdc
+
 # Outline: two rows of two engines (136.782 x 77.760 um, 288 rows each) around a top strip, a plain channel
 # between the engine columns and a side column at each end, in a 2:1 rectangle. With a strip of s, the core is
 # 2 * 77.760 + s high and 2 * 136.782 + 11.988 + 2 * c wide, so 2:1 gives c = s + 13.824 um, and a strip of
