@@ -4,6 +4,11 @@ source flow/common/platform.tcl
 source flow/common/stage.tcl
 source flow/bpc_slice/setup.tcl
 
+# Write the constraints from the slice's own constraints, so that no layout guard of the quad enters the session
+if {[info exists view_sdc_file]} {
+  set ::sdc_file $view_sdc_file
+}
+
 set ::clock_tree_built 1
 load_stage final
 
@@ -18,7 +23,7 @@ foreach mode {func shift} {
     unset_case_analysis [get_ports scan_en]
   }
   set ::BPC_MODE $mode
-  read_sdc [expr {[info exists view_sdc_file] ? $view_sdc_file : $sdc_file}]
+  read_sdc $::sdc_file
   write_sdc $build_dir/${design}_$mode.sdc
   mark_view $build_dir/${design}_$mode.sdc "constraints of mode $mode"
   puts "wrote $build_dir/${design}_$mode.sdc"
