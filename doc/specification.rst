@@ -594,6 +594,22 @@ columns, and the east engines' ``in_ready`` and the south-west engine's
 budget. The register that drives the four engines' ``rst_n`` is fenced at
 the centre of the strip.
 
+The engines' port budgets hold from the engine's mean register clock, while
+the flat paths through its ports keep the part of the budget that the engine
+itself does not use as slack, so the top's repair cannot see a path that
+misses its budget in context. The quad's layout stages therefore read the
+slice's constraints with a guard: from the clock tree on, each link port of
+each engine gets a maximum delay, and each link output a minimum delay, that
+hold the top's share of the budget to the budget less 10 ps (setup) or plus
+5 ps (hold), computed from the engine's timing view in the session. On the
+last layout the maximum delays lay between 816 and 1,046 ps, below the
+1,250 ps period, and the minimum delays between 24 and 36 ps, above the
+hold check's 0, so the guard only tightened the checks. The sign-off, the
+hand-off constraints and the timing views use the slice's constraints alone,
+and the context check judges the budgets on the finished layout. The engines'
+scan ports are left out of the guard, and their pins stand at the mouth of
+the channel between the engine columns instead (table below).
+
 The gaps between the SRAMs and the engines hold rows, for the buffers of the
 SRAM pins that face them, while the channel between the engine columns holds
 none. Left without rows, the gaps made the repair on the routed slice string
@@ -608,7 +624,9 @@ east, below the         ``m_axis_*``, six tracks apart
 output SRAM
 south, west corner      ``clk``, ``rst_n``
 south, beside clk       ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
-south                   ``scan_en``, ``scan_in``, ``scan_out``
+south, at the channel   the engines' scan ports, ``scan_in[15:0]`` and ``scan_out[15:0]``,
+                        within 14 um of the channel's middle
+south                   ``scan_en``, ``scan_in[19:16]``, ``scan_out[19:16]``
 ======================  =================================================================
 
 The clock enters at the southwest corner. The tree builder takes it north in
@@ -620,8 +638,8 @@ The quad draws the row's power from 21% less area through the same 50 um bump
 pitch, so its top grid has denser straps: M7 on a 4.32 um pitch (5.4 in row),
 and M8 and M9 on 5.4 um (10 in row), where VDD and VSS alternate 2.7 um
 apart, which leaves the 1.0 um that wide straps need between them. The split of
-the 3% drop, 0.5% in the engine and 2.5% at the top, stays. The top takes 22
-spare groups (352 cells) in place of 17, because its flops spread along the
+the 3% drop, 0.5% in the engine and 2.5% at the top, stays. The top takes 24
+spare groups (384 cells) in place of 17, because its flops spread along the
 strip and both columns, and the groups are placed to reach each register
 group's centre as well as each flop.
 

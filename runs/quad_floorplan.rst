@@ -262,8 +262,7 @@ checks.
        hold with 1,832 such pins, and was stopped. The cause of the limit
        misses was not traced
 
-None of these is in the flow. That layout stays the quad's last layout,
-with both checks failing as stated. The report of a path delay limit counts
+None of these is in the flow. The report of a path delay limit counts
 clock latency, uncertainty and reconvergence pessimism as the period's check
 does (``report_checks`` on the flat slice), so a limit can hold the top's
 share of an engine budget exactly. Two of the trials that added repair work
@@ -273,14 +272,54 @@ output unit moved between layouts with small changes elsewhere.
 The spare site choice now names the flops that no site reaches when it stops,
 which located the four header flops of the fourth trial.
 
+Budget guard and scan pins
+--------------------------
+
+Two further trials, from the same layout, closed the context check.
+
+The first kept the budget guard of the eighth trial to the link ports, with
+a margin of 10 ps on setup and 5 ps on hold, from the clock tree stage on
+(``flow/bpc_slice/quad/layout.sdc``). The global route's first routes
+overflowed by 75,026 tracks, about as many as without the guard, and the
+ECO stage ended in two rounds. Every link budget was then met in context,
+the least margins 27.1 ps on hold (``u_engine1``) and 28.6 ps on setup, but
+the scan outputs of ``u_engine1`` missed theirs, 654.8 ps against 625
+(-29.8 ps): the RTL joins each engine's scan ports to slice scan ports, the
+scan ports stand on the south edge, and ``u_engine1``'s ``scan_out[0]``
+(slice ``scan_out[4]``) ran from its strip edge around the south engines to
+its pin.
+
+The second added a pin region for the engines' 32 scan ports (slice bits 0
+to 15) on the south edge within 14 um of the middle of the channel between
+the engine columns, which every engine's strip edge reaches. ``make
+check-context FLOORPLAN=quad`` then passed in both modes at both corners,
+the least margins 16.9 ps on setup (``u_engine1`` scan outputs) and 34.0 ps
+on hold (``u_engine1`` link outputs). The header's centre stood 42.4 um from
+the nearest spare group, so the floorplan check still failed on that item.
+Both changes are in the flow, and this is the quad's last layout.
+
+A third trial added to it the header fence of the seventh trial, its spare
+site change and 26 groups. The first routes overflowed by 101,809 tracks
+(69,832 without the fence), the global route's repair ended at -139.6 ps
+setup and -20.7 ps hold against the guard, and the ECO stage's repair on the
+routed layout was in its 19th round after about 20 minutes, with 1,069 pins
+at or over their limits, when it was stopped.
+
+A fourth trial added to it the header fence's spare site change alone (a site
+at the nearest free place for a register group centre that no site reaches,
+and 26 groups): the header's centre lay more than 25 um from every free
+place, so no site was added, and the trial was stopped.
+
 ECO change lists of the quad
 ----------------------------
 
 The ECO change lists that name cells or nets that the layout flow numbers
-have quad twins, written on the last quad layouts: the engine's ``out_last``
+have quad twins, written on the quad layouts: the engine's ``out_last``
 leaves through ``output1346`` (net ``net1346``, nearest free spare inverter
-``spare_g08_inv1``), and the slice's ``m_axis_tlast`` through ``output8658``
-(net ``net3099``, ``spare_g19_inv1``). The first quad hold list moved write
+``spare_g08_inv1``), and the slice's ``m_axis_tlast`` through ``output8680``
+(net ``net3107``, ``spare_g17_inv1``) on the last layout (``output8658``,
+``net3099`` and ``spare_g19_inv1`` on the one before the budget guard). The
+first quad hold list moved write
 address bit 5 of the token buffer's second memory onto the
 ``assembly_word[5]`` register, past one gate and its hold buffer; hold at FF
 stayed +0.3 ps and the stage passed, so ``make eco-tests`` reported it as
@@ -288,7 +327,9 @@ missed. The list now moves that pin onto the slot register
 ``g_slot[2].slot_data_q[47]`` beside the memory, which misses hold by 7.1 ps
 at FF and stops the stage as expected. ``make eco-tests FLOORPLAN=quad
 THREADS=4`` then ran all 20 lists of ``tests/cases/eco_expect_quad.txt`` as
-expected, on a copy of the rebuilt layouts above.
+expected on a copy of the layout before the budget guard, and again on the
+last layout, where the slice's list took 312 s because the ECO stage's repair
+runs again with the guard.
 
 GDS of the south engines
 ------------------------
@@ -358,4 +399,8 @@ rebuild of the row at 4 threads after each of these changes gave the release
    836ad3a7eafef55a9257d7dff1a510430c6e941e317444a378720452bde8007e  build/bpc_engine/final.def
    1b8ec6453bd9a303eb214561409f7d2a67aee1852ca973376e825eb1a8f2295a  build/bpc_slice/final.def
 
-These are the hashes of the release 1.0 run's final DEF files.
+These are the hashes of the release 1.0 run's final DEF files. A rebuild of
+the row into an empty build folder on the flow of commit bc1d129, with the
+quad's layout guard, scan pins and export change, gave the same two hashes
+again (``make engine-views slice-views THREADS=4``), and hand-off views equal
+to the committed ones in ``views/``.
