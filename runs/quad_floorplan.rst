@@ -310,6 +310,15 @@ at the nearest free place for a register group centre that no site reaches,
 and 26 groups): the header's centre lay more than 25 um from every free
 place, so no site was added, and the trial was stopped.
 
+A fifth trial fenced the header over the whole of the east column below the
+output SRAM, from the south-east engine's halo to the core's edge, where most
+of its flops stood, with the spare site change and 26 groups. The groups
+reached every flop and register group centre (21 of them sufficed), but the
+global route failed: its first routes overflowed by 115,127 tracks, up to
+232% near (327.2, 110.6) um, at the north-east engine's corner beside the
+output SRAM's pin gap, with the repair at -225.6 ps setup. Every header fence
+tried so far has crowded the east end of the strip.
+
 ECO change lists of the quad
 ----------------------------
 
