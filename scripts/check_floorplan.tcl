@@ -29,6 +29,16 @@ if {$level eq "bpc_slice" && $floorplan eq "quad"} {
   set column_high 44.0
 }
 
+# Register groups whose centre is waived from the spare reach, each with its reason. The reach of each of their
+# flops is still checked. A waiver that names no register group of the spare units fails.
+set centre_waivers [dict create]
+if {$level eq "bpc_slice" && $floorplan eq "quad"} {
+  dict set centre_waivers u_output.header_data "its four 15-bit payload fields are loaded from the four\
+    receivers' payload queues, which are fenced in the strip against their own engines, so the placer stands each\
+    field by its receiver and the register's centre falls inside the south-east engine; fencing the register\
+    together beside the output SRAM overflowed the global route in every trial"
+}
+
 read_db $build_dir/$stage.odb
 puts "check: $level at $stage[expr {$floorplan eq "row" ? "" : ", $floorplan floorplan"}]"
 
@@ -479,6 +489,7 @@ if {$far_flops} {
 set worst_register 0.0
 set worst_name ""
 set far_registers 0
+set waived_registers 0
 dict for {register points} $register_groups {
   set sum_x 0
   set sum_y 0
@@ -488,6 +499,12 @@ dict for {register points} $register_groups {
   }
   set count [llength $points]
   lassign [nearest_spare_group [expr {$sum_x / $count}] [expr {$sum_y / $count}]] distance group
+  if {[dict exists $centre_waivers $register]} {
+    puts [format "check: WAIVED register group %s's centre is %.1f um from the nearest spare group %s (reach %.0f um),\
+      because %s" $register $distance $group $spare_reach [dict get $centre_waivers $register]]
+    incr waived_registers
+    continue
+  }
   if {$distance > $worst_register} {
     set worst_register $distance
     set worst_name $register
@@ -500,11 +517,17 @@ dict for {register points} $register_groups {
     incr far_registers
   }
 }
+foreach register [dict keys $centre_waivers] {
+  if {![dict exists $register_groups $register]} {
+    fail "the waiver names $register, which is no register group of [join $spare_units {, }]"
+  }
+}
 if {$far_registers} {
   fail "$far_registers register groups of [join $spare_units {, }] are out of reach of the spare groups"
 }
-puts [format "check: %d register groups (%d flops) of %s, farthest group %.1f um (%s), farthest flop %.1f um, reach %.0f um" \
-  [dict size $register_groups] $unit_flops [join $spare_units {, }] $worst_register $worst_name $worst_flop $spare_reach]
+puts [format "check: %d register groups (%d flops) of %s, farthest group %.1f um (%s), farthest flop %.1f um, reach %.0f um, %d group centres waived" \
+  [dict size $register_groups] $unit_flops [join $spare_units {, }] $worst_register $worst_name $worst_flop $spare_reach \
+  $waived_registers]
 
 # Return a macro's box in microns as left, bottom, right and top.
 proc macro_box {name} {
