@@ -41,3 +41,17 @@ bpc_slice,setup_slack_ns,0.215409
 bpc_slice,synth_cells,16979
 bpc_slice,timed_endpoints,43334
 bpc_slice,wire_length_um,308925
+bpc_slice-quad,bench_block_cycles,516
+bpc_slice-quad,cell_area_um2,5523.62
+bpc_slice-quad,core_area_um2,68612.3
+bpc_slice-quad,die_area_um2,69818.4
+bpc_slice-quad,excepted_endpoints,16740
+bpc_slice-quad,exceptions,9
+bpc_slice-quad,hold_slack_ns,0.00719
+bpc_slice-quad,max_delays_ns,11.25
+bpc_slice-quad,period_ns,1.25
+bpc_slice-quad,power_mw,219.753
+bpc_slice-quad,setup_slack_ns,0.043484
+bpc_slice-quad,synth_cells,16979
+bpc_slice-quad,timed_endpoints,43376
+bpc_slice-quad,wire_length_um,487278
