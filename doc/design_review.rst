@@ -277,8 +277,11 @@ sign-off results are those of the whole runs named in the README.
        congestion map (runs, Quad floorplan), and the quad floorplan check of
        the channel and strip
      - global route without overflow; detailed routing clean; channel
-       11.97 um and strip 29.16 um pass; the spare reach of one register
-       group and one engine budget in context are open
+       11.97 um and strip 29.16 um pass; every engine budget met in context
+       (least margins 16.9 ps setup, 34.0 ps hold); the centre of one
+       register group, ``u_output.header_data``, is 42.6 um from the
+       nearest spare group and waived in the floorplan check, each of its
+       flops within reach (whole run with ``--record`` on commit 284c373)
    * - R25
      - The quad draws the row's power from about 22% less area through the
        same 50 um bump pitch, so the top's drop would reach about 2.9% of its
@@ -289,7 +292,9 @@ sign-off results are those of the whole runs named in the README.
        routing (``make ir-estimate``).
      - the estimate before routing, then the IR split of the quad's whole
        sign-off runs
-     - estimate run (runs, Quad floorplan); the split of whole runs is open
+     - estimate 0.35% (VDD) and 0.93% (VSS) at global route; the split of
+       the whole run with ``--record`` on commit 284c373 passed: top 1.66%
+       (VDD) and 1.85% (VSS), engine 0.42% and 0.41%
    * - R26
      - The draft's engine of 127 by 84 um is 10,668 um2, above the locked
        engine die area goal of 10,637 um2, and 84 um is not a whole number of

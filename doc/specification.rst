@@ -643,6 +643,18 @@ spare groups (384 cells) in place of 17, because its flops spread along the
 strip and both columns, and the groups are placed to reach each register
 group's centre as well as each flop.
 
+One register group's centre is waived from the reach in the quad's floorplan
+check, with its reason printed: ``u_output.header_data``. Its four 15-bit
+payload fields are loaded from the four receivers' payload queues, which are
+fenced in the strip against their own engines, so each field stands by its
+receiver and the 128-bit register's centre falls inside the south-east
+engine, where no spare can stand. Every one of its flops keeps the 30 um
+reach, and the check fails on a waiver that names no register group. The
+header fences tried to keep the register together (run record Quad
+floorplan, section Budgets and spare reach) missed two engine hold budgets
+or, with the link guard above, crowded the strip's east end and failed the global
+route or the repair.
+
 Clock tree
 ----------
 
