@@ -434,6 +434,41 @@ The project checks in the same run:
   4 of the engine (136 and 22 spare flops shifted), the reset check, the 20
   ECO lists and the hand-off package.
 
+Release 1.1 runs
+----------------
+
+Both runs were on clean checkouts of commit 8a14cd2, each with an empty build
+folder, one after the other, at 4 threads. The quad run's summary:
+
+.. code-block:: text
+
+   Sign-off on commit 8a14cd2, 2026-12-24 10:22, 4 threads, sign-off flags: --release, floorplan quad
+   engine-signoff     PASS      0:26:12  SIGNOFF PASS
+   slice-signoff      PASS      0:52:14  SIGNOFF PASS
+   eco-tests          PASS      0:08:09
+   handoff            PASS      0:00:02
+   sign-off: PASS, all 22 steps passed
+   SIGNOFF PASS bpc_engine-quad: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS bpc_slice-quad: 32 passed; not applicable: frozen, antenna
+
+Its final DEF files equal the record run's (engine b999677e...312c, slice
+7155a57a...), and its sign-off figures equal the record. The hand-off
+manifest's SHA-256 is
+bb7a4ab5bd2e2e904fea6b6b1bdb087f200e240f40344a24f494e6a2c21c103c. The row run:
+
+.. code-block:: text
+
+   Sign-off on commit 8a14cd2, 2026-12-24 11:58, 4 threads, sign-off flags: --release
+   engine-signoff     PASS      0:27:23  SIGNOFF PASS
+   slice-signoff      PASS      0:53:31  SIGNOFF PASS
+   eco-tests          PASS      0:07:32
+   handoff            PASS      0:00:03
+   sign-off: PASS, all 22 steps passed
+   836ad3a7eafef55a9257d7dff1a510430c6e941e317444a378720452bde8007e  build/bpc_engine/final.def
+   1b8ec6453bd9a303eb214561409f7d2a67aee1852ca973376e825eb1a8f2295a  build/bpc_slice/final.def
+
+These are the release 1.0 final DEF hashes.
+
 GDS of the south engines
 ------------------------
 
