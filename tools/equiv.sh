@@ -2,7 +2,8 @@
 # Netlist against RTL equivalence
 #
 # usage: tools/equiv.sh TOP NETLIST STAGES WORK RTL_FILES..
-# EQUIV_LIBS names the Liberty files, EQUIV_CLOCKS the clock ports.
+# EQUIV_LIBS names the Liberty files, EQUIV_CLOCKS the clock ports, EQUIV_REF_OPTIONS more options of the reference,
+# such as the black boxes, and EQUIV_RESET the reset held at the start (PORT: VALUE, ...), for EQUIV_RESET_CYCLES.
 set -euo pipefail
 
 top=$1
@@ -22,7 +23,8 @@ lib_args=()
 for lib in $EQUIV_LIBS; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+read -r -a ref_options <<< "${EQUIV_REF_OPTIONS:-}"
+gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out "${ref_options[@]}" \
   --findings "$work/findings.txt" -o "$work/in/ref.v" "$@"
 
 # take the scan outputs off a copy of the netlist
@@ -64,6 +66,10 @@ libs=$(printf "'%s', " $EQUIV_LIBS)
   echo "clock: [${clocks%, }]"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
+  if [ -n "${EQUIV_RESET:-}" ]; then
+    echo "reset: {$EQUIV_RESET}"
+    echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}"
+  fi
   if [ -d "$work/in/stages" ]; then
     echo "hints: ['in/stages']"
   fi
