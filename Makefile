@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

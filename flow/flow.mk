@@ -33,12 +33,29 @@ ECO_EXPECT ?= tests/cases/eco_expect_$(FLOORPLAN).txt
 endif
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
+# ECO=eco1 builds ECO 1, a metal-only change of the floorplan's released slice, in build/eco1/FLOORPLAN. The release's
+# engine and its sign-off run serve unchanged, and the changed slice has a sign-off configuration and run names of
+# its own.
+ECO ?=
+RELEASE_ROOT := $(BUILD_ROOT)
+RELEASE_SIGNOFF_OUT := $(SIGNOFF_OUT)
+ifeq ($(ECO),eco1)
+BUILD_ROOT := build/eco1/$(FLOORPLAN)
+SIGNOFF_OUT := $(BUILD_ROOT)/signoff
+SLICE_CONFIG := signoff/bpc_slice_eco1$(if $(filter row,$(FLOORPLAN)),,_$(FLOORPLAN)).toml
+SLICE_RUN := bpc_slice-eco1$(if $(filter row,$(FLOORPLAN)),,-$(FLOORPLAN))
+SIGNOFF_VARIANT :=
+VIEWS_DIR := views/eco1/$(FLOORPLAN)
+else ifneq ($(ECO),)
+$(error ECO must be empty or eco1, not '$(ECO)')
+endif
+
 # A stamp of the quad names its floorplan; a row stamp is written as before the floorplans were two.
 FLOORPLAN_TAG := $(if $(filter row,$(FLOORPLAN)),, floorplan $(FLOORPLAN))
 
 ENGINE_SYNTH_DIR := build/bpc_engine
 SLICE_SYNTH_DIR := build/bpc_slice
-ENGINE_BUILD := $(BUILD_ROOT)/bpc_engine
+ENGINE_BUILD := $(RELEASE_ROOT)/bpc_engine
 ENGINE_NETLIST ?= $(ENGINE_SYNTH_DIR)/synth.v
 ENGINE_SDC := constraints/bpc_engine.sdc
 ENGINE_SETUP := flow/bpc_engine/setup.tcl $(wildcard flow/bpc_engine/$(FLOORPLAN)/*.tcl) \
@@ -196,7 +213,7 @@ $(ENGINE_BUILD)/bpc_engine.spef: $(ENGINE_BUILD)/export.stamp
 
 # STRIP_ROWS builds a quad slice with another strip height in a folder of its own, for a study of the strip
 SLICE_BUILD := $(BUILD_ROOT)/bpc_slice$(if $(STRIP_ROWS),_strip$(STRIP_ROWS))
-SLICE_NETLIST ?= $(SLICE_SYNTH_DIR)/synth.v
+SLICE_NETLIST ?= $(if $(ECO),build/eco1/tree/$(SLICE_SYNTH_DIR),$(SLICE_SYNTH_DIR))/synth.v
 SLICE_SDC := constraints/bpc_slice.sdc
 SLICE_SETUP := flow/bpc_slice/setup.tcl $(wildcard flow/bpc_slice/$(FLOORPLAN)/*.tcl flow/bpc_slice/$(FLOORPLAN)/*.sdc) \
   $(filter-out $(ECO_PROCS),$(wildcard flow/common/*.tcl)) tools/layout_hooks.tcl
@@ -215,6 +232,7 @@ slice-final: $(SLICE_BUILD)/final.gds
 slice-views: slice-final $(SLICE_BUILD)/bpc_slice.lef $(foreach corner,ss ff tt,$(SLICE_BUILD)/bpc_slice_$(corner).lib) \
   $(SLICE_BUILD)/bpc_slice.spef
 
+ifeq ($(ECO),)
 $(SLICE_BUILD)/floorplan.stamp: flow/bpc_slice/floorplan.tcl $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETUP) \
     $(ENGINE_BUILD)/bpc_engine.lef $(ENGINE_BUILD)/bpc_engine_ss.lib $(ENGINE_BUILD)/bpc_engine_ff.lib FORCE
 	$(stage_stamp)
@@ -280,6 +298,25 @@ $(SLICE_BUILD)/final.stamp: flow/bpc_slice/final.tcl $(SLICE_BUILD)/fill.odb $(S
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.stamp
 	$(call run_stage,flow/bpc_slice/final.tcl,$(SLICE_BUILD)/logs/final.log,$(SLICE_ENV))
+else
+# The changed slice starts from a copy of the release's final database, taken only after the release's final DEF
+# files are found equal to the released ones, and its ECO stage writes the slice's final layout.
+ECO1_CHANGES := eco/changes_$(FLOORPLAN).tcl
+
+$(SLICE_BUILD)/release.odb: $(RELEASE_ROOT)/bpc_slice/final.odb eco/released.txt FORCE
+	@sh eco/check_release.sh $(FLOORPLAN) $(RELEASE_ROOT)
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp $< $@.new && mv $@.new $@ && echo "ECO: copied $<"; }
+
+$(SLICE_BUILD)/final.stamp: flow/bpc_slice/eco_final.tcl $(ECO_PROCS) scripts/ring_paths.tcl $(SLICE_BUILD)/release.odb \
+    $(ECO1_CHANGES) eco/ring_decode.tcl $(SLICE_SETUP) FORCE
+	$(call eco_stamp,metal)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.stamp
+	$(call run_stage,flow/bpc_slice/eco_final.tcl,$(SLICE_BUILD)/logs/eco_final.log,$(SLICE_ENV) \
+	  ECO_MODE=metal ECO_CHANGES=$(ECO1_CHANGES))
+	@grep '^eco: \|^ring path: .*ring paths within' $(SLICE_BUILD)/logs/eco_final.log
+endif
 
 $(SLICE_BUILD)/gds.stamp: $(SLICE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds flow/common/merge_gds.py FORCE
 	$(stage_stamp)
@@ -323,7 +360,7 @@ check-floorplan-slice: $(SLICE_BUILD)/$(CHECK_STAGE).odb
 
 # Pictures of the routed levels, named after the floorplan unless it is the row
 PICTURE_ENV := QT_QPA_PLATFORM=offscreen
-PICTURE_NAME := $(if $(filter row,$(FLOORPLAN)),,_$(FLOORPLAN))
+PICTURE_NAME := $(if $(filter row,$(FLOORPLAN)),,_$(FLOORPLAN))$(if $(ECO),_$(ECO))
 ENGINE_PICTURE := doc/images/bpc_engine$(PICTURE_NAME)
 SLICE_PICTURE := doc/images/bpc_slice$(PICTURE_NAME)
 ENGINE_LEFS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)

@@ -38,7 +38,7 @@ define run_flat
 	  log=$(FLAT_BUILD)/logs/$(2)_$${mode}_$${corner}.log; \
 	  echo "$(2): $$mode $$corner"; \
 	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_SETTINGS) $(PNR_BATCH) $(1) > $$log 2>&1 || status=1; \
-	  grep -E '^(flat|flat timing|clock tree):' $$log || { tail -n 5 $$log; status=1; }; \
+	  grep -E '^(flat|flat timing|clock tree|ring path):' $$log || { tail -n 5 $$log; status=1; }; \
 	done; done; \
 	exit $$status
 endef

@@ -51,6 +51,10 @@ foreach {side check} {max setup min hold} {
 }
 puts "flat timing: paths in $report_file"
 
+# List the ring paths near zero, which a metal change beside the ring could move
+source scripts/ring_paths.tcl
+report_ring_paths "flat $mode [string tolower $corner]"
+
 if {$failed} {
   puts "flat timing: FAIL, $mode $corner has negative slack"
   exit 1

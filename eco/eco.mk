@@ -1,0 +1,68 @@
+# ECO 1: a busy slice passes ring writes addressed to later slices
+#
+# The released sources stay as they are. The patches in eco/ are applied, in the order of ECO1_PATCHES, to a copy
+# of the committed tree in build/eco1/tree, which is the patched design: its RTL, model and benches.
+
+ECO1_DIR := build/eco1
+ECO1_TREE := $(ECO1_DIR)/tree
+ECO1_PATCHES := eco/ring.patch $(wildcard eco/model.patch) $(wildcard eco/bench.patch)
+
+# design description of the patched copy for its sign-off runs, with paths from the project's root
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+
+.PHONY: eco1-tree
+
+# Build the patched copy in a scratch folder, then bring over only the files whose content changed, so that the
+# stamps below it follow content. A patch that does not apply cleanly stops the target.
+eco1-tree:
+	@rm -rf $(ECO1_DIR)/tree.new && mkdir -p $(ECO1_DIR)/tree.new
+	@git ls-files -z --cached --others --exclude-standard | grep -z -v '^build/' \
+	  | rsync -a --from0 --files-from=- ./ $(ECO1_DIR)/tree.new/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "ECO 1: applying $$patch"; \
+	  patch -d $(ECO1_DIR)/tree.new -p1 --forward --no-backup-if-mismatch --reject-file=- -s < $$patch \
+	    || { echo "ECO 1: $$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(ECO1_TREE)
+	@rsync -rlc --delete --exclude /build $(ECO1_DIR)/tree.new/ $(ECO1_TREE)/
+	@rm -rf $(ECO1_DIR)/tree.new
+	@echo "ECO 1: patched copy in $(ECO1_TREE)"
+	@python3 eco/design.py $(ECO1_TREE) $(ECO1_DESIGN)
+
+
+.PHONY: eco1-synth eco1-equiv eco1-links
+
+# Synthesize the patched copy with the release's synthesis script, in the copy's own build folder
+ECO1_NETLIST := $(ECO1_TREE)/build/bpc_slice/synth.v
+
+eco1-synth:
+	@test -f $(ECO1_TREE)/Makefile || { echo "ECO 1: no patched copy in $(ECO1_TREE), run make eco1-tree"; false; }
+	+@$(MAKE) --no-print-directory -C $(ECO1_TREE) synth-slice THREADS=$(THREADS)
+
+# Prove the patched synthesis equal to the patched RTL, with the engine as a black box
+ECO1_SLICE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
+
+eco1-equiv:
+	@test -f $(ECO1_NETLIST) || { echo "ECO 1: no patched synthesis $(ECO1_NETLIST)"; false; }
+	@EQUIV_LIBS="$(CELL_LIBS) $(SLICE_MACRO_LIBS)" EQUIV_CLOCKS="clk ring_clk" EQUIV_REF_OPTIONS="--blackbox bpc_engine" \
+	  EQUIV_RESET="rst_n: 0, ring_rst_n: 0" EQUIV_RESET_CYCLES=8 \
+	  THREADS=$(THREADS) $(EQUIV_SCRIPT) bpc_slice $(ECO1_NETLIST) $(dir $(ECO1_NETLIST))stages $(ECO1_DIR)/equiv \
+	  $(ECO1_SLICE_FILES)
+
+# Link the release's engine build and its sign-off run into the changed slice's build folder, so that the checks and
+# the package that read both levels from one folder find the engine that the change leaves alone
+ECO1_RELEASE_LINK := $(patsubst build%,..%,$(RELEASE_ROOT))
+
+eco1-links:
+	@test "$(ECO)" = eco1 || { echo "ECO 1: eco1-links needs ECO=eco1"; false; }
+	@mkdir -p $(BUILD_ROOT)/signoff
+	@ln -sfn ../$(ECO1_RELEASE_LINK)/bpc_engine $(BUILD_ROOT)/bpc_engine
+	@ln -sfn ../../$(ECO1_RELEASE_LINK)/signoff/bpc_engine $(BUILD_ROOT)/signoff/bpc_engine
+	@test -f $(BUILD_ROOT)/bpc_engine/final.def && test -d $(BUILD_ROOT)/signoff/bpc_engine \
+	  || { echo "ECO 1: the release engine is not built in $(RELEASE_ROOT)"; false; }
+	@echo "ECO 1: $(BUILD_ROOT) takes the engine of $(RELEASE_ROOT)"
+
+# What the changed slice's package carries, and the release that it changes
+ECO1_RELEASE := $(if $(filter row,$(FLOORPLAN)),release 1.0 (row),release 1.1 (quad))
+ECO_CHANGE := ECO 1, a busy slice passes ring writes addressed to later slices: a metal-only change of the slice of \
+  $(ECO1_RELEASE), whose engine it leaves as released
