@@ -3,7 +3,8 @@
 #
 # usage: tools/equiv.sh TOP NETLIST STAGES WORK RTL_FILES..
 # EQUIV_LIBS names the Liberty files, EQUIV_CLOCKS the clock ports, EQUIV_REF_OPTIONS more options of the reference,
-# such as the black boxes, and EQUIV_RESET the reset held at the start (PORT: VALUE, ...), for EQUIV_RESET_CYCLES.
+# such as the black boxes, EQUIV_RESET the reset held at the start (PORT: VALUE, ...), for EQUIV_RESET_CYCLES, and
+# EQUIV_GOLDEN_X dont_care where the reference has an x that the netlist may take as any value.
 set -euo pipefail
 
 top=$1
@@ -61,7 +62,7 @@ libs=$(printf "'%s', " $EQUIV_LIBS)
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: [${libs%, }]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: ${EQUIV_GOLDEN_X:-free}"
   echo "coarse_cells: true"
   echo "clock: [${clocks%, }]"
   echo "control_rule: off"
