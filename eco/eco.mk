@@ -39,13 +39,15 @@ eco1-synth:
 	@test -f $(ECO1_TREE)/Makefile || { echo "ECO 1: no patched copy in $(ECO1_TREE), run make eco1-tree"; false; }
 	+@$(MAKE) --no-print-directory -C $(ECO1_TREE) synth-slice THREADS=$(THREADS)
 
-# Prove the patched synthesis equal to the patched RTL, with the engine as a black box
+# Prove the patched synthesis equal to the patched RTL, with the engine as a black box, from both resets. The output
+# unit's six-entry queue is indexed by a 3-bit pointer that wraps at 5, so the reference's x for the two unused
+# pointer values lies in states that the design never reaches, and may be any value.
 ECO1_SLICE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
 
 eco1-equiv:
 	@test -f $(ECO1_NETLIST) || { echo "ECO 1: no patched synthesis $(ECO1_NETLIST)"; false; }
 	@EQUIV_LIBS="$(CELL_LIBS) $(SLICE_MACRO_LIBS)" EQUIV_CLOCKS="clk ring_clk" EQUIV_REF_OPTIONS="--blackbox bpc_engine" \
-	  EQUIV_RESET="rst_n: 0, ring_rst_n: 0" EQUIV_RESET_CYCLES=8 \
+	  EQUIV_RESET="rst_n: 0, ring_rst_n: 0" EQUIV_RESET_CYCLES=8 EQUIV_GOLDEN_X=dont_care \
 	  THREADS=$(THREADS) $(EQUIV_SCRIPT) bpc_slice $(ECO1_NETLIST) $(dir $(ECO1_NETLIST))stages $(ECO1_DIR)/equiv \
 	  $(ECO1_SLICE_FILES)
 
@@ -66,3 +68,16 @@ eco1-links:
 ECO1_RELEASE := $(if $(filter row,$(FLOORPLAN)),release 1.0 (row),release 1.1 (quad))
 ECO_CHANGE := ECO 1, a busy slice passes ring writes addressed to later slices: a metal-only change of the slice of \
   $(ECO1_RELEASE), whose engine it leaves as released
+
+.PHONY: eco1-bench eco1-reset-check eco1-netlist-bench
+
+# Run the patched copy's testbench and its chain bench at RTL, in the copy
+eco1-bench:
+	@test -f $(ECO1_TREE)/Makefile || { echo "ECO 1: no patched copy in $(ECO1_TREE), run make eco1-tree"; false; }
+	@cd $(ECO1_TREE) && sh scripts/run_bench.sh
+	@cd $(ECO1_TREE) && THREADS=$(THREADS) sh scripts/chain_bench.sh rtl
+
+# Check the patched copy's control outputs after reset, in four states
+eco1-reset-check:
+	@test -f $(ECO1_TREE)/Makefile || { echo "ECO 1: no patched copy in $(ECO1_TREE), run make eco1-tree"; false; }
+	@cd $(ECO1_TREE) && sh scripts/check_reset_x.sh
