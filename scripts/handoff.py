@@ -186,6 +186,8 @@ def main():
     parser.add_argument("--floorplan", default="row")
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
                         help="name of a level's sign-off run, by default the level's own")
+    parser.add_argument("--change", default="", help="the change that the package carries, and the release it changes")
+    parser.add_argument("--summary", default="", help="summary of make signoff, by default the build folder's")
     options = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     build = options.build.rstrip("/")
@@ -229,6 +231,11 @@ def main():
         for signed in (f"{build}/{level}/final.gds", f"{build}/{level}/final.def"):
             key = os.path.relpath(signed)
             recorded = runs[level]["inputs"].get(key)
+            # A level linked in from another build folder was signed under the path of that folder.
+            if recorded is None:
+                for other, value in runs[level]["inputs"].items():
+                    if os.path.realpath(other) == os.path.realpath(signed):
+                        key, recorded = other, value
             if recorded is None:
                 errors.append(f"{runs[level]['report']} does not list {key} among its inputs")
             elif recorded != sha256_of(signed):
@@ -237,7 +244,7 @@ def main():
         commit, changed = git_state()
     except ValueError as error:
         errors.append(str(error))
-    summary = f"{build}/signoff/summary.txt"
+    summary = options.summary or f"{build}/signoff/summary.txt"
     if os.path.isfile(summary):
         try:
             run_line, steps, state = read_summary(summary)
@@ -279,13 +286,14 @@ def main():
     for run in runs.values():
         del run["inputs"]
     # A row manifest keeps the form of release 1.0, which named neither the floorplan nor the runs.
-    other_floorplan = options.floorplan != "row"
+    other_floorplan = options.floorplan != "row" or bool(options.change)
     if other_floorplan:
         for level, run in runs.items():
             runs[level] = {"run": names[level], **run}
     manifest = {
         "design": "bpc_slice with four bpc_engine copies",
         **({"floorplan": options.floorplan} if other_floorplan else {}),
+        **({"change": options.change} if options.change else {}),
         "commit": commit,
         "clean": not changed,
         "changed_files": len(changed),
@@ -306,6 +314,8 @@ def main():
     ]
     if other_floorplan:
         lines.append(f"floorplan    {options.floorplan}, runs {', '.join(names[level] for level in LEVELS)}")
+    if options.change:
+        lines.append(f"change       {options.change}")
     lines += [
         f"commit       {commit}" + ("" if not changed else f", {len(changed)} files changed or untracked"),
         f"tree         {'clean' if not changed else 'not clean'}",

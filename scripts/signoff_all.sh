@@ -128,23 +128,26 @@ step() {
     write_summary partial
 }
 
-# Run the sign-off command on one level after the steps it needs: name, needs, level, configuration.
-# Only exit status 0 with the verdict PASS in the run's report.json passes. A run that wrote its report
-# still lets the flat checks read its netlist and parasitics, even when it failed.
+# Run the sign-off command on one level after the steps it needs: name, needs, level, configuration, and the
+# folder of the runs with the variant options, by default the floorplan's. Only exit status 0 with the verdict PASS
+# in the run's report.json passes. A run that wrote its report still lets the flat checks read its netlist and
+# parasitics, even when it failed.
 signoff_step() {
-    local name=$1 needs=$2 level=$3 config=$4
-    local run=$out/$level
+    local name=$1 needs=$2 level=$3 config=$4 runs=${5:-$out}
+    local -a options=("${variant[@]}")
+    [ $# -ge 6 ] && read -r -a options <<< "$6"
+    local run=$runs/$level
     steps+=("$name")
     blocked "$name" "$needs" && return
     if [ $dry_run = 1 ]; then
-        echo "$name: signoff run $config ${variant[*]:+${variant[*]} }${flags[*]} --out $run -j $threads"
+        echo "$name: signoff run $config ${options[*]:+${options[*]} }${flags[*]} --out $run -j $threads"
         made[$name]=1
         return
     fi
     echo "sign-off: $name started at $(date +%H:%M:%S)"
     local start=$SECONDS log=$logs/$name.log status=0 verdict
     rm -f "$run/report.json"
-    signoff run "$config" "${variant[@]}" "${flags[@]}" --out "$run" -j "$threads" > "$log" 2>&1 || status=$?
+    signoff run "$config" "${options[@]}" "${flags[@]}" --out "$run" -j "$threads" > "$log" 2>&1 || status=$?
     seconds[$name]=$((SECONDS - start))
 
     # Read the verdict and the checks that did not pass
@@ -218,6 +221,42 @@ step eco-tests "engine-layout slice-layout" make eco-tests FLOORPLAN=$floorplan 
 
 # Package the signed layouts and their views for chip integration
 step handoff "engine-signoff slice-signoff" make handoff FLOORPLAN=$floorplan
+
+# ECO 1 of the released slice. The rebuilt release layouts are compared with the released hashes first, because
+# the change list may only land on the layout that was signed off.
+if ! eco_settings=$(env -u MAKEFLAGS -u MFLAGS make --no-print-directory -s floorplan-settings FLOORPLAN="$floorplan" ECO=eco1); then
+    echo "sign-off: FAIL, make gives no ECO 1 settings for the floorplan '$floorplan'"
+    exit 1
+fi
+declare -A eco_setting
+while IFS='=' read -r key value; do
+    eco_setting[$key]=$value
+done <<< "$eco_settings"
+eco_out=${eco_setting[SIGNOFF_OUT]}
+eco=(FLOORPLAN=$floorplan ECO=eco1 THREADS=$threads)
+step eco1-release "engine-layout slice-layout" sh eco/check_release.sh $floorplan $build_root
+step eco1-tree "" make eco1-tree
+step eco1-bench "eco1-tree" make eco1-bench THREADS=$threads
+step eco1-synthesis "eco1-tree" make eco1-synth THREADS=$threads
+step eco1-equivalence "eco1-synthesis" make eco1-equiv THREADS=$threads
+step eco1-layout "eco1-release eco1-synthesis engine-signoff" make slice-final eco1-links "${eco[@]}"
+step eco1-views "eco1-layout" make slice-views "${eco[@]}"
+signoff_step eco1-signoff "eco1-layout eco1-synthesis" bpc_slice "${eco_setting[SLICE_CONFIG]}" "$eco_out" ""
+
+# Run the project's checks on the changed slice with the release engine
+flat="FLAT_SIGNOFF_DIR=$eco_out FLAT_STAGE=final FLAT_TOP=bpc_slice"
+step eco1-flat-timing "engine-signoff eco1-signoff" make flat-timing "${eco[@]}" $flat
+step eco1-contexts "engine-signoff eco1-signoff" make check-context "${eco[@]}" $flat
+step eco1-clock-tree "engine-signoff eco1-signoff" make clock-report "${eco[@]}" $flat
+step eco1-ir-split "engine-signoff eco1-signoff" make ir-split "${eco[@]}" IR_ENGINE_RUN=$eco_out/bpc_engine \
+    IR_SLICE_RUN=$eco_out/bpc_slice
+step eco1-slvt-share "eco1-layout" make check-slvt "${eco[@]}" CHECK_STAGE=final
+step eco1-floorplan-engine "engine-layout" make check-floorplan "${eco[@]}" CHECK_STAGE=detail_place
+step eco1-floorplan-slice "eco1-layout" make check-floorplan-slice "${eco[@]}" CHECK_STAGE=final
+step eco1-scan-slice "eco1-layout" make scan-shift-slice "${eco[@]}"
+step eco1-reset-x "eco1-tree" make eco1-reset-check
+step eco1-netlist-bench "eco1-layout" make eco1-netlist-bench "${eco[@]}"
+step eco1-handoff "engine-signoff eco1-signoff" make handoff "${eco[@]}"
 
 [ $dry_run = 1 ] && exit 0
 
