@@ -81,3 +81,10 @@ eco1-bench:
 eco1-reset-check:
 	@test -f $(ECO1_TREE)/Makefile || { echo "ECO 1: no patched copy in $(ECO1_TREE), run make eco1-tree"; false; }
 	@cd $(ECO1_TREE) && sh scripts/check_reset_x.sh
+
+# Run the chain bench on the changed slice's netlist, three copies of it with the engines' RTL
+eco1-netlist-bench:
+	@test "$(ECO)" = eco1 || { echo "ECO 1: eco1-netlist-bench needs ECO=eco1"; false; }
+	@test -f $(ECO1_TREE)/Makefile || { echo "ECO 1: no patched copy in $(ECO1_TREE), run make eco1-tree"; false; }
+	@cd $(ECO1_TREE) && THREADS=$(THREADS) SLICE_NETLIST=$(abspath $(SLICE_BUILD)/final.v) \
+	  CHAIN_WORK=build/chain_bench/$(FLOORPLAN) sh scripts/chain_bench.sh netlist
