@@ -88,3 +88,8 @@ eco1-netlist-bench:
 	@test -f $(ECO1_TREE)/Makefile || { echo "ECO 1: no patched copy in $(ECO1_TREE), run make eco1-tree"; false; }
 	@cd $(ECO1_TREE) && THREADS=$(THREADS) SLICE_NETLIST=$(abspath $(SLICE_BUILD)/final.v) \
 	  CHAIN_WORK=build/chain_bench/$(FLOORPLAN) sh scripts/chain_bench.sh netlist
+
+# Spare cells that the floorplan's change list uses: the six cells of the decode in the group that it names
+ECO1_SPARE_KINDS := nand2 inv1 inv2 mux nor2 aoi21
+ECO1_GROUP = $(shell sed -n 's/^set eco1_group //p' eco/changes_$(FLOORPLAN).tcl)
+ECO1_SPARES = $(foreach kind,$(ECO1_SPARE_KINDS),$(ECO1_GROUP)_$(kind))

@@ -355,7 +355,8 @@ check-floorplan: $(ENGINE_BUILD)/$(CHECK_STAGE).odb
 check-floorplan-slice: $(SLICE_BUILD)/$(CHECK_STAGE).odb
 	@echo "floorplan check: bpc_slice at $(CHECK_STAGE)"
 	@mkdir -p $(SLICE_BUILD)/logs
-	@$(SLICE_ENV) CHECK_LEVEL=bpc_slice CHECK_STAGE=$(CHECK_STAGE) $(PNR_BATCH) scripts/check_floorplan.tcl \
+	@$(SLICE_ENV) CHECK_LEVEL=bpc_slice CHECK_STAGE=$(CHECK_STAGE) $(if $(ECO),CHECK_SPARES_USED="$(ECO1_SPARES)") \
+	  $(PNR_BATCH) scripts/check_floorplan.tcl \
 	  > $(SLICE_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; grep '^check:\|^floorplan check' $(SLICE_BUILD)/logs/check_floorplan.log; exit $$status
 
 # Pictures of the routed levels, named after the floorplan unless it is the row

@@ -39,6 +39,9 @@ if {$level eq "bpc_slice" && $floorplan eq "quad"} {
     together beside the output SRAM overflowed the global route in every trial"
 }
 
+# Spare cells that a metal change has put to use, which must be in use while every other spare stays free
+set used_spares [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : {}}]
+
 read_db $build_dir/$stage.odb
 puts "check: $level at $stage[expr {$floorplan eq "row" ? "" : ", $floorplan floorplan"}]"
 
@@ -326,6 +329,38 @@ proc driver_of {net} {
   return ""
 }
 
+# Check that a spare that a change uses has every input driven off its group's ties and its output loaded
+proc check_used_spare {inst group ties} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "spare [$inst getName], used by the change, has pin $pin open"
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
+      if {$loads + [llength [$net getBTerms]] == 0} {
+        fail "spare output [$inst getName]/$pin, used by the change, drives nothing on [$net getName]"
+      }
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [dict exists $ties [string range [$driver getName] [string length ${group}_] end]]} {
+      fail "spare input [$inst getName]/$pin, used by the change, is still tied or undriven"
+    }
+  }
+}
+
+foreach name $used_spares {
+  if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+    fail "the change uses $name, which is no spare cell of the layout"
+  }
+}
+
 # Check the spare groups: the count and mix of each level, inputs tied through the group's ties, outputs open,
 # flops clocked in their domain, scanned and on a chain
 set groups [dict create]
@@ -382,6 +417,10 @@ dict for {number members} $groups {
       }
       continue
     }
+    if {[$inst getName] in $used_spares} {
+      check_used_spare $inst $group $ties
+      continue
+    }
     if {!$flop && ![$inst isDoNotTouch]} {
       fail "spare [$inst getName] is not dont_touch"
     }
@@ -429,6 +468,10 @@ dict for {number members} $groups {
 }
 set flops_by_clock [lmap {clock count} $domains {string cat $count " on " $clock}]
 puts "check: [dict size $groups] spare groups, [llength $spare_cells] spare cells, flops [join $flops_by_clock {, }]"
+if {[llength $used_spares]} {
+  puts "check: [llength $used_spares] spare cells in use by the change ([join $used_spares {, }]),\
+    [expr {[llength $spare_cells] - [llength $used_spares]}] left"
+}
 
 # Return the distance in microns from a point to the nearest spare group centre (Manhattan) and that group.
 proc nearest_spare_group {x y} {
