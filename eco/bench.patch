@@ -15,10 +15,10 @@ index b7d012e..b6d3bfe 100644
    "spec": "doc/specification.rst",
 diff --git a/tb/bpc_chain_tb.sv b/tb/bpc_chain_tb.sv
 new file mode 100644
-index 0000000..1c68c24
+index 0000000..665df37
 --- /dev/null
 +++ b/tb/bpc_chain_tb.sv
-@@ -0,0 +1,765 @@
+@@ -0,0 +1,781 @@
 +// Ring chain testbench
 +`timescale 1ns / 1ps
 +
@@ -30,8 +30,8 @@ index 0000000..1c68c24
 +  localparam int LOADED_SLICE = 2;
 +
 +  // Case files
-+  localparam int MAX_INPUT_BEATS = 4096;
-+  localparam int MAX_OUTPUT_BEATS = 4096;
++  localparam int MAX_INPUT_BEATS = 16384;
++  localparam int MAX_OUTPUT_BEATS = 8192;
 +  localparam int RING_SCRIPT_BYTES = 4096;
 +  localparam int RING_CHECKS = 16;
 +  localparam int TABLE_WORDS = 256;
@@ -642,16 +642,15 @@ index 0000000..1c68c24
 +  // 22 cycles after the host sends it, and ring_out stops at the 3rd edge after the fall.
 +  localparam int CUT_FALL_OFFSET = 20;
 +
-+  task automatic run_ring_reset();
++  task automatic ring_reset_cut();
 +    logic [7:0] cut_message [$];
 +    logic [7:0] cut_expected [$];
 +    logic [7:0] late_message [$];
 +    int fall;
 +    int rise_edge;
 +    int seen;
-+    start_chain("eco1_chain_ring_reset");
-+    expect_busy("the ring reset");
 +
++    // Take the cut write and the late write from the script
 +    next_ring_packet();
 +    cut_message = ring_message;
 +    cut_expected = ring_expected;
@@ -687,8 +686,12 @@ index 0000000..1c68c24
 +      end
 +    join
 +    repeat (RING_REPLY_WAIT) @(posedge ring_clk);
++
++    // Compare the cut length, the timing of the late write and what left the chain
 +    note($sformatf("slice 1 passed %0d bytes before the cut, the late write reached it at edge %0d after the rise",
 +                   last_length[1], link_first_edge[0] - rise_edge));
++    if (last_length[1] != cut_expected.size())
++      fail($sformatf("slice 1 passed %0d bytes before the cut, model %0d", last_length[1], cut_expected.size()));
 +    if (link_first_edge[0] - rise_edge != RING_RESET_OPEN_EDGE)
 +      fail($sformatf("the late write reached slice 1 at edge %0d after the ring reset rose, not edge %0d",
 +                     link_first_edge[0] - rise_edge, RING_RESET_OPEN_EDGE));
@@ -700,10 +703,23 @@ index 0000000..1c68c24
 +    ring_message = late_message;
 +    ring_expected.delete();
 +    compare_reply(1'b0);
++  endtask
++
++  // Two ring resets of slice 1: the first cuts a write inside its second word, the second before its first
++  // whole word, so that slice 2 takes nothing and only sets its ERROR bit
++  task automatic run_ring_reset();
++    start_chain("eco1_chain_ring_reset");
++    expect_busy("the ring reset");
++    ring_reset_cut();
 +
 +    note("TABLE_ENABLE write to slice 2 after the ring reset");
 +    ring_exchange();
 +    expect_busy("the writes after the ring reset");
++    script_check();
++
++    note("second ring reset, after the header and three data bytes of a table write");
++    ring_reset_cut();
++    expect_busy("the second ring reset");
 +    script_check();
 +    finish_chain();
 +  endtask

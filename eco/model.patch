@@ -285,10 +285,10 @@ index 933738f..217346d 100644
  
  def read_case(case_dir):
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 31f992a..9abe56d 100644
+index 31f992a..cae7f03 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -591,6 +591,313 @@ def write_case(directory, name, build, table_words, seed):
+@@ -591,6 +591,340 @@ def write_case(directory, name, build, table_words, seed):
          print(f"{'':17s} {note}")
  
  
@@ -476,8 +476,8 @@ index 31f992a..9abe56d 100644
 +    return chain
 +
 +
-+def write_chain_streams(folder, table_words, rng, chain, slice_two_beats):
-+    busy = busy_stream(rng, 24)
++def write_chain_streams(folder, table_words, rng, chain, slice_two_beats, busy_blocks=24):
++    busy = busy_stream(rng, busy_blocks)
 +    busy_frames = bpc.run(busy, table_words, 0xF)
 +    write_stream(folder, "busy_", busy, busy_frames, table_words, 0xF)
 +    frames = chain[LOADED_SLICE].frames(slice_two_beats)
@@ -510,7 +510,7 @@ index 31f992a..9abe56d 100644
 +
 +
 +def case_eco1_chain_ring_reset(folder, table_words, rng):
-+    """A ring reset of slice 1 cuts a table write to slice 2 inside its second word."""
++    """Two ring resets of slice 1, each cutting a table write to slice 2."""
 +    chain = chain_start(table_words)
 +    script = RingScript()
 +    hop = bpc.chain_hop(LOADED_SLICE, LOADED_ENGINE + 1)
@@ -528,16 +528,40 @@ index 31f992a..9abe56d 100644
 +    packet = register_write(hop, bpc.REG_TABLE_ENABLE, 0x08)
 +    script.send(packet, bpc.chain_pass(chain, packet)[-1], "TABLE_ENABLE write to slice 2 engine 1")
 +    script.check(error_mask(chain), "ERROR of every node of the chain")
++    first_errors = error_mask(chain)
 +
-+    beats = loaded_stream(rng, 4)
-+    frames = write_chain_streams(folder, table_words, rng, chain, beats)
++    # clear the ERROR bits, as the testbench does after each check
++    for number, ring in enumerate(chain):
++        for node, bit in enumerate(ring.errors):
++            if bit:
++                bpc.chain_pass(chain, register_write(bpc.chain_hop(number, node), bpc.REG_ERROR, 0x01))
++    assert error_mask(chain) == 0
 +    loaded = chain[LOADED_SLICE]
++    tables_before = copy.deepcopy(loaded.tables)
++
++    # cut after the header, the symbol and three data bytes, so no whole word arrives
++    packet = table_write(hop, SHORT_CODES[3], [words[3]])
++    short_cut = 2 + 3
++    script.send(packet, bpc.chain_pass(chain, packet, cut=(1, short_cut))[-1],
++                f"table write cut at byte {short_cut}")
++    chain[1].ring_reset()
++    assert loaded.tables == tables_before, "the short write changes a table"
++    assert error_mask(chain) == 1 << bpc.RING_NODES * LOADED_SLICE + LOADED_ENGINE + 1
++
++    # dropped whole, as after the first reset
++    late = register_write(hop, bpc.REG_TABLE_ENABLE, 0x00)
++    script.send(late, b"", "TABLE_ENABLE write in the first cycle after the second ring reset, dropped")
++    script.check(error_mask(chain), "ERROR of every node of the chain after the short write")
++
++    # keep slices 0 and 1 streaming through both ring resets and the checks between them
++    beats = loaded_stream(rng, 4)
++    frames = write_chain_streams(folder, table_words, rng, chain, beats, busy_blocks=192)
 +    assert loaded.tables[LOADED_ENGINE][SHORT_CODES[0]] == words[0]
 +    assert loaded.tables[LOADED_ENGINE][SHORT_CODES[1]] == table_words[SHORT_CODES[1]]
 +    assert prefix_free(loaded.tables[LOADED_ENGINE], 3)
 +
 +    # each write taken or dropped must show in the frames
-+    for symbol in SHORT_CODES[1:3]:
++    for symbol in SHORT_CODES[1:]:
 +        other = copy.deepcopy(loaded)
 +        other.tables[LOADED_ENGINE][symbol] = words[symbol - SHORT_CODES[0]]
 +        assert differs(frames, other.frames(beats)), f"taking symbol {symbol:02x} changes no frame"
@@ -547,8 +571,11 @@ index 31f992a..9abe56d 100644
 +    other = copy.deepcopy(loaded)
 +    other.table_enable[LOADED_ENGINE] = 0xF
 +    assert differs(frames, other.frames(beats)), "TABLE_ENABLE changes no frame"
++    other = copy.deepcopy(loaded)
++    other.table_enable[LOADED_ENGINE] = 0x0
++    assert differs(frames, other.frames(beats)), "the late TABLE_ENABLE write changes no frame"
 +    script.write(folder)
-+    return f"cut at byte {cut}, one word taken, errors {error_mask(chain):04x}"
++    return f"cuts at bytes {cut} and {short_cut}, one word taken, errors {first_errors:04x} and {error_mask(chain):04x}"
 +
 +
 +def case_eco1_chain_core_reset(folder, table_words, rng):
@@ -602,7 +629,7 @@ index 31f992a..9abe56d 100644
  def main(arguments):
      directory = Path(arguments[0]) if arguments else Path(__file__).resolve().parent.parent / "tests" / "cases"
      table_words = code_tables()
-@@ -599,7 +906,9 @@ def main(arguments):
+@@ -599,7 +933,9 @@ def main(arguments):
      started = time.time()
      for seed, (name, build) in enumerate(CASES, start=1):
          write_case(directory, name, build, table_words, seed)
