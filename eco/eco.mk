@@ -93,3 +93,15 @@ eco1-netlist-bench:
 ECO1_SPARE_KINDS := nand2 inv1 inv2 mux nor2 aoi21
 ECO1_GROUP = $(shell sed -n 's/^set eco1_group //p' eco/changes_$(FLOORPLAN).tcl)
 ECO1_SPARES = $(foreach kind,$(ECO1_SPARE_KINDS),$(ECO1_GROUP)_$(kind))
+
+# Measure the reach from u_ring's header registers and the engine write decode to the spare groups that hold every
+# cell of the decode, on the release's final layout of the floorplan
+.PHONY: eco1-spare-distance
+eco1-spare-distance: $(RELEASE_ROOT)/bpc_slice/final.odb
+	@mkdir -p $(ECO1_DIR)/$(FLOORPLAN)
+	@SPARE_DATABASE=$< SPARE_REGISTERS='u_ring.ring_data* u_ring.packet_*' SPARE_KINDS="$(ECO1_SPARE_KINDS)" \
+	  SPARE_TARGET=_22003_ SPARE_REPORT=$(ECO1_DIR)/$(FLOORPLAN)/spare_distance.txt SPARE_LISTED=4 \
+	  $(PNR_BATCH) scripts/spare_distance.tcl > $(ECO1_DIR)/$(FLOORPLAN)/spare_distance.log 2>&1 \
+	  || { tail -n 5 $(ECO1_DIR)/$(FLOORPLAN)/spare_distance.log; false; }
+	@grep '^spare distance:' $(ECO1_DIR)/$(FLOORPLAN)/spare_distance.log
+	@cat $(ECO1_DIR)/$(FLOORPLAN)/spare_distance.txt
