@@ -41,6 +41,34 @@ bpc_slice,setup_slack_ns,0.215409
 bpc_slice,synth_cells,16979
 bpc_slice,timed_endpoints,43334
 bpc_slice,wire_length_um,308925
+bpc_slice-eco1,bench_block_cycles,516
+bpc_slice-eco1,cell_area_um2,4624.78
+bpc_slice-eco1,core_area_um2,86893.9
+bpc_slice-eco1,die_area_um2,88250.4
+bpc_slice-eco1,excepted_endpoints,16712
+bpc_slice-eco1,exceptions,9
+bpc_slice-eco1,hold_slack_ns,0.011235
+bpc_slice-eco1,max_delays_ns,11.25
+bpc_slice-eco1,period_ns,1.25
+bpc_slice-eco1,power_mw,219.341
+bpc_slice-eco1,setup_slack_ns,0.216015
+bpc_slice-eco1,synth_cells,16786
+bpc_slice-eco1,timed_endpoints,43334
+bpc_slice-eco1,wire_length_um,308992
+bpc_slice-eco1-quad,bench_block_cycles,516
+bpc_slice-eco1-quad,cell_area_um2,5523.62
+bpc_slice-eco1-quad,core_area_um2,68612.3
+bpc_slice-eco1-quad,die_area_um2,69818.4
+bpc_slice-eco1-quad,excepted_endpoints,16740
+bpc_slice-eco1-quad,exceptions,9
+bpc_slice-eco1-quad,hold_slack_ns,0.00719
+bpc_slice-eco1-quad,max_delays_ns,11.25
+bpc_slice-eco1-quad,period_ns,1.25
+bpc_slice-eco1-quad,power_mw,219.753
+bpc_slice-eco1-quad,setup_slack_ns,0.043484
+bpc_slice-eco1-quad,synth_cells,16786
+bpc_slice-eco1-quad,timed_endpoints,43376
+bpc_slice-eco1-quad,wire_length_um,487371
 bpc_slice-quad,bench_block_cycles,516
 bpc_slice-quad,cell_area_um2,5523.62
 bpc_slice-quad,core_area_um2,68612.3
