@@ -9,7 +9,8 @@ to R19. The plan's additions for release 1.0 (spare cells, the ECO stage,
 the engine budgets in context, the dispatch latency and the hand-off) were
 reviewed against the requirements and the plan alone, which gave R20 to R23.
 The quad floorplan, a derivative of release 1.0, was reviewed in the same way,
-which gave R24 to R26.
+which gave R24 to R26. The plan of ECO 1, a metal-only change of both
+released slices, was reviewed in the same way, which gave R27 to R31.
 The plan was fixed for every row, and the specification and the interface
 specification describe the fixed design.
 
@@ -304,6 +305,67 @@ sign-off results are those of the whole runs named in the README.
        (10,636.2 um2), and the slice is derived from it.
      - the goals check of the quad engine's whole sign-off run
      - passed, die area 10,636 um2, SIGNOFF PASS for ``bpc_engine-quad``
+   * - R27
+     - The draft ran the change list in ``metal`` mode on the routed slice.
+       The release flow's closing repairs come after that stage, so a metal
+       change there would lack their buffers and resizes and stop on the
+       hold misses that they fixed.
+     - high
+     - The change list runs on a copy of the release's final database, after
+       the closing repairs and fill, and ``[frozen]`` keeps every release
+       cell with the same master, place and orientation, fill included
+       (specification, ECO 1).
+     - the ECO sign-off's ``frozen`` check against the release's final DEF
+     - passed on both floorplans: 0 cells added, removed, resized or moved,
+       14 nets rerouted (whole runs with ``--record``)
+   * - R28
+     - Nothing tied the rebuilt release to what was released, so a flow step
+       that did not repeat would let the change be judged against a moved
+       copy.
+     - medium
+     - ``make`` compares the SHA-256 of each rebuilt release final DEF, both
+       levels, with ``eco/released.txt`` and stops on a difference before
+       the change list runs.
+     - the comparison in ``make signoff``, and the fault
+       ``changed_release_def`` of the ECO sign-off
+     - passed on both floorplans' rebuilt DEF files; failed on a changed
+       copy of the row slice's DEF, as it must; the fault was caught in the
+       quad's ECO sign-off run
+   * - R29
+     - The changed netlist was proved equal only to a second synthesis of
+       the patched RTL, which nothing proved equal to the RTL.
+     - medium
+     - The changed netlist is compared with the patched RTL (``rtl``) and
+       with the patched copy synthesized by the release's script
+       (``equiv``), and equivalence checking proves that synthesis equal to
+       the patched RTL.
+     - the ECO sign-off's ``equiv`` and ``rtl`` checks, and
+       ``make eco1-equiv``
+     - passed on both floorplans; the proof passed from both resets, after
+       a first attempt without them ended undecided (run record ECO 1)
+   * - R30
+     - A write to a later slice does not pass whatever the slice's state: a
+       ring reset of slice 1 after the header and three data bytes of a
+       table write to slice 2's engine 1 ends the packet.
+     - low
+     - The rule covers busy, idle and core reset, and a write cut by an
+       upstream ring reset arrives short. Its target takes the whole words
+       before the cut, drops the cut word and sets its error bit.
+     - the chain bench's ``ring_reset`` run, with that cut and a cut after
+       one word and three bytes, and a write in the first cycle after each
+       reset
+     - passed at RTL and on the changed row netlist; failed on the released
+       RTL
+   * - R31
+     - No rule places a spare group beside ``u_ring``, so the spares that
+       the decode needs may be far off.
+     - low
+     - The reach was measured on both released layouts before the change
+       list was written, and the nearest groups with every cell were taken.
+     - ``make eco1-spare-distance``, and the ECO stage's and sign-off's
+       slew and capacitance checks
+     - row ``spare_g01`` 17.0 um and quad ``spare_g03`` 18.3 um from the
+       decode gate; no slew or capacitance violation, no buffer needed
    * - C1
      - With idle defined as staging empty, a host that sets hold while blocks
        wait in staging never sees idle and waits forever. A slice that did go

@@ -19,7 +19,9 @@ names another run. Some figures were read on the run that recorded the
 sign-off figures (commit dc25df7), whose final layouts the release run
 rebuilt with the same DEF hashes. The SRAMs have typical-only timing
 views and estimated power, so every figure through an SRAM and every power
-figure is an estimate.
+figure is an estimate. Release 1.2 (section Release 1.2) changes only the
+ring decode of the slice, and its figures will be given here when the
+release 1.2 run is made.
 
 Placing the slices
 ------------------
@@ -65,9 +67,10 @@ Placing quad slices
 The quad floorplan (``FLOORPLAN=quad``) is a second layout of the same slice,
 373.68 by 186.84 um, with the engines in two rows of two around a top strip
 and an SRAM in a column at each short edge. Its ports, clocks, modes and
-function are those of the row slice, and its figures in this section come
-from its last layout, which is not yet signed off (README, section Release
-1.1). Place every quad slice in R0, for the same reasons as the row slice.
+function are those of the row slice. It was signed off as release 1.1 at
+commit 8a14cd2 (README, section Release 1.1), whose final layouts the
+figures in this section come from. Place every quad slice in R0, for the
+same reasons as the row slice.
 
 =====================  ===============  ========  ============================
 Pins                   Edge             Layer     Place (um from the origin)
@@ -261,22 +264,21 @@ slices:
   decrements it modulo 16. A packet that is not a broadcast is taken by each
   node that sees ``hop`` 0, so on a chain of more than 15 nodes it is taken
   again 16 nodes after its target.
-* Each slice's ``u_ring`` marks every write that it does not take itself
-  (``broadcast`` set or ``hop`` not 0) as refused while its own slice is not
-  idle. On a chain it cannot tell a write to its own engines from a write to
-  a later slice, so a busy slice refuses writes to every slice behind it.
+* Each slice's ``u_ring`` marks an engine write as refused while its own
+  slice is not idle. In releases 1.0 and 1.1 it counts every write that it
+  does not take itself as an engine write, because it cannot tell a write to
+  its own engines from a write to a later slice, so a busy slice refuses
+  writes to every slice behind it. With ECO 1 (release 1.2) it counts only
+  broadcasts and writes to its own four engines, and it passes a write to a
+  later slice whether it is busy or not.
 
 Give each slice a ring of its own from the host, with its ``ring_out``
 returning to the host, so that every packet reaches exactly the nodes of one
 slice and a busy slice never blocks another. If you chain slices, a chain may
-hold at most three slices (15 nodes). Node n of the k-th slice on the chain
-(k = 0, 1, 2, and n = 0 for ``u_ring`` or e + 1 for engine e) then has the
-address 5k + n, a broadcast is taken by the engines
-of every slice on the chain, and an engine write reaches its slice only when
-every slice ahead of it on the chain is idle. Set ``CONTROL.hold`` in the
-slices from the first on the chain to the last, waiting for ``STATUS.idle``
-in each before you write to the next, because that write passes the slices
-ahead of it.
+hold at most three slices (15 nodes). The hop that reaches each node of a
+chain is given in the interface specification, section Slices on one ring,
+and a broadcast is taken by the engines of every slice on the chain. Section
+Loading one slice of a chain below gives the procedure for each release.
 
 The ring ports of two chained slices meet pin to pin. Over every pin and
 table entry of the slice's FF timing view, ``ring_out`` changes at the
@@ -330,6 +332,40 @@ as it leaves ``ring_out``, 11 ``ring_clk`` cycles after it entered.
 
 The slice does not check that a table is a prefix code. You must load tables in
 which every code can be told apart when its bits are read from bit 0 on.
+
+Loading one slice of a chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a chain, you address each node of slice k with the hop that the interface
+specification gives in section Slices on one ring. With slices of release 1.2,
+you can load slice k while the other slices of the chain keep streaming:
+
+#. Write 1 to ``CONTROL`` in slice k's ``u_ring``.
+#. Read its ``STATUS`` until ``idle`` is 1.
+#. Send the table writes to each of its four engines in turn, with the
+   engine's own ``hop`` and ``broadcast`` clear. A table write to engine 2 of
+   slice 1, for example, starts with byte 0x88 (command 2, ``hop`` 8).
+#. Write ``TABLE_ENABLE`` in each of its engines, with the same hops.
+#. Read ``ERROR`` in its ``u_ring`` and in each of its engines. Clear a set
+   bit by writing 1 and repeat the load.
+#. Write 0 to its ``CONTROL``.
+
+The other slices pass these packets unmarked and their hold guards do not
+start, so their dispatch goes on. Do not use a broadcast for this load. A
+broadcast still reaches slice k only when every slice ahead of it is idle, and
+it then also writes the engines of those slices.
+
+With slices of release 1.0 or 1.1, a write reaches slice k, its ``CONTROL``
+write included, only when every slice ahead of it is idle. Set
+``CONTROL.hold`` in the slices from the first on the chain to slice k,
+waiting for ``STATUS.idle`` in each before you write to the next, because
+that write passes the slices ahead of it. Then load slice k as above, and
+clear the holds from slice k back to the first. The slices ahead of slice k
+stop for the whole load.
+
+A ring reset of a slice ahead of slice k cuts any packet that is passing it.
+The target sets its ``ERROR`` bit unless the cut falls between two words of a
+table write, so repeat a table load during which a slice ahead was reset.
 
 Scan
 ----
@@ -438,3 +474,35 @@ commit 0a34e13 with a clean tree).
 The small text views, both abstracts, the six timing views, the four SDC files
 and both pin assignments, are also committed in ``views/``, and each level's
 sign-off fails when they differ from the views of the layout that it judges.
+
+Release 1.2
+-----------
+
+Release 1.2 carries ECO 1, which lets a busy slice pass writes to later
+slices on its ring (interface specification, section Register ring). It holds
+one changed slice for each floorplan, built from the final layouts of release
+1.0 (row) and release 1.1 (quad) by a change in the metal layers alone. No
+cell is added, removed, resized or moved, so the changed slice keeps the
+outline, pins and supply of its release, and you place it as sections Placing
+the slices and Placing quad slices describe. The engine is unchanged and keeps
+the layout and views of its release.
+
+=======  =========  =================================  ===================
+Release  Floorplan  Slice                              Engine
+=======  =========  =================================  ===================
+1.0      row        as signed off                      as signed off
+1.1      quad       as signed off                      as signed off
+1.2      row        release 1.0 slice with ECO 1       that of release 1.0
+1.2      quad       release 1.1 slice with ECO 1       that of release 1.1
+=======  =========  =================================  ===================
+
+``make signoff FLOORPLAN=row`` (or ``FLOORPLAN=quad``) rebuilds the release
+layouts of the floorplan, builds the changed slice from them and writes its
+hand-off package to ``build/eco1/row/handoff`` (or
+``build/eco1/quad/handoff``). The package holds
+the files of section Hand-off package, those of the slice from the changed
+layout and those of the engine from its release. Its manifest names ECO 1 and
+the release that it changes, with the sign-off run of each level
+(``bpc_slice-eco1`` or ``bpc_slice-eco1-quad`` for the slice). Take every
+view of a release 1.2 slice from this package and none from the release's,
+because its netlist, parasitics and GDS carry the rewired decode.

@@ -9,7 +9,10 @@ the code tables and the configuration.
 
 This document gives everything that you can see at the ports and registers of
 the slice (``bpc_slice``) and of the plane engine (``bpc_engine``). It is the
-reference for the testbench and the reference model.
+reference for the testbench and the reference model. Release 1.0 (row
+floorplan), release 1.1 (quad floorplan) and release 1.2, which carries ECO 1
+in both floorplans, behave alike except where section Register ring names a
+release.
 
 Clocks and resets
 -----------------
@@ -504,14 +507,38 @@ reset, and when the packet is marked ``refused``. A read of a register that
 does not exist returns 0. A command 3 packet passes unchanged and sets the
 target's ``ERROR`` bit.
 
-``u_ring`` marks a packet ``refused`` when it is a write (command 0 or 2) to
-an engine (``broadcast`` set or ``hop`` not 0) and the slice is not idle. Its
-own registers can always be written. It decides by the header alone, so an
-engine takes a write to its ``ERROR`` register even when it is marked
-``refused``, and you can clear an engine's error bit at any time. A read
-that arrives marked ``refused`` is dropped and sets the target's ``ERROR``.
-A broadcast read returns the value of ``u_engine3``, the last engine to
-write byte 2.
+``u_ring`` marks a packet ``refused`` when it is an engine write and the slice
+is not idle, which includes the time that its core domain is in reset. A
+write (command 0 or 2) is an engine write when its header, as it arrives at
+``ring_in``, matches the table below. Only an engine write that ``u_ring``
+passes without the mark starts the hold guard (section Hold and idle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Engine write
+     - Other writes
+   * - release 1.0 or 1.1
+     - ``broadcast`` set, or ``hop`` 1 to 15
+     - ``hop`` 0, taken by ``u_ring``
+   * - with ECO 1 (release 1.2)
+     - ``broadcast`` set, or ``hop`` 1 to 4
+     - ``hop`` 0, taken by ``u_ring``, and ``hop`` 5 to 15
+
+With ECO 1, a write with ``hop`` 5 to 15 passes ``u_ring`` unmarked and
+unchanged apart from the hop arithmetic, whether the slice is busy, idle or in
+core reset. No engine of the slice takes it, because its ``hop`` is still 4 or
+more after ``u_ring``. Reads are never marked, in any release. The engines'
+ring nodes, the packet format, the hop arithmetic and every other rule of
+this section are the same in all three releases.
+
+``u_ring``'s own registers can always be written. It decides by the header
+alone, so an engine takes a write to its ``ERROR`` register even when it is
+marked ``refused``, and you can clear an engine's error bit at any time. A
+read that arrives marked ``refused`` is dropped and sets the target's
+``ERROR``. A broadcast read returns the value of ``u_engine3``, the last
+engine to write byte 2.
 
 Hold and idle
 -------------
@@ -527,7 +554,8 @@ empty. Blocks that are waiting in the staging buffer stay there, and
 ``CONTROL.hold``.
 
 Hold stays in force for 32 ``ring_clk`` cycles after the last engine write
-packet leaves ``u_ring``, even when ``CONTROL.hold`` is cleared sooner, so that
+packet that ``u_ring`` passed unmarked leaves it, even when ``CONTROL.hold``
+is cleared sooner, so that
 every accepted write is complete in the engines before dispatch resumes. A
 frame that follows a table or configuration change is coded entirely with the
 new contents.
@@ -590,6 +618,60 @@ to 4 ``ring_clk`` cycles after it changes may be the old one. After a core
 reset ``TABLE_ENABLE`` is 0, so every block is stored raw until you enable the
 tables again. The code tables themselves are kept.
 
+Slices on one ring
+------------------
+
+Up to three slices can share one ring, with the ``ring_in`` ports of slice
+k + 1 driven from the ``ring_out`` ports of slice k (k = 0 next to the host).
+A packet that is not a broadcast leaves a slice with its ``hop`` reduced by 5
+modulo 16 (section Register ring), so you address the nodes of slice k with
+the hops below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Hop
+     - Slice 0
+     - Slice 1
+     - Slice 2
+   * - ``u_ring`` of slice k
+     - 5k
+     - 0
+     - 5
+     - 10
+   * - engine e of slice k
+     - 5k + e + 1
+     - 1 to 4
+     - 6 to 9
+     - 11 to 14
+
+A broadcast keeps its ``hop`` and goes to the engines of every slice on the
+ring.
+
+With ECO 1, the ``u_ring`` of slice k sees a write to one of its own engines
+with ``hop`` 1 to 4 and a write to a later slice with ``hop`` 5 to 14. A
+write whose target lies ahead of slice k has been taken already and arrives
+with ``hop`` 6 to 15. No slice therefore refuses a write that is not for its
+engines, and you can write to one slice while the others are busy. A
+broadcast is still refused by any slice that is not idle, and because it
+arrives marked, every engine behind that slice drops it and sets its
+``ERROR`` bit.
+
+In releases 1.0 and 1.1, every write that is not for a slice's own
+``u_ring`` is an engine write there. A slice that is not idle therefore
+refuses every write to the slices behind it, writes to their ``CONTROL``
+included, and every write that passes an idle slice starts that slice's
+hold guard.
+
+In every release, a ring reset of a slice ends each packet on its ring,
+including one that is passing to a later slice. Such a packet arrives at its
+target short. The target of a table write takes the whole words before the
+cut, drops the cut word and sets its ``ERROR`` bit, as for any packet that
+ends inside a word. A cut that falls between two words of a table write
+leaves the words after it unwritten and sets no ``ERROR`` bit. A register
+request cut before its byte 2 is too short and is dropped with ``ERROR``.
+
 Where requests meet
 -------------------
 
@@ -616,6 +698,11 @@ Where requests meet
      - fixed slots: even cycles for the cost unit, odd cycles for the packer
    * - a table write and a block in progress
      - cannot meet: writes are refused unless the slice is idle
+   * - a write to a later slice and a slice ahead of it that is not idle
+     - with ECO 1 the write passes. In releases 1.0 and 1.1 it is refused,
+       and its target drops it and sets ``ERROR``
+   * - a packet passing a slice and a ring reset of that slice
+     - the packet arrives short (section Slices on one ring)
    * - two writes at one node, the second inside the first's handshake
      - the second is dropped and sets ``ERROR``
    * - a register write and a core reset

@@ -59,9 +59,9 @@ slice     420.12 x 210.06 um  88,250 um2           86,894 um2
 ========  ==================  ===================  ============
 
 A change to the RTL after the freeze is an ECO, made as a patch with its own
-sign-off configuration, so that the frozen design can still be rebuilt. Any
-other change after the freeze needs a reason from a report, a review or a
-failing test.
+sign-off configuration, so that the frozen design can still be rebuilt
+(section ECO 1 describes the first). Any other change after the freeze needs a
+reason from a report, a review or a failing test.
 
 What you see at the ports and registers, including the frame format and the
 exact compression rule, is given in the interface specification (Turbot-BPC
@@ -274,7 +274,9 @@ leave idle in the middle of a table load.
 
 An engine's ring node cannot see whether the slice is idle. ``u_ring``
 therefore marks every engine write packet as refused unless the slice is idle,
-and the engine drops a refused write and sets its error bit. Hold stays in
+and the engine drops a refused write and sets its error bit. With ECO 1 only a
+broadcast or a write to one of the slice's own engines counts as an engine
+write (section ECO 1). Hold stays in
 force for 32 ring cycles after the last engine write leaves ``u_ring``, so that
 every accepted write is complete before dispatch resumes. The packet format,
 the registers and the procedure are given in the interface specification,
@@ -912,6 +914,138 @@ and its ``points.txt`` lists those points. The slice's configuration takes the
 engine's layout and views from the same copy. A functional change also fails
 the ``rtl`` check at the same points, and the bench on the final netlist, on
 which the power and IR checks rest, fails wherever a test sees the change.
+
+ECO 1
+-----
+
+ECO 1 lets a busy slice pass ring writes that are addressed to later slices
+on a chain, so that one slice of a chain can be loaded while the others run.
+Before it, ``u_ring`` took every write with ``broadcast`` set or ``hop`` not 0
+as an engine write and refused it while the slice was not idle, so a busy
+slice refused every write to the slices behind it. With ECO 1, ``u_ring``
+takes a write as an engine write only when it is a broadcast or its ``hop`` is
+1 to 4 as it arrives on the first pass. Only such a write is refused while the
+slice is not idle, and only such a write starts the 32-cycle hold guard. The
+behaviour at the ports, on a chain and under a ring reset is given in the
+interface specification (Turbot-BPC interface), sections Register ring and
+Slices on one ring. The engine is not changed.
+
+The change came after the RTL freeze, so it is made as an ECO. The released
+RTL, testbench, constraints and layout scripts stay as they are, and ``make``
+still rebuilds release 1.0 (row) and release 1.1 (quad) from them. The change
+to ``bpc_ring.sv`` is a patch in ``eco/``, which ``make eco1-tree`` applies to
+a copy of the tree in ``build/eco1/tree``. The target stops when the patch
+does not apply cleanly. The patched copy is the design of the ECO, and
+release 1.2 is the changed slice of each floorplan with the engine of its
+release.
+
+Decode on spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+The release netlist decodes the target of a packet (``broadcast`` low and
+``hop`` 0) with one five-input gate on the outputs of the header registers
+(``u_ring.ring_data``). The engine write decode is a two-input OR of that
+gate's output and command bit 0, so it is low for a write that is not for
+``u_ring``. The change list moves the OR's target input to a new net, which is
+low for a broadcast and for ``hop`` 1 to 4::
+
+    not_own_engine = NOT((NOT hop[3] AND (hop[2] XOR (hop[1] OR hop[0]))) OR broadcast)
+
+Six spare cells of one group build it from the registers' inverted outputs.
+
+============  =============================================  =====================================
+Spare         Function                                       Inputs
+============  =============================================  =====================================
+``NAND2xp5``  ``hop[1]`` OR ``hop[0]``                       inverted header bits 0 and 1
+``INVx1``     NOT (``hop[1]`` OR ``hop[0]``)                 the ``NAND2xp5``
+``INVx2``     ``hop[2]``                                     inverted header bit 2
+``AO22x1``    ``hop[2]`` XOR (``hop[1]`` OR ``hop[0]``),     the ``INVx2`` with the ``INVx1``, and
+              as a 2:1 mux                                   inverted bit 2 with the ``NAND2xp5``
+``NOR2xp33``  ``broadcast``, as an inverter                  inverted header bit 4 on both inputs
+``AOI21xp5``  ``not_own_engine``                             inverted header bit 3 with the
+                                                             ``AO22x1``, and the ``NOR2xp33``
+============  =============================================  =====================================
+
+The decode script (``eco/ring_decode.tcl``) finds its cells and nets by query
+from the header registers, through any buffers. The target decode is the only gate whose five
+inputs are header bits 0 to 4, and the engine write decode is the only
+two-input gate on its output whose other input is an inverter of header bit
+6. A query that finds no match or more than one stops the stage. One script
+therefore serves both layouts, and each floorplan's change list
+(``eco/changes_row.tcl``, ``eco/changes_quad.tcl``) only names its group.
+
+No rule places a spare group beside ``u_ring``, whose registers stand by the
+ring pins. The distances from the centre of ``u_ring``'s 21 header registers
+and from the engine write decode gate to the groups that hold the six cells
+were therefore measured on both released final layouts
+(``scripts/spare_distance.tcl``, Manhattan distance), and the nearest group
+was taken. The change list uses no spare buffer, and the stage's slew and
+capacitance checks judge the new nets.
+
+=========  =============  ======================  ======================  ===============
+Floorplan  Spare group    From header registers   From engine write gate  Nets rerouted
+=========  =============  ======================  ======================  ===============
+row        ``spare_g01``  14.6 um                 17.0 um                 14
+quad       ``spare_g03``  15.0 um                 18.3 um                 14
+=========  =============  ======================  ======================  ===============
+
+No cell is added, removed, resized or moved in either layout.
+
+Layout flow
+~~~~~~~~~~~
+
+``make signoff`` builds ECO 1 for its floorplan after the release layouts,
+in ``build/eco1/row`` or ``build/eco1/quad``, in these steps:
+
+#. ``make`` compares the SHA-256 of each rebuilt release final DEF, at both
+   levels, with the released figures in ``eco/released.txt``, and stops on a
+   difference.
+#. It copies the release's final database, the one that was signed off,
+   after the closing repairs and fill.
+#. The slice's ECO 1 stage (``flow/bpc_slice/eco_final.tcl``) reports every
+   ring path within 10 ps of zero slack in both modes at SS and FF. It runs
+   the change list in ``metal`` mode with the procedures of section ECO
+   stage, which reroutes only the touched nets, and times both modes at SS
+   and FF. It stops, saving nothing, on any stop condition of that section,
+   so it must end without violations. The ring paths within 10 ps of zero
+   are then reported again.
+#. The stage writes the changed slice's final layout in
+   ``build/eco1/<floorplan>/bpc_slice``, from which the GDS and the views
+   are built. The engine's build and sign-off run are those of the release.
+
+The release flow's ECO stage lies before fill, and the change does not run
+there. It lands on the database that was signed off, so that its base layers
+are those that were released, fill included, and no step of the release flow
+runs after it. The hash comparison ties that database to the release, so a
+rebuild that did not repeat the release stops the flow before the change is
+made.
+
+Sign-off of ECO 1
+~~~~~~~~~~~~~~~~~
+
+ECO 1 has a sign-off configuration for each floorplan, ``bpc_slice-eco1``
+(row) and ``bpc_slice-eco1-quad``, with the slice's locked limits, which are
+the same as the release's.
+
+* The ``[frozen]`` table starts from the release's final DEF and keeps its
+  base layers, so every release cell, fill included, must keep its master,
+  place and orientation, and no other cell may stand in the layout.
+* The design is the patched RTL, which the ``rtl`` check compares with the
+  changed netlist.
+* The synthesized netlist is the patched copy synthesized by the release's
+  synthesis script (``make eco1-synth``), which the ``equiv`` check compares
+  with the changed netlist. Equivalence checking proves that synthesis equal
+  to the patched RTL, with the engine as a black box and both resets held
+  for 8 cycles at the start (``make eco1-equiv``).
+* Its own targets are no base cell added, removed, resized or moved. A
+  planted change of the release's final DEF must make the release
+  comparison fail.
+
+``make signoff`` then runs the project's checks on the changed slice with
+the release engine: flat timing, the engine budgets in context, insertion and
+skew, the IR split, the SLVT share, the floorplan and the scan shift. The
+figures of the changed layouts will be given when the release 1.2 run is
+made.
 
 Verification and sign-off
 -------------------------
