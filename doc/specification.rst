@@ -1044,8 +1044,10 @@ the same as the release's.
 ``make signoff`` then runs the project's checks on the changed slice with
 the release engine: flat timing, the engine budgets in context, insertion and
 skew, the IR split, the SLVT share, the floorplan and the scan shift. The
-figures of the changed layouts will be given when the release 1.2 run is
-made.
+slice's floorplan check takes the six spares of the change list's group as
+used, and fails unless each of them is driven off its ties and loaded while
+every other spare stays free. The figures of the changed layouts are in the
+README (section Release 1.2) and the run record ECO 1.
 
 Verification and sign-off
 -------------------------
