@@ -153,6 +153,28 @@ change of the release DEF (``faults``, 1 of 1).
 The ``frozen`` check found 0 cells added, removed, resized or moved and 14
 nets rerouted in each.
 
+Release run of the row
+----------------------
+
+``make signoff THREADS=4`` on a clean checkout of commit 41b81b9, with an
+empty build folder, ran the 22 release steps and the 19 steps of ECO 1 with
+``--release`` and passed all 41 in 2 hours 55 minutes. The release final DEF
+files equalled the released hashes, and the changed slice's final DEF was
+that of the run with ``--record`` (cbe021d6...2c5c).
+
+.. code-block:: text
+
+   figures: bench_block_cycles=516 synth_cells=16786 die_area_um2=88250 core_area_um2=86894 cell_area_um2=4624.8
+     wire_length_um=3.0899e+05 power_mw=219.34 period_ns=1.25 setup_slack_ns=0.21602 hold_slack_ns=0.011235
+   SIGNOFF PASS bpc_slice-eco1: 32 passed; not applicable: antenna, rebuilt
+
+   eco1-signoff       PASS      0:55:25  SIGNOFF PASS
+   eco1-netlist-bench PASS      0:03:52
+   eco1-handoff       PASS      0:00:03
+   sign-off: PASS, all 41 steps passed
+
+The quad's release run is still to be made.
+
 Project checks on the changed slices
 ------------------------------------
 
