@@ -105,3 +105,31 @@ eco1-spare-distance: $(RELEASE_ROOT)/bpc_slice/final.odb
 	  || { tail -n 5 $(ECO1_DIR)/$(FLOORPLAN)/spare_distance.log; false; }
 	@grep '^spare distance:' $(ECO1_DIR)/$(FLOORPLAN)/spare_distance.log
 	@cat $(ECO1_DIR)/$(FLOORPLAN)/spare_distance.txt
+
+# Compare the changed slice's timing views with the release's, corner by corner: how many tables differ and by how
+# much, for the integration notes. It reads the views that the two builds of the floorplan wrote.
+.PHONY: eco1-view-compare
+eco1-view-compare:
+	@mkdir -p $(ECO1_DIR)/$(FLOORPLAN)
+	@for corner in ss ff tt; do \
+	  python3 scripts/view_compare.py "$(FLOORPLAN) $$corner" $(RELEASE_ROOT)/bpc_slice/bpc_slice_$$corner.lib \
+	    $(ECO1_DIR)/$(FLOORPLAN)/bpc_slice/bpc_slice_$$corner.lib || exit 1; \
+	done | tee $(ECO1_DIR)/$(FLOORPLAN)/view_compare.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Compare every net's capacitance in sign-off's SS extraction of the release and of the changed slice, with the
+# nets named in NETS shown on their own
+.PHONY: eco1-net-caps eco1-port-path
+NETS ?=
+eco1-net-caps:
+	@python3 scripts/spef_compare.py "$(FLOORPLAN) SS" $(RELEASE_SIGNOFF_OUT)/bpc_slice/parasitics/SS.spef \
+	  $(ECO1_DIR)/$(FLOORPLAN)/signoff/bpc_slice/parasitics/SS.spef $(NETS)
+
+# Report the worst setup and hold paths from the input port PORT on the slice's final database at SS: the release's,
+# or the changed slice's with ECO=eco1
+PORT ?=
+eco1-port-path:
+	@test -n "$(PORT)" || { echo "port path: FAIL, give PORT"; false; }
+	@mkdir -p $(SLICE_BUILD)/logs
+	@$(SLICE_ENV) PORT_FROM='$(PORT)' $(PNR_BATCH) scripts/port_path.tcl > $(SLICE_BUILD)/logs/port_path.log 2>&1 \
+	  || { tail -n 5 $(SLICE_BUILD)/logs/port_path.log; false; }
+	@grep '^port path:' $(SLICE_BUILD)/logs/port_path.log
