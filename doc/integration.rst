@@ -20,8 +20,8 @@ sign-off figures (commit dc25df7), whose final layouts the release run
 rebuilt with the same DEF hashes. The SRAMs have typical-only timing
 views and estimated power, so every figure through an SRAM and every power
 figure is an estimate. Release 1.2 (section Release 1.2) changes only the
-ring decode of the slice, and its figures will be given here when the
-release 1.2 run is made.
+ring decode of the slice; the figures below hold for its slices as well,
+with the differences that section gives.
 
 Placing the slices
 ------------------
@@ -506,3 +506,19 @@ the release that it changes, with the sign-off run of each level
 (``bpc_slice-eco1`` or ``bpc_slice-eco1-quad`` for the slice). Take every
 view of a release 1.2 slice from this package and none from the release's,
 because its netlist, parasitics and GDS carry the rewired decode.
+
+Release 1.2 was made by ``make signoff`` of each floorplan on a clean
+checkout of commit 41b81b9, with ``--release``. In those runs the changed
+slices met every target with the figures of their releases, to within 0.6 ps
+of slack (README, section Release 1.2). Their timing views differ from the
+releases' in small amounts (``make eco1-view-compare``):
+
+* quad: no table moves by more than 0.25 ps;
+* row: the setup requirement of ``s_axis_tdata[1]`` rises by up to 5.9 ps
+  at SS (2.3 ps at FF), that of ``s_axis_tdata[17]`` by up to 2.05 ps, and
+  the minimum period of ``ring_clk`` by up to 2.2 ps, all far inside their
+  margins; the hold requirement of ``s_axis_tdata[31]`` falls by up to
+  2.8 ps. The row's spare group lies among the input stream's buffers at the
+  west edge, and the rerouted decode nets couple to them.
+
+Budget the input stream of a release 1.2 row slice from its own views.

@@ -173,7 +173,84 @@ that of the run with ``--record`` (cbe021d6...2c5c).
    eco1-handoff       PASS      0:00:03
    sign-off: PASS, all 41 steps passed
 
-The quad's release run is still to be made.
+Release run of the quad
+-----------------------
+
+``make signoff FLOORPLAN=quad THREADS=4`` on a second clean checkout of
+commit 41b81b9, with an empty build folder, ran the same 41 steps with
+``--release`` and passed all of them in 2 hours 56 minutes (22:23 to 01:19).
+The release final DEF files equalled the released hashes, and the changed
+slice's final DEF was that of the run with ``--record`` (023ab01d...a356).
+
+.. code-block:: text
+
+   release check: build/quad/bpc_engine/final.def equals the release (b999677e...312c)
+   release check: build/quad/bpc_slice/final.def equals the release (7155a57a...f65e)
+   release check: PASS, quad
+
+   figures: bench_block_cycles=516 synth_cells=16786 die_area_um2=69818 core_area_um2=68612 cell_area_um2=5523.6
+     wire_length_um=4.8737e+05 power_mw=219.75 period_ns=1.25 setup_slack_ns=0.043484 hold_slack_ns=0.00719
+   SIGNOFF PASS bpc_slice-eco1-quad: 32 passed; not applicable: antenna, rebuilt
+
+   eco1-signoff       PASS      0:46:22  SIGNOFF PASS
+   eco1-netlist-bench PASS      0:03:28
+   eco1-handoff       PASS      0:00:04
+   sign-off: PASS, all 41 steps passed
+
+The release levels gave SIGNOFF PASS for ``bpc_engine-quad`` (31 passed) and
+``bpc_slice-quad`` (32 passed), and every project check passed on the
+release and on the changed slice; the flat hold of the changed slice is
+again at the five ring paths within 10 ps, the least of them at
+``ring_in_data[7]``. The manifests' SHA-256 are 3646d6e8...f979
+(``build/quad/handoff/MANIFEST.txt``) and 64db2e9e...ec87
+(``build/eco1/quad/handoff/MANIFEST.txt``, which names ECO 1 and release
+1.1). With the row's run, release 1.2 is commit 41b81b9.
+
+Timing views of the changed slices
+----------------------------------
+
+``make eco1-view-compare`` (``scripts/view_compare.py``) pairs every table of
+the changed slice's timing view with the release's, corner by corner, and
+prints how many differ and the largest changes, after minus before. It was
+run on the views of the two release runs (the views of the runs with
+``--record`` gave the same figures). It printed FAIL, as it must, on a
+truncated view, a missing file, a view without tables, two corners' views
+and a view with one pin renamed.
+
+=======  ==============  ======================================================
+Corner   Tables differ   Largest change
+=======  ==============  ======================================================
+row SS   608 of 2596     ``s_axis_tdata[1]`` setup requirement +5.9 ps
+row FF   547 of 2596     ``s_axis_tdata[1]`` setup requirement +2.3 ps
+row TT   586 of 2596     ``s_axis_tdata[1]`` setup requirement +3.51 ps
+quad SS  983 of 2596     ``ring_out_valid`` clock to output (fall) -0.25 ps
+quad FF  765 of 2596     ``ring_out_valid`` clock to output (rise) -0.1 ps
+quad TT  923 of 2596     ``ring_out_valid`` clock to output (rise) -0.14 ps
+=======  ==============  ======================================================
+
+On the row the next largest are the hold requirement of ``s_axis_tdata[31]``
+(-2.8 ps at SS), the minimum period of ``ring_clk`` (+2.2 ps) and the setup
+requirement of ``s_axis_tdata[17]`` (+2.05 ps). The row's spare group
+``spare_g01`` lies at the slice's west edge, among the input stream's
+buffers. ``s_axis_tdata[1]``'s buffer net ``net4194`` runs on M3 at x = 0.73
+um from y = 73.4 to 83.0 um, and the 14 rerouted nets lie between x = 0 and
+5.5 um from y = 77.7 to 95.4 um. Its wires are the same in both final DEF
+files, but its capacitance in sign-off's SS extraction rose from 0.936 to
+1.242 fF, coupling to the rerouted nets (``make eco1-net-caps
+FLOORPLAN=row NETS=net4194``, ``scripts/spef_compare.py``, on the
+extractions of the row's release run). That extraction gives 647 nets of
+the row a changed capacitance and 224 of the quad. Of the row's nets that
+were not rerouted, ``net4194`` changed the most (+0.306 fF); the largest
+change of any net is +2.512 fF, on the rerouted ``net4805``. Timed on the two
+final databases at SS with the layout's own extraction (``make
+eco1-port-path FLOORPLAN=row PORT='s_axis_tdata[1]'``, and with
+``ECO=eco1``, ``scripts/port_path.tcl``), the path from ``s_axis_tdata[1]``
+to ``u_input.port_beat[1]`` has 367.9 ps of setup slack in the release and
+364.0 ps in the changed slice; its hold slack rose from 107.2 to 110.8 ps.
+
+The net comparison printed FAIL on a missing file, a file without nets, a
+file without its capacitance unit and a named net that is not in the files,
+and the path report on a port that does not exist and on no port given.
 
 Project checks on the changed slices
 ------------------------------------
