@@ -210,15 +210,21 @@ Port            Place                       Requirement
 ``ring_rst_n``  south edge                  low for at least 4 ``ring_clk`` cycles
 ==============  ==========================  =========================================
 
-Both resets are active low and may be asserted and released at any time,
-because the slice synchronizes each in its own domain with two flops. Each is
-timed only to its synchronizer, within one period of its own clock, and has no
-hold check, so you can drive it from any register. While either
-reset is in force, no port of its domain accepts a transfer. The cycles in
-which a transfer can still be lost are given in the interface specification,
-section Clocks and resets. You can reset either domain alone. A core reset
-keeps the code tables but sets ``TABLE_ENABLE`` to 0, so you must enable the
-tables again before blocks are coded.
+Both resets are active low and may be asserted and released at any time
+after power-up, because the slice synchronizes each in its own domain with two
+flops. Each is timed only to its synchronizer, within one period of its own
+clock, and has no hold check, so you can drive it from any register. While
+either reset is in force, no port of its domain accepts a transfer. The cycles
+in which a transfer can still be lost are given in the interface
+specification, section Clocks and resets. You can reset either domain alone.
+A core reset keeps the code tables but sets ``TABLE_ENABLE`` to 0, so you must
+enable the tables again before blocks are coded.
+
+At power-up, keep ``rst_n`` low until ``ring_rst_n`` has been low for at least
+6 ``ring_clk`` cycles, with ``ring_clk`` running. Until the ring reset reaches
+them, the ring nodes run from their power-up state and can write random values
+into the registers and code tables of a core domain that has already left
+reset, and the ring reset does not undo such a write.
 
 Port timing
 -----------
@@ -265,10 +271,10 @@ slices:
   node that sees ``hop`` 0, so on a chain of more than 15 nodes it is taken
   again 16 nodes after its target.
 * Each slice's ``u_ring`` marks an engine write as refused while its own
-  slice is not idle. In releases 1.0 and 1.1 it counts every write that it
-  does not take itself as an engine write, because it cannot tell a write to
-  its own engines from a write to a later slice, so a busy slice refuses
-  writes to every slice behind it. With ECO 1 (release 1.2) it counts only
+  slice is not idle or its ``CONTROL.hold`` is 0. In releases 1.0 and 1.1 it
+  counts every write that it does not take itself as an engine write, because
+  it cannot tell a write to its own engines from a write to a later slice, so
+  a busy slice refuses writes to every slice behind it. With ECO 1 (release 1.2) it counts only
   broadcasts and writes to its own four engines, and it passes a write to a
   later slice whether it is busy or not.
 
@@ -295,7 +301,8 @@ Loading the code tables
 The ring has no back-pressure, so a node either completes a request or drops
 it and sets its sticky ``ERROR`` bit. Tables and engine configuration may
 change only while the slice is idle, and ``u_ring`` marks any engine write as
-refused while it is not. To load the tables of one slice, follow these steps.
+refused while it is not, or while ``CONTROL.hold`` is 0. To load the tables of
+one slice, follow these steps.
 
 #. Write 1 to ``CONTROL`` in ``u_ring``.
 #. Read ``STATUS`` until ``idle`` is 1. Dispatch stops after the same block in

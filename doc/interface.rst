@@ -65,6 +65,12 @@ A transfer offered in the cycles before the 3rd edge after the fall may be
 lost. Inside the slice, ``in_ready`` and ``out_ready`` stay low while the logic
 behind them is in reset.
 
+At power-up, keep ``rst_n`` low until ``ring_rst_n`` has been low for at least
+6 ``ring_clk`` cycles, with ``ring_clk`` running. Until the ring reset reaches
+them, the ring nodes run from their power-up state and can hand a random write
+to a core domain that has already left reset (a ``TABLE_ENABLE`` value, a
+code-table word or ``CONTROL.hold`` set), which the ring reset does not undo.
+
 Core reset alone
    Empties the input buffers, the staging and output buffers and every engine
    pipeline, and ends the stream in progress, so the next beat starts a new
@@ -76,21 +82,21 @@ Core reset alone
    contents.
 
 Ring reset alone
-   Returns every ring node to idle and drops the packets on the ring. Sticky
-   error bits clear. The core domain keeps its configuration, and ``u_ring``
-   takes its view of ``CONTROL.hold`` from the core again, so you need not
-   rewrite it. A register or table write that was already handed to the core
-   domain completes. After its reset, a node ignores its ring input until it
-   has seen the valid low for one cycle, so a packet that is already arriving
-   when the reset ends, or that starts in the first cycle after it, is dropped
-   whole.
+   Returns every ring node to idle, drops the packets on the ring and ends
+   the hold guard. Sticky error bits clear. The core domain keeps its
+   configuration, and ``u_ring`` takes its view of ``CONTROL.hold`` from the
+   core again, so you need not rewrite it. A register or table write that was
+   already handed to the core domain completes. After its reset, a node
+   ignores its ring input until it has seen the valid low for one cycle, so a
+   packet that is already arriving when the reset ends, or that starts in the
+   first cycle after it, is dropped whole.
 
 The four-phase handshake that carries a write from a ring node into the core
 domain returns to idle on either side's reset. A write that a core reset cuts
 short sets the node's ``ERROR`` bit, and a table word may or may not have been
 written. The ring side sees a core reset through a synchronizer, so for up to
-8 ``ring_clk`` cycles after a core reset ends, engine writes are still dropped
-with ``ERROR``. Wait that long before you write.
+8 ``ring_clk`` cycles after ``rst_n`` rises, a write to ``CONTROL`` or to an
+engine can still be dropped with ``ERROR``. Wait that long before you write.
 
 Slice ports
 -----------
@@ -223,8 +229,8 @@ Byte plane p of a block (p = 0 to 3) is byte p of each of its 256 lanes, in
 lane order: plane byte k is byte p of lane k mod 4 of beat k div 4. Plane 0
 holds the least significant bytes.
 
-``s_axis_tready`` can fall at any time, and falls while the staging buffer has
-no free slot.
+``s_axis_tready`` can fall at any time, and falls once the staging buffer has
+no free slot and four more beats wait in the input.
 
 Output stream and frame format
 ------------------------------
@@ -501,15 +507,17 @@ A node drops a request and sets its sticky ``ERROR`` bit when the packet is
 too short (any request of fewer than 3 bytes), when a table write targets
 ``u_ring``, when a table write
 ends inside a word (that word is dropped), when a write names a register that
-does not exist or is read-only, when a write arrives while the node's previous
-write is still crossing into the core domain, when its core domain is in
-reset, and when the packet is marked ``refused``. A read of a register that
-does not exist returns 0. A command 3 packet passes unchanged and sets the
-target's ``ERROR`` bit.
+does not exist or is read-only, when a write to a core-domain register or a
+code table arrives while the node's previous write is still crossing into the
+core domain or while its core domain is in reset, and when the packet is marked
+``refused``. A read of a register that does not exist returns 0. A command 3
+packet passes with only its ``hop`` changed and sets the target's ``ERROR``
+bit.
 
 ``u_ring`` marks a packet ``refused`` when it is an engine write and the slice
-is not idle, which includes the time that its core domain is in reset. A
-write (command 0 or 2) is an engine write when its header, as it arrives at
+is not idle or ``CONTROL.hold`` is 0 (from the moment a write of 0 to it
+passes ``u_ring``), which includes the time that its core domain is in reset.
+A write (command 0 or 2) is an engine write when its header, as it arrives at
 ``ring_in``, matches the table below. Only an engine write that ``u_ring``
 passes without the mark starts the hold guard (section Hold and idle).
 
@@ -549,9 +557,9 @@ it is sending, so that all four engines stop after the same block, and starts
 no new block. The slice is idle when hold is in force, dispatch has stopped,
 every dispatched block has left the slice as a frame, and the output buffer is
 empty. Blocks that are waiting in the staging buffer stay there, and
-``s_axis`` goes on accepting beats until the staging buffer is full. Read
-``STATUS.idle`` until it is 1, write the tables and registers, then clear
-``CONTROL.hold``.
+``s_axis`` goes on accepting beats until the staging buffer is full and four
+more beats wait in the input. Read ``STATUS.idle`` until it is 1, write the
+tables and registers, then clear ``CONTROL.hold``.
 
 Hold stays in force for 32 ``ring_clk`` cycles after the last engine write
 packet that ``u_ring`` passed unmarked leaves it, even when ``CONTROL.hold``
@@ -612,6 +620,8 @@ Registers
      - ring
      - 0x00
      - 0 sticky error
+
+Bits not listed read 0, and writes to them are ignored.
 
 The ring reads core-domain registers through synchronizers. A value read up
 to 4 ``ring_clk`` cycles after it changes may be the old one. After a core
@@ -687,7 +697,8 @@ Where requests meet
        granted last, among engines with room for four beats
    * - the input and a staging slot that engines still read
      - the slot is free only once all four engines have read their planes of
-       it, and ``s_axis_tready`` waits for a free slot
+       it, and ``s_axis_tready`` falls once no slot is free and four more beats
+       wait in the input
    * - a frame read and payload writes on the output SRAM in one cycle
      - the frame read goes first, the four receivers' writes take the cycles
        without a read in round robin
@@ -697,17 +708,20 @@ Where requests meet
    * - the cost unit and the packer on the code-table SRAM
      - fixed slots: even cycles for the cost unit, odd cycles for the packer
    * - a table write and a block in progress
-     - cannot meet: writes are refused unless the slice is idle
+     - cannot meet: engine writes are refused unless the slice is idle and
+       ``CONTROL.hold`` is 1
    * - a write to a later slice and a slice ahead of it that is not idle
      - with ECO 1 the write passes. In releases 1.0 and 1.1 it is refused,
        and its target drops it and sets ``ERROR``
    * - a packet passing a slice and a ring reset of that slice
      - the packet arrives short (section Slices on one ring)
    * - two writes at one node, the second inside the first's handshake
-     - the second is dropped and sets ``ERROR``
+     - the second is dropped and sets ``ERROR``, unless it is a write to
+       ``ERROR``, which is taken
    * - a register write and a core reset
-     - a write handed to the core before the reset completes, and one that
-       arrives during the reset is dropped with ``ERROR``
+     - no write lands after the reset. One that the reset cuts short, or that
+       arrives during it, sets ``ERROR``, and a table word may or may not have
+       been written
    * - a write to ``CONTROL.hold`` and an engine write in flight
      - hold stays in force until 32 ``ring_clk`` cycles after the engine
        write

@@ -132,24 +132,36 @@ Frame latency
 -------------
 
 A frame leaves once all four engines have coded their planes, so its latency
-depends on the data. For one reference case the design's latency is fixed
-here, so that a change in it is seen at the ports. The case is
-``table_enable`` with ``TABLE_ENABLE`` at its reset value of 0, so that every
-plane is stored raw, sent at full rate with ``m_axis_tready`` held high.
+depends on the data, on the blocks that follow it in the stream and on the
+cycle in which it arrives. For one reference case the design's latency is
+fixed here, so that a change in it is seen at the ports. The case is the test
+stream ``table_enable``, one FP32 stream of 10 blocks (640 beats,
+``s_axis_tlast`` on the last), whose plane bytes the reference model's
+generator draws from a seeded random sequence (``model/gen_cases.py``, seed 9).
+Plane p of block b holds content kind (b + p) mod 5 of this list: bytes 0x60
+to 0x7F with no 4-byte sequence repeated, bytes near zero, copies of earlier
+bytes with literal runs of 6 to 12, bytes 0x38 to 0x47 and 0xB8 to 0xC7 with no
+4-byte sequence repeated, and uniform random bytes. The stream is sent at
+full rate with ``m_axis_tready`` held high and ``TABLE_ENABLE`` at its reset
+value of 0, so that every plane is stored raw. The figures hold for this
+stream as a whole. Block 0 alone, or other data, moves them by up to 6 cycles.
 
-=====================================================  =======================================
+=====================================================  ===================================================
 Start                                                  First beat of block 0's frame
-=====================================================  =======================================
-into an idle slice, after the table clear is over      613 cycles after the block's last beat
-from the first cycle after a core reset in which       edge 732 after ``rst_n`` rises (the
-``s_axis_tready`` is high                              block is in by edge 70)
-=====================================================  =======================================
+=====================================================  ===================================================
+into an idle slice, after the table clear is over      613 cycles after the block's last beat when that
+                                                       beat is taken at an odd edge after ``rst_n``
+                                                       rises, 612 when at an even edge
+from the first cycle after a core reset in which       edge 732 after ``rst_n`` rises (the block is in
+``s_axis_tready`` is high                              by edge 70)
+=====================================================  ===================================================
 
 After a core reset the engines hold ``in_ready`` low for the 128 cycles in
 which they clear their tables (interface specification, section Clocks and
 resets), so the second figure also counts from the end of that clear. Both are
 the RTL's own figures, not bounds from the requirements. The testbench run
-``reset_latency`` fails when either differs by a cycle.
+``reset_latency`` takes the idle slice's block 0 in at edge 469 and fails when
+either figure differs by a cycle.
 
 Engine
 ------
@@ -268,19 +280,23 @@ Code tables and engine configuration may change only while the slice is idle.
 Setting ``CONTROL.hold`` stops dispatch after the same block in all four
 engines. The slice is idle once the engines and the output buffer are empty.
 The staging buffer is not part of idle. Blocks staged during the hold wait
-there, and ``s_axis`` keeps accepting beats until the staging buffer is full.
+there, and ``s_axis`` keeps accepting beats until the staging buffer is full
+and four more beats wait in the input.
 This way a host never waits on blocks that cannot leave, and the slice cannot
 leave idle in the middle of a table load.
 
 An engine's ring node cannot see whether the slice is idle. ``u_ring``
-therefore marks every engine write packet as refused unless the slice is idle,
-and the engine drops a refused write and sets its error bit. With ECO 1 only a
-broadcast or a write to one of the slice's own engines counts as an engine
-write (section ECO 1). Hold stays in
-force for 32 ring cycles after the last engine write leaves ``u_ring``, so that
-every accepted write is complete before dispatch resumes. The packet format,
-the registers and the procedure are given in the interface specification,
-sections Register ring, Hold and idle, and Registers.
+therefore marks every engine write packet as refused unless the slice is idle
+and ``CONTROL.hold`` is 1, and it takes hold as 0 from the moment a write of 0
+to ``CONTROL`` passes it. Idle alone is not enough, because the ring's copy
+of idle lags the core by up to 4 ring cycles, and with ``CONTROL.hold`` at 0
+dispatch resumes as soon as the hold guard below runs out. The engine drops a
+refused write and sets its error bit. With ECO 1 only a broadcast or a write
+to one of the slice's own engines counts as an engine write (section ECO 1).
+Hold stays in force for 32 ring cycles after the last engine write leaves
+``u_ring``, so that every accepted write is complete before dispatch resumes.
+The packet format, the registers and the procedure are given in the interface
+specification, sections Register ring, Hold and idle, and Registers.
 
 Compression rule
 ----------------
@@ -925,7 +941,7 @@ as an engine write and refused it while the slice was not idle, so a busy
 slice refused every write to the slices behind it. With ECO 1, ``u_ring``
 takes a write as an engine write only when it is a broadcast or its ``hop`` is
 1 to 4 as it arrives on the first pass. Only such a write is refused while the
-slice is not idle, and only such a write starts the 32-cycle hold guard. The
+slice is not idle or ``CONTROL.hold`` is 0, and only such a write starts the 32-cycle hold guard. The
 behaviour at the ports, on a chain and under a ring reset is given in the
 interface specification (Turbot-BPC interface), sections Register ring and
 Slices on one ring. The engine is not changed.

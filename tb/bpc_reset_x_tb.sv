@@ -4,7 +4,8 @@
 module bpc_reset_x_tb;
 
   // Check from the 8th cycle of each reset, well after the reset has reached every port register
-  localparam int CORE_RESET_CYCLES = 12;
+  // Hold the core reset until the ring reset has been low for 6 ring_clk cycles, as power-up requires
+  localparam int CORE_RESET_CYCLES = 56;
   localparam int RING_RESET_CYCLES = 10;
   localparam int CHECK_FROM_CYCLE = 8;
   localparam int CHECK_CYCLES = 400;
