@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

@@ -11,6 +11,8 @@ reviewed against the requirements and the plan alone, which gave R20 to R23.
 The quad floorplan, a derivative of release 1.0, was reviewed in the same way,
 which gave R24 to R26. The plan of ECO 1, a metal-only change of both
 released slices, was reviewed in the same way, which gave R27 to R31.
+R32 is a fault of the engine's ring node found in release 1.2, which ECO 2,
+a metal-only change of both released engines, mends.
 The plan was fixed for every row, and the specification and the interface
 specification describe the fixed design.
 
@@ -366,6 +368,19 @@ sign-off results are those of the whole runs named in the README.
        slew and capacitance checks
      - row ``spare_g01`` 17.0 um and quad ``spare_g03`` 18.3 um from the
        decode gate; no slew or capacitance violation, no buffer needed
+   * - R32
+     - A register write that ``u_ring`` marks refused (the slice is busy)
+       and that ends before its byte 2, such as a write to engine 0 cut by
+       an upstream ring reset after its header, sets no ``ERROR`` bit in its
+       target, because the node's too-short check takes only packets that it
+       accepts. The host's check of ``ERROR`` after a load misses it.
+     - medium
+     - ECO 2 takes the too-short check on every packet for the node, refused
+       or not, in both floorplans' engines (specification, ECO 2).
+     - the bench's ``eco2_short_write`` run: one- and two-byte refused writes
+       to each engine and as a broadcast, with ``ERROR`` read back; the ECO
+       sign-off's ``equiv`` and ``rtl`` checks
+     - see the run record ECO 2
    * - C1
      - With idle defined as staging empty, a host that sets hold while blocks
        wait in staging never sees idle and waits forever. A slice that did go

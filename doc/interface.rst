@@ -10,9 +10,9 @@ the code tables and the configuration.
 This document gives everything that you can see at the ports and registers of
 the slice (``bpc_slice``) and of the plane engine (``bpc_engine``). It is the
 reference for the testbench and the reference model. Release 1.0 (row
-floorplan), release 1.1 (quad floorplan) and release 1.2, which carries ECO 1
-in both floorplans, behave alike except where section Register ring names a
-release.
+floorplan), release 1.1 (quad floorplan), release 1.2, which carries ECO 1
+in both floorplans, and ECO 2, which changes the engines of release 1.2,
+behave alike except where section Register ring names a release or ECO 2.
 
 Clocks and resets
 -----------------
@@ -537,9 +537,13 @@ passes without the mark starts the hold guard (section Hold and idle).
 With ECO 1, a write with ``hop`` 5 to 15 passes ``u_ring`` unmarked and
 unchanged apart from the hop arithmetic, whether the slice is busy, idle or in
 core reset. No engine of the slice takes it, because its ``hop`` is still 4 or
-more after ``u_ring``. Reads are never marked, in any release. The engines'
-ring nodes, the packet format, the hop arithmetic and every other rule of
-this section are the same in all three releases.
+more after ``u_ring``. Reads are never marked, in any release. The packet
+format, the hop arithmetic and every other rule of this section are the same
+in all three releases and with ECO 2, except one rule of the engines' ring
+nodes. In releases 1.0 to 1.2 an engine sets no ``ERROR`` bit for a register
+write of fewer than 3 bytes that ``u_ring`` has marked ``refused``, because
+its too-short check takes only the packets that it accepts. With ECO 2 it sets
+the bit, as the list above gives.
 
 ``u_ring``'s own registers can always be written. It decides by the header
 alone, so an engine takes a write to its ``ERROR`` register even when it is
@@ -680,7 +684,10 @@ target short. The target of a table write takes the whole words before the
 cut, drops the cut word and sets its ``ERROR`` bit, as for any packet that
 ends inside a word. A cut that falls between two words of a table write
 leaves the words after it unwritten and sets no ``ERROR`` bit. A register
-request cut before its byte 2 is too short and is dropped with ``ERROR``.
+request cut before its byte 2 is too short and is dropped with ``ERROR``. In
+releases 1.0 to 1.2 that holds only where ``u_ring`` has passed it unmarked,
+so a register write to a busy slice that is cut before its byte 2 is dropped
+without a trace. With ECO 2 it sets ``ERROR`` in every target engine.
 
 Where requests meet
 -------------------

@@ -941,9 +941,9 @@ as an engine write and refused it while the slice was not idle, so a busy
 slice refused every write to the slices behind it. With ECO 1, ``u_ring``
 takes a write as an engine write only when it is a broadcast or its ``hop`` is
 1 to 4 as it arrives on the first pass. Only such a write is refused while the
-slice is not idle or ``CONTROL.hold`` is 0, and only such a write starts the 32-cycle hold guard. The
-behaviour at the ports, on a chain and under a ring reset is given in the
-interface specification (Turbot-BPC interface), sections Register ring and
+slice is not idle or ``CONTROL.hold`` is 0, and only such a write starts the
+32-cycle hold guard. The behaviour at the ports, on a chain and under a ring
+reset is given in the interface specification (Turbot-BPC interface), sections Register ring and
 Slices on one ring. The engine is not changed.
 
 The change came after the RTL freeze, so it is made as an ECO. The released
@@ -1064,6 +1064,123 @@ slice's floorplan check takes the six spares of the change list's group as
 used, and fails unless each of them is driven off its ties and loaded while
 every other spare stays free. The figures of the changed layouts are in the
 README (section Release 1.2) and the run record ECO 1.
+
+ECO 2
+-----
+
+ECO 2 makes an engine's ring node set its ``ERROR`` bit for a register write
+of fewer than 3 bytes that ``u_ring`` has marked ``refused``. In releases 1.0
+to 1.2 the node's too-short check takes only the packets that it accepts, and
+the error of a refused register write is set at its byte 2, where a write of 1
+to ``ERROR`` clears the bit instead. A refused write that ends before byte 2,
+such as a write to a busy slice that a ring reset ahead of it on a chain cuts
+after its header, therefore sets no bit at all. With ECO 2 the too-short
+check takes every packet of which the node is the target, refused or not.
+The partial-word check of table writes still takes only accepted packets, and
+nothing else changes at the ports. The rule is given in the interface
+specification (Turbot-BPC interface), section Register ring. ``u_ring`` has
+no such gap, because it sets ``ERROR`` at the header of every refused packet
+that it is the target of, and the slice top is not changed.
+
+Like ECO 1, the change is made on the released design. The patches of the
+engine's ring node (``bpc_eng_ring_node.sv``), the reference model and the
+testbench are in ``eco/``, and ``make eco2-tree`` applies ECO 1's patches and
+then ECO 2's to a copy of the tree in ``build/eco2/tree``, which is the design
+of the ECO. It is the engine of release 1.2 of each floorplan with the change,
+under the slice top of release 1.2.
+
+Too-short check on a spare
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release netlist forms the ring node's two end-of-packet errors in one gate
+tree. An ``OR4x1`` gives NOT (packet end AND taken) from NOT ``byte_valid``,
+``byte_count`` = 0, ``refused`` and NOT ``target``, an inverter gives NOT
+(table write ending inside a word), and an ``AO331x1`` joins both with the
+command and byte count, low for either error. The change list takes
+``refused`` out of the ``OR4x1`` by moving that input to a tie-low net, so that
+the gate gives NOT (packet end AND target), and puts ``refused`` back into the
+table term alone on a spare ``NAND2xp5``::
+
+    packet_end_n = OR4(NOT byte_valid, byte_count == 0, 0, NOT target)
+    table_n      = NAND2(table write ending inside a word, NOT refused)
+
+The old inverter keeps its place, with its input on the tie net and its output
+open. The change list (``eco/engine_short_write.tcl``) finds every cell and net
+by query from the registers ``u_ring_node.packet_refused`` and
+``u_ring_node.packet_target``: the four-input OR with one input on the target's
+inverted output and one on an inverter of the refused register's, the single
+load of its output, and the inverter that drives two pins of that load. It
+takes the nearest free ``NAND2xp5`` spare to the ``AO331x1``, with the tie net
+of its group, and stops when a query finds no match or more than one, so one
+list serves both floorplans.
+
+=========  =================  ==============================  =============
+Floorplan  Spare              Distance from the ``AO331x1``   Nets rerouted
+=========  =================  ==============================  =============
+row        ``spare_g11``      11.3 um                         5
+quad       ``spare_g10``      13.7 um                         5
+=========  =================  ==============================  =============
+
+No cell is added, removed, resized or moved in either engine.
+
+Layout flow
+~~~~~~~~~~~
+
+``make signoff`` builds ECO 2 for its floorplan after ECO 1, in
+``build/eco2/row`` or ``build/eco2/quad``, in these steps:
+
+#. ``make`` compares the SHA-256 of the rebuilt release's final DEF files with
+   ``eco/released.txt`` and copies the release engine's final database, after
+   the closing repairs and fill.
+#. The engine's ECO 2 stage (``flow/bpc_engine/eco_final.tcl``) times both
+   modes at SS and FF, runs the change list in ``metal`` mode with the
+   procedures of section ECO stage, which reroutes only the touched nets, and
+   times both modes again. It stops, saving nothing, on any stop condition of
+   that section.
+#. The stage writes the changed engine's final layout in
+   ``build/eco2/<floorplan>/bpc_engine``, from which its GDS and views are
+   built.
+#. ``make`` compares the final DEF files of release 1.2, ECO 1's changed slice
+   and the release engine under it, with ``eco/released_1_2.txt``, and copies
+   the slice's final layout unchanged. The slice's GDS and views are then built
+   again around the changed engine.
+
+The changed engine's abstract equals the release's byte for byte, so the
+slice top needs no change. Its timing views move by a fraction of a
+picosecond (run record ECO 2).
+
+Sign-off of ECO 2
+~~~~~~~~~~~~~~~~~
+
+ECO 2 has two sign-off configurations for each floorplan, with the locked
+limits of each level: ``bpc_engine-eco2`` and ``bpc_slice-eco2`` (row), and
+``bpc_engine-eco2-quad`` and ``bpc_slice-eco2-quad``.
+
+* The engine's ``[frozen]`` table starts from the release engine's final DEF
+  and keeps its base layers. Its targets are no base cell added, removed,
+  resized or moved.
+* The engine's design is the patched RTL, which the ``rtl`` check compares
+  with the changed netlist. The synthesized netlist is the patched engine
+  synthesized by the release's synthesis script (``make eco2-synth``), which
+  the ``equiv`` check compares with the changed netlist, and equivalence
+  checking proves that synthesis equal to the patched RTL
+  (``make eco2-equiv``).
+* The slice's configuration takes the changed engine's views and sign-off run.
+  Its ``[frozen]`` table starts from the release's own slice, before ECO 1,
+  because the sign-off command refuses a start that is the final layout
+  itself. That the slice top is release 1.2's is held by the hash comparison
+  above, and a planted change of release 1.2's slice DEF must make it fail.
+* A planted change of the release engine's final DEF must make the release
+  comparison fail.
+
+``make signoff`` then runs the project's checks on the changed engine under
+the slice of release 1.2: flat timing, the engine budgets in context,
+insertion and skew, the IR split, the step paths, the SLVT share, the slice's
+floorplan, the scan shift of both levels and the four-state reset check of
+the patched copy. The bench run ``eco2_short_write``, one of the engine's
+runs, sends the refused short writes to each engine and as a broadcast
+(ECO 2 ring case, beside the test cases). The figures of the changed layouts
+are in the README and the run record ECO 2.
 
 Verification and sign-off
 -------------------------

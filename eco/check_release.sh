@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 floorplan=$1
 root=$2
-released=eco/released.txt
+released=${3:-eco/released.txt}
 
 # Compare the rebuilt final DEF of each level with the released hash
 status=0

@@ -35,7 +35,8 @@ SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
 # ECO=eco1 builds ECO 1, a metal-only change of the floorplan's released slice, in build/eco1/FLOORPLAN. The release's
 # engine and its sign-off run serve unchanged, and the changed slice has a sign-off configuration and run names of
-# its own.
+# its own. ECO=eco2 builds ECO 2, a metal-only change of the released engine, in build/eco2/FLOORPLAN, under the
+# slice of ECO 1, whose top layout it leaves as it is.
 ECO ?=
 RELEASE_ROOT := $(BUILD_ROOT)
 RELEASE_SIGNOFF_OUT := $(SIGNOFF_OUT)
@@ -46,8 +47,17 @@ SLICE_CONFIG := signoff/bpc_slice_eco1$(if $(filter row,$(FLOORPLAN)),,_$(FLOORP
 SLICE_RUN := bpc_slice-eco1$(if $(filter row,$(FLOORPLAN)),,-$(FLOORPLAN))
 SIGNOFF_VARIANT :=
 VIEWS_DIR := views/eco1/$(FLOORPLAN)
+else ifeq ($(ECO),eco2)
+BUILD_ROOT := build/eco2/$(FLOORPLAN)
+SIGNOFF_OUT := $(BUILD_ROOT)/signoff
+ENGINE_CONFIG := signoff/bpc_engine_eco2$(if $(filter row,$(FLOORPLAN)),,_$(FLOORPLAN)).toml
+SLICE_CONFIG := signoff/bpc_slice_eco2$(if $(filter row,$(FLOORPLAN)),,_$(FLOORPLAN)).toml
+ENGINE_RUN := bpc_engine-eco2$(if $(filter row,$(FLOORPLAN)),,-$(FLOORPLAN))
+SLICE_RUN := bpc_slice-eco2$(if $(filter row,$(FLOORPLAN)),,-$(FLOORPLAN))
+SIGNOFF_VARIANT :=
+VIEWS_DIR := views/eco2/$(FLOORPLAN)
 else ifneq ($(ECO),)
-$(error ECO must be empty or eco1, not '$(ECO)')
+$(error ECO must be empty, eco1 or eco2, not '$(ECO)')
 endif
 
 # A stamp of the quad names its floorplan; a row stamp is written as before the floorplans were two.
@@ -55,7 +65,7 @@ FLOORPLAN_TAG := $(if $(filter row,$(FLOORPLAN)),, floorplan $(FLOORPLAN))
 
 ENGINE_SYNTH_DIR := build/bpc_engine
 SLICE_SYNTH_DIR := build/bpc_slice
-ENGINE_BUILD := $(RELEASE_ROOT)/bpc_engine
+ENGINE_BUILD := $(if $(filter eco2,$(ECO)),$(BUILD_ROOT),$(RELEASE_ROOT))/bpc_engine
 ENGINE_NETLIST ?= $(ENGINE_SYNTH_DIR)/synth.v
 ENGINE_SDC := constraints/bpc_engine.sdc
 ENGINE_SETUP := flow/bpc_engine/setup.tcl $(wildcard flow/bpc_engine/$(FLOORPLAN)/*.tcl) \
@@ -174,11 +184,31 @@ $(ENGINE_BUILD)/fill.stamp: flow/bpc_engine/fill.tcl $(ENGINE_BUILD)/eco.odb $(E
 $(ENGINE_BUILD)/fill.odb: $(ENGINE_BUILD)/fill.stamp
 	$(call run_stage,flow/bpc_engine/fill.tcl,$(ENGINE_BUILD)/logs/fill.log,$(ENGINE_ENV))
 
+ifneq ($(ECO),eco2)
 $(ENGINE_BUILD)/final.stamp: flow/bpc_engine/final.tcl $(ENGINE_BUILD)/fill.odb $(ENGINE_SETUP) FORCE
 	$(stage_stamp)
 
 $(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/final.stamp
 	$(call run_stage,flow/bpc_engine/final.tcl,$(ENGINE_BUILD)/logs/final.log,$(ENGINE_ENV))
+else
+# The changed engine starts from a copy of the release's final database, taken only after the release's final DEF
+# files are found equal to the released ones, and its ECO stage writes the engine's final layout.
+ECO2_CHANGES := eco/engine_short_write.tcl
+
+$(ENGINE_BUILD)/release.odb: $(RELEASE_ROOT)/bpc_engine/final.odb eco/released.txt FORCE
+	@sh eco/check_release.sh $(FLOORPLAN) $(RELEASE_ROOT)
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp $< $@.new && mv $@.new $@ && echo "ECO: copied $<"; }
+
+$(ENGINE_BUILD)/final.stamp: flow/bpc_engine/eco_final.tcl $(ECO_PROCS) $(ENGINE_BUILD)/release.odb $(ECO2_CHANGES) \
+    $(ENGINE_SETUP) FORCE
+	$(call eco_stamp,metal)
+
+$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/final.stamp
+	$(call run_stage,flow/bpc_engine/eco_final.tcl,$(ENGINE_BUILD)/logs/eco_final.log,$(ENGINE_ENV) \
+	  ECO_MODE=metal ECO_CHANGES=$(ECO2_CHANGES))
+	@grep '^eco: ' $(ENGINE_BUILD)/logs/eco_final.log
+endif
 
 $(ENGINE_BUILD)/gds.stamp: $(ENGINE_BUILD)/final.odb flow/common/merge_gds.py FORCE
 	$(stage_stamp)
@@ -298,6 +328,19 @@ $(SLICE_BUILD)/final.stamp: flow/bpc_slice/final.tcl $(SLICE_BUILD)/fill.odb $(S
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.stamp
 	$(call run_stage,flow/bpc_slice/final.tcl,$(SLICE_BUILD)/logs/final.log,$(SLICE_ENV))
+else ifeq ($(ECO),eco2)
+# ECO 2 leaves the top of release 1.2 as it is: the slice's final layout is a copy of ECO 1's, taken only after it is
+# found equal to the released one, and only its GDS and views are made again, around the changed engine.
+ECO2_SLICE_START := build/eco1/$(FLOORPLAN)
+
+$(SLICE_BUILD)/final.odb: $(ECO2_SLICE_START)/bpc_slice/final.odb eco/released_1_2.txt FORCE
+	@sh eco/check_release.sh $(FLOORPLAN) $(ECO2_SLICE_START) eco/released_1_2.txt
+	@mkdir -p $(@D)/logs
+	@for file in final.def final.v spares.txt final.odb; do \
+	  cmp -s $(ECO2_SLICE_START)/bpc_slice/$$file $(@D)/$$file \
+	    || { cp $(ECO2_SLICE_START)/bpc_slice/$$file $(@D)/$$file.new && mv $(@D)/$$file.new $(@D)/$$file \
+	         && echo "ECO: copied $(ECO2_SLICE_START)/bpc_slice/$$file"; }; \
+	done
 else
 # The changed slice starts from a copy of the release's final database, taken only after the release's final DEF
 # files are found equal to the released ones, and its ECO stage writes the slice's final layout.

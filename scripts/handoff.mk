@@ -21,7 +21,7 @@ $(SLICE_BUILD)/bpc_slice_pins.csv: $(SLICE_BUILD)/final.odb scripts/pin_assignme
 handoff:
 	@python3 scripts/handoff.py --build $(BUILD_ROOT) --out $(HANDOFF_DIR) --floorplan $(FLOORPLAN) \
 	  --run bpc_engine=$(ENGINE_RUN) --run bpc_slice=$(SLICE_RUN) \
-	  $(if $(ECO),--change "$(ECO_CHANGE)" --summary $(RELEASE_SIGNOFF_OUT)/summary.txt)
+	  $(if $(ECO),--change "$(if $(filter eco2,$(ECO)),$(ECO2_CHANGE),$(ECO_CHANGE))" --summary $(RELEASE_SIGNOFF_OUT)/summary.txt)
 
 # Copy the small text views of both levels into the repository, or of the levels that VIEW_LEVELS names
 VIEW_LEVELS ?= bpc_engine bpc_slice

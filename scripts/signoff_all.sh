@@ -258,6 +258,44 @@ step eco1-reset-x "eco1-tree" make eco1-reset-check
 step eco1-netlist-bench "eco1-layout" make eco1-netlist-bench "${eco[@]}"
 step eco1-handoff "engine-signoff eco1-signoff" make handoff "${eco[@]}"
 
+# ECO 2 of the released engine, under the slice of release 1.2. The changed engine starts from the rebuilt release
+# engine, and the slice top from the changed slice of ECO 1, each compared with its released hash first.
+if ! eco2_settings=$(env -u MAKEFLAGS -u MFLAGS make --no-print-directory -s floorplan-settings FLOORPLAN="$floorplan" ECO=eco2); then
+    echo "sign-off: FAIL, make gives no ECO 2 settings for the floorplan '$floorplan'"
+    exit 1
+fi
+declare -A eco2_setting
+while IFS='=' read -r key value; do
+    eco2_setting[$key]=$value
+done <<< "$eco2_settings"
+eco2_out=${eco2_setting[SIGNOFF_OUT]}
+eco2=(FLOORPLAN=$floorplan ECO=eco2 THREADS=$threads)
+step eco2-tree "" make eco2-tree
+step eco2-bench "eco2-tree" make eco2-bench THREADS=$threads
+step eco2-synthesis "eco2-tree" make eco2-synth THREADS=$threads
+step eco2-equivalence "eco2-synthesis" make eco2-equiv THREADS=$threads
+step eco2-engine-layout "eco1-release eco2-synthesis" make engine-final engine-views "${eco2[@]}"
+signoff_step eco2-engine-signoff "eco2-engine-layout eco2-synthesis" bpc_engine "${eco2_setting[ENGINE_CONFIG]}" \
+    "$eco2_out" ""
+step eco2-slice-layout "eco1-layout eco2-engine-layout" make slice-final slice-views "${eco2[@]}"
+signoff_step eco2-slice-signoff "eco2-slice-layout eco2-engine-signoff" bpc_slice "${eco2_setting[SLICE_CONFIG]}" \
+    "$eco2_out" ""
+
+# Run the project's checks on the changed engine under the slice of release 1.2
+flat="FLAT_SIGNOFF_DIR=$eco2_out FLAT_STAGE=final FLAT_TOP=bpc_slice"
+step eco2-flat-timing "eco2-engine-signoff eco2-slice-signoff" make flat-timing "${eco2[@]}" $flat
+step eco2-contexts "eco2-engine-signoff eco2-slice-signoff" make check-context "${eco2[@]}" $flat
+step eco2-clock-tree "eco2-engine-signoff eco2-slice-signoff" make clock-report "${eco2[@]}" $flat
+step eco2-ir-split "eco2-engine-signoff eco2-slice-signoff" make ir-split "${eco2[@]}" \
+    IR_ENGINE_RUN=$eco2_out/bpc_engine IR_SLICE_RUN=$eco2_out/bpc_slice
+step eco2-step-paths "eco2-engine-layout" make step-paths "${eco2[@]}" STEP_STAGE=final
+step eco2-slvt-share "eco2-slice-layout" make check-slvt "${eco2[@]}" CHECK_STAGE=final
+step eco2-floorplan-slice "eco2-slice-layout" make check-floorplan-slice "${eco2[@]}" CHECK_STAGE=final
+step eco2-scan-engine "eco2-engine-layout" make scan-shift-engine "${eco2[@]}"
+step eco2-scan-slice "eco2-slice-layout" make scan-shift-slice "${eco2[@]}"
+step eco2-reset-x "eco2-tree" make eco2-reset-check
+step eco2-handoff "eco2-engine-signoff eco2-slice-signoff" make handoff "${eco2[@]}"
+
 [ $dry_run = 1 ] && exit 0
 
 # Write the complete summary, and pass only when every step passed
