@@ -1175,9 +1175,12 @@ limits of each level: ``bpc_engine-eco2`` and ``bpc_slice-eco2`` (row), and
 
 ``make signoff`` then runs the project's checks on the changed engine under
 the slice of release 1.2: flat timing, the engine budgets in context,
-insertion and skew, the IR split, the step paths, the SLVT share, the slice's
-floorplan, the scan shift of both levels and the four-state reset check of
-the patched copy. The bench run ``eco2_short_write``, one of the engine's
+insertion and skew, the IR split, the step paths, the SLVT share, the
+floorplan of both levels, the scan shift of both levels and the four-state
+reset check of the patched copy. The engine's floorplan check reads its final
+database, the only one that its build holds, and fails unless the change's
+spare (row ``spare_g11_nand2``, quad ``spare_g10_nand2``) is driven off its
+ties and loaded while every other spare stays free. The bench run ``eco2_short_write``, one of the engine's
 runs, sends the refused short writes to each engine and as a broadcast
 (ECO 2 ring case, beside the test cases). The figures of the changed layouts
 are in the README and the run record ECO 2.

@@ -45,6 +45,11 @@ eco2-equiv:
 	@test -f $(ECO2_NETLIST) || { echo "ECO 2: no patched synthesis $(ECO2_NETLIST)"; false; }
 	+@$(MAKE) --no-print-directory -C $(ECO2_TREE) equiv-engine THREADS=$(THREADS)
 
+# Spare cell that the change list takes in each floorplan's released engine, which the engine's floorplan check
+# expects in use while every other spare stays free (run record ECO 2)
+ECO2_SPARES_row := spare_g11_nand2
+ECO2_SPARES_quad := spare_g10_nand2
+
 # What the changed packages carry, and the release that they change
 ECO2_CHANGE := ECO 2, a refused register write shorter than 3 bytes sets the engine's ERROR bit: a metal-only \
   change of the engine of release 1.2 ($(FLOORPLAN)), whose slice top it leaves as released

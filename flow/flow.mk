@@ -392,7 +392,8 @@ CHECK_STAGE ?= detail_place
 check-floorplan: $(ENGINE_BUILD)/$(CHECK_STAGE).odb
 	@echo "floorplan check: bpc_engine at $(CHECK_STAGE)"
 	@mkdir -p $(ENGINE_BUILD)/logs
-	@$(ENGINE_ENV) CHECK_LEVEL=bpc_engine CHECK_STAGE=$(CHECK_STAGE) $(PNR_BATCH) scripts/check_floorplan.tcl \
+	@$(ENGINE_ENV) CHECK_LEVEL=bpc_engine CHECK_STAGE=$(CHECK_STAGE) \
+	  $(if $(filter eco2,$(ECO)),CHECK_SPARES_USED="$(ECO2_SPARES_$(FLOORPLAN))") $(PNR_BATCH) scripts/check_floorplan.tcl \
 	  > $(ENGINE_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; grep '^check:\|^floorplan check' $(ENGINE_BUILD)/logs/check_floorplan.log; exit $$status
 
 check-floorplan-slice: $(SLICE_BUILD)/$(CHECK_STAGE).odb

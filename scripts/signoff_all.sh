@@ -290,6 +290,8 @@ step eco2-ir-split "eco2-engine-signoff eco2-slice-signoff" make ir-split "${eco
     IR_ENGINE_RUN=$eco2_out/bpc_engine IR_SLICE_RUN=$eco2_out/bpc_slice
 step eco2-step-paths "eco2-engine-layout" make step-paths "${eco2[@]}" STEP_STAGE=final
 step eco2-slvt-share "eco2-slice-layout" make check-slvt "${eco2[@]}" CHECK_STAGE=final
+# The changed engine is judged on its final database, which is all that its build holds, with the change's spare
+step eco2-floorplan-engine "eco2-engine-layout" make check-floorplan "${eco2[@]}" CHECK_STAGE=final
 step eco2-floorplan-slice "eco2-slice-layout" make check-floorplan-slice "${eco2[@]}" CHECK_STAGE=final
 step eco2-scan-engine "eco2-engine-layout" make scan-shift-engine "${eco2[@]}"
 step eco2-scan-slice "eco2-slice-layout" make scan-shift-slice "${eco2[@]}"
