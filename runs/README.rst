@@ -215,3 +215,63 @@ that the flow reports, macros included, or the die where named.
      - 0
      - 0
      - 88,250 (die)
+   * - ``eco1``
+     - slice
+     - ECO 1, metal change of the row's released slice, whole ECO sign-off
+       with ``--record``
+     - +216.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 88,250 (die)
+   * - ``eco1``
+     - slice
+     - ECO 1 of the quad's released slice, whole ECO sign-off with
+       ``--record``
+     - +43.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 69,818 (die)
+   * - ``eco2``
+     - engine
+     - ECO 2, metal change of the row's released engine, whole ECO sign-off
+       with ``--record``
+     - +132.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,636 (die)
+   * - ``eco2``
+     - slice
+     - release 1.2's row slice around the ECO 2 engine, whole sign-off with
+       ``--record``
+     - +216.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 88,250 (die)
+   * - ``eco2``
+     - engine
+     - ECO 2 of the quad's released engine, whole ECO sign-off with
+       ``--record``
+     - +183.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 10,636 (die)
+   * - ``eco2``
+     - slice
+     - release 1.2's quad slice around the ECO 2 engine, whole sign-off with
+       ``--record``
+     - +43.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 69,818 (die)
