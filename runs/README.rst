@@ -275,3 +275,23 @@ that the flow reports, macros included, or the die where named.
      - 0
      - 0
      - 69,818 (die)
+   * - ``eco2``
+     - engine
+     - ECO 2 of the row's released engine, whole ECO sign-off with the
+       release bars from a clean checkout of 41f0854
+     - +132.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,636 (die)
+   * - ``eco2``
+     - slice
+     - release 1.2's row slice around the ECO 2 engine, whole sign-off with
+       the release bars from the same checkout
+     - +216.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 88,250 (die)

@@ -232,12 +232,47 @@ engine-level context report shows the change of reference in the quad's
 ``u_engine1`` (``u_packer.accumulator[62]`` before,
 ``u_match.u_link_rx.g_entry[12].stored[62]`` after, both at 421.8 ps).
 
+Release run of the row
+----------------------
+
+``make signoff THREADS=4`` on a clean checkout of commit 41f0854, with an
+empty build folder, ran the 22 release steps, the 19 steps of ECO 1 and the
+20 steps of ECO 2 with ``--release`` and passed all 61 in 3 hours 56 minutes
+(14:51 to 18:47). The rebuilt release final DEF files and ECO 1's changed
+slice equalled the released hashes, and the changed engine's final DEF was
+that of the run with ``--record`` (01bb4fce...a3fb).
+
+.. code-block:: text
+
+   figures: bench_block_cycles=516 synth_cells=14963 die_area_um2=10636 core_area_um2=10413 cell_area_um2=3109.3
+     wire_length_um=1.2828e+05 power_mw=50.603 period_ns=1.25 setup_slack_ns=0.1324 hold_slack_ns=0.008892
+   SIGNOFF PASS bpc_engine-eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+   figures: bench_block_cycles=516 synth_cells=16786 die_area_um2=88250 core_area_um2=86894 cell_area_um2=4624.8
+     wire_length_um=3.0899e+05 power_mw=219.34 period_ns=1.25 setup_slack_ns=0.21602 hold_slack_ns=0.011235
+   SIGNOFF PASS bpc_slice-eco2: 32 passed; not applicable: antenna, rebuilt
+
+   eco2-bench         PASS      0:10:11
+   eco2-engine-signoff PASS      0:21:46  SIGNOFF PASS
+   eco2-slice-signoff PASS      0:43:37  SIGNOFF PASS
+   eco2-handoff       PASS      0:00:02
+   sign-off: PASS, all 61 steps passed
+
+The release levels gave SIGNOFF PASS for ``bpc_engine`` (31 passed),
+``bpc_slice`` (32 passed) and ``bpc_slice-eco1`` (32 passed). Every project
+check of ECO 2 gave the figures of the runs with ``--record`` above (flat
+func SS setup +129.1 ps and FF hold +8.9 ps, insertion 456.3 ps and skew
+43.9 ps, IR 2.62% and 2.24%, steps 124.4, 549.1 and 768.1 ps). The
+manifests' SHA-256 are 76f9390f...0857 (``build/handoff/MANIFEST.txt``),
+67a2e5c5...4327 (``build/eco1/row/handoff/MANIFEST.txt``) and 301600ab...e489
+(``build/eco2/row/handoff/MANIFEST.txt``, which names ECO 2 and the engine of
+release 1.2).
+
 Not run
 -------
 
-* The release runs of ECO 2, ``make signoff`` on clean checkouts of both
-  floorplans, were not made in this session, so ECO 2 is not released and
-  its packages were not built from a release summary.
+* The quad's release run of ECO 2, ``make signoff FLOORPLAN=quad`` on a clean
+  checkout, is still to be made, so ECO 2 is not released.
 * The chain bench was run at RTL only. Its netlist runs take the engines as
   RTL, so they would not exercise the changed engine.
 * The reference model's refusal follows an idle flag that its cases set. It
