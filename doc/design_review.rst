@@ -380,9 +380,10 @@ sign-off results are those of the whole runs named in the README.
      - the bench's ``eco2_short_write`` run: one- and two-byte refused writes
        to each engine and as a broadcast, with ``ERROR`` read back; the ECO
        sign-off's ``equiv`` and ``rtl`` checks
-     - passed on the patched RTL and in both changed engines' whole runs
-       with ``--record`` (bench, gate-level runs, ``equiv``, ``rtl``);
-       failed on release 1.2's RTL with 16 errors, as it must
+     - passed on the patched RTL, in both changed engines' whole runs
+       with ``--record`` and in both release runs of release 1.3 (bench,
+       gate-level runs, ``equiv``, ``rtl``); failed on release 1.2's RTL with
+       16 errors, as it must
    * - C1
      - With idle defined as staging empty, a host that sets hold while blocks
        wait in staging never sees idle and waits forever. A slice that did go

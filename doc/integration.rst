@@ -20,8 +20,9 @@ sign-off figures (commit dc25df7), whose final layouts the release run
 rebuilt with the same DEF hashes. The SRAMs have typical-only timing
 views and estimated power, so every figure through an SRAM and every power
 figure is an estimate. Release 1.2 (section Release 1.2) changes only the
-ring decode of the slice; the figures below hold for its slices as well,
-with the differences that section gives.
+ring decode of the slice, and release 1.3 (section Release 1.3) only the
+ring node of the engine; the figures below hold for their slices as well,
+with the differences that those sections give.
 
 Placing the slices
 ------------------
@@ -529,3 +530,42 @@ releases' in small amounts (``make eco1-view-compare``):
   west edge, and the rerouted decode nets couple to them.
 
 Budget the input stream of a release 1.2 row slice from its own views.
+
+Release 1.3
+-----------
+
+Release 1.3 carries ECO 1 and ECO 2. With ECO 2 an engine sets its
+``ERROR`` bit for a register write of fewer than 3 bytes that ``u_ring`` has
+marked ``refused``, such as a write to a busy slice cut after its header by a
+ring reset of a slice ahead of it (interface specification, sections Register
+ring and Slices on one ring). After a load, a host that reads every engine's
+``ERROR`` bit therefore sees such a write, which release 1.2 dropped without a
+trace. The engine of each floorplan is changed in the metal layers alone, on
+one spare cell; the slice top is release 1.2's.
+
+=======  =========  =================================  =========================
+Release  Floorplan  Slice top                          Engine
+=======  =========  =================================  =========================
+1.3      row        that of release 1.2 (row)          release 1.0 engine with
+                                                       ECO 2
+1.3      quad       that of release 1.2 (quad)         release 1.1 engine with
+                                                       ECO 2
+=======  =========  =================================  =========================
+
+``make signoff FLOORPLAN=row`` (or ``FLOORPLAN=quad``) builds the changed
+engine after ECO 1 and writes the package of release 1.3 to
+``build/eco2/row/handoff`` (or ``build/eco2/quad/handoff``). The package
+holds the files of section Hand-off package: those of the engine from the
+changed layout, and those of the slice, whose top is release 1.2's.
+Its manifest names ECO 2 and the release that it changes, with the sign-off
+run of each level (``bpc_engine-eco2`` and ``bpc_slice-eco2``, with
+``-quad`` for the quad). Take the engine's netlist, parasitics and GDS from
+this package, because they carry the changed gate.
+
+Release 1.3 was made by ``make signoff`` of each floorplan on a clean
+checkout of commit 41f0854, with ``--release`` (README, section Release 1.3,
+ECO 2). The changed engines' abstracts equal the releases' byte for byte, so
+the slice's placement, pins and supply are those of release 1.2. Their timing
+views move by at most 0.18 ps and the slices' by at most 0.09 ps
+(``make eco2-view-compare``), so the budgets of section Release 1.2 hold for
+release 1.3 as well.

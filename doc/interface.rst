@@ -11,8 +11,9 @@ This document gives everything that you can see at the ports and registers of
 the slice (``bpc_slice``) and of the plane engine (``bpc_engine``). It is the
 reference for the testbench and the reference model. Release 1.0 (row
 floorplan), release 1.1 (quad floorplan), release 1.2, which carries ECO 1
-in both floorplans, and ECO 2, which changes the engines of release 1.2,
-behave alike except where section Register ring names a release or ECO 2.
+in both floorplans, and release 1.3, which adds ECO 2 to the engines of
+release 1.2, behave alike except where section Register ring names a release
+or ECO 2.
 
 Clocks and resets
 -----------------
@@ -539,11 +540,11 @@ unchanged apart from the hop arithmetic, whether the slice is busy, idle or in
 core reset. No engine of the slice takes it, because its ``hop`` is still 4 or
 more after ``u_ring``. Reads are never marked, in any release. The packet
 format, the hop arithmetic and every other rule of this section are the same
-in all three releases and with ECO 2, except one rule of the engines' ring
-nodes. In releases 1.0 to 1.2 an engine sets no ``ERROR`` bit for a register
-write of fewer than 3 bytes that ``u_ring`` has marked ``refused``, because
-its too-short check takes only the packets that it accepts. With ECO 2 it sets
-the bit, as the list above gives.
+in all four releases, except one rule of the engines' ring nodes. In
+releases 1.0 to 1.2 an engine sets no ``ERROR`` bit for a register write of
+fewer than 3 bytes that ``u_ring`` has marked ``refused``, because its
+too-short check takes only the packets that it accepts. With ECO 2 (release
+1.3) it sets the bit, as the list above gives.
 
 ``u_ring``'s own registers can always be written. It decides by the header
 alone, so an engine takes a write to its ``ERROR`` register even when it is
@@ -687,7 +688,8 @@ leaves the words after it unwritten and sets no ``ERROR`` bit. A register
 request cut before its byte 2 is too short and is dropped with ``ERROR``. In
 releases 1.0 to 1.2 that holds only where ``u_ring`` has passed it unmarked,
 so a register write to a busy slice that is cut before its byte 2 is dropped
-without a trace. With ECO 2 it sets ``ERROR`` in every target engine.
+without a trace. With ECO 2 (release 1.3) it sets ``ERROR`` in every target
+engine.
 
 Where requests meet
 -------------------

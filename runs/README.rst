@@ -295,3 +295,23 @@ that the flow reports, macros included, or the die where named.
      - 0
      - 0
      - 88,250 (die)
+   * - ``eco2``
+     - engine
+     - ECO 2 of the quad's released engine, whole ECO sign-off with the
+       release bars from a second clean checkout of 41f0854
+     - +183.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 10,636 (die)
+   * - ``eco2``
+     - slice
+     - release 1.2's quad slice around the ECO 2 engine, whole sign-off with
+       the release bars from the same checkout
+     - +43.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 69,818 (die)

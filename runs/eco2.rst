@@ -268,11 +268,49 @@ manifests' SHA-256 are 76f9390f...0857 (``build/handoff/MANIFEST.txt``),
 (``build/eco2/row/handoff/MANIFEST.txt``, which names ECO 2 and the engine of
 release 1.2).
 
+Release run of the quad
+-----------------------
+
+``make signoff FLOORPLAN=quad THREADS=4`` on a second clean checkout of
+commit 41f0854, with an empty build folder, ran the same 61 steps with
+``--release`` and passed all of them in 3 hours 41 minutes (19:45 to 23:26,
+2026-12-25). The rebuilt release final DEF files (engine b999677e...312c,
+slice 7155a57a...f65e) and ECO 1's changed slice (023ab01d...a356) equalled
+the released hashes, and the changed engine's final DEF was that of the run
+with ``--record`` (31ce3164...8831).
+
+.. code-block:: text
+
+   figures: bench_block_cycles=516 synth_cells=14963 die_area_um2=10636 core_area_um2=10406 cell_area_um2=3117.2
+     wire_length_um=1.2801e+05 power_mw=50.606 period_ns=1.25 setup_slack_ns=0.1835 hold_slack_ns=0.009589
+   SIGNOFF PASS bpc_engine-eco2-quad: 31 passed; not applicable: antenna, rebuilt, levels
+
+   figures: bench_block_cycles=516 synth_cells=16786 die_area_um2=69818 core_area_um2=68612 cell_area_um2=5523.6
+     wire_length_um=4.8737e+05 power_mw=219.75 period_ns=1.25 setup_slack_ns=0.043484 hold_slack_ns=0.00719
+   SIGNOFF PASS bpc_slice-eco2-quad: 32 passed; not applicable: antenna, rebuilt
+
+   eco2-bench         PASS      0:10:44
+   eco2-engine-signoff PASS      0:23:00  SIGNOFF PASS
+   eco2-slice-signoff PASS      0:40:12  SIGNOFF PASS
+   eco2-handoff       PASS      0:00:02
+   sign-off: PASS, all 61 steps passed
+
+The release levels gave SIGNOFF PASS for ``bpc_engine-quad`` (31 passed),
+``bpc_slice-quad`` (32 passed) and ``bpc_slice-eco1-quad`` (32 passed). Every
+project check of ECO 2 gave the figures of the runs with ``--record`` above
+(flat func SS setup +53.5 ps at ``m_axis_tready`` and FF hold +0.9 ps at
+``ring_in_data[7]``, least engine budget margins 12.5 ps and 34.1 ps,
+insertion 494.7 ps and skew 63.7 ps, IR 2.08% and 2.25%, steps 187.5 and
+474.0 ps). The manifests' SHA-256 are d4f8514c...af55
+(``build/quad/handoff/MANIFEST.txt``), ab73c847...5730
+(``build/eco1/quad/handoff/MANIFEST.txt``) and 5d8321dc...b05d
+(``build/eco2/quad/handoff/MANIFEST.txt``, which names ECO 2 and the engine
+of release 1.2). With the row's run above, both floorplans of ECO 2 are
+signed off with ``--release`` on commit 41f0854, which is release 1.3.
+
 Not run
 -------
 
-* The quad's release run of ECO 2, ``make signoff FLOORPLAN=quad`` on a clean
-  checkout, is still to be made, so ECO 2 is not released.
 * The chain bench was run at RTL only. Its netlist runs take the engines as
   RTL, so they would not exercise the changed engine.
 * The reference model's refusal follows an idle flag that its cases set. It
